@@ -129,8 +129,9 @@ Tap streams
 Each tap port is an AXI4-Stream without ``tready``: a beat is taken in every ``rx_clkN`` cycle in which
 ``tvalid`` is high. A frame is the beats up to and including the one with ``tlast``. Every beat but the
 last carries 32 bytes. The frame's length is 32 times the number of beats before the last, plus the
-index of the highest set bit of the last beat's ``tkeep`` plus one. A new frame may start on the beat
-after ``tlast``.
+index of the highest set bit of the last beat's ``tkeep`` plus one. Bytes beyond the frame's length
+read as 0, so a frame that ends before the QUIC header's first byte fails condition 4 below. A new frame
+may start on the beat after ``tlast``.
 
 Only the first 96 bytes (three beats) of a frame are parsed. The frame makes a *record* when all of the
 following hold, and makes no record otherwise:
@@ -149,8 +150,8 @@ Frames that meet conditions 1 to 3 but fail 5 or 6 are *misses*. Frames that fai
 nor a miss, because long-header packets carry no spin, square or loss bits.
 
 The record carries the connection key, the packet's direction and three bits of the QUIC first byte:
-spin (bit 5), square (bit 4) and loss (bit 3). The record is taken when the frame ends, so a frame
-errored at any beat makes no record.
+spin (bit 5), square (bit 4) and loss (bit 3). The record is taken when the frame ends, so an error
+flagged on the last beat stops the record however late in the frame it comes.
 
 Connection key
 ~~~~~~~~~~~~~~
@@ -202,8 +203,8 @@ both directions share an entry.
 Drops in a port
 ~~~~~~~~~~~~~~~
 
-Each port holds up to 16 records on their way to the table. A record that finds the port's queue full is
-dropped and counted in the port's ``DROPS`` counter. A record dropped in any port advances the table's
+Each port holds up to 16 records on their way to the table. A record that finds the port's queue full,
+or that is made while the queue is being reset, is dropped and counted in the port's ``DROPS`` counter. A record dropped in any port advances the table's
 *drop epoch* when the port's next record reaches the table, and that restarts every square-bit count in
 the table that the dropped records could have shortened (see the flow table below).
 
@@ -330,7 +331,9 @@ The register port is a four-phase handshake in ``cfg_clk``. The requester raises
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. It then drops
 ``reg_req``, and ``reg_ack`` falls after it. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
 high. The next request may start once ``reg_ack`` is low. A request that drops ``reg_req`` before
-``reg_ack`` rises gets no acknowledgment and may or may not be carried out.
+``reg_ack`` rises gets no acknowledgment and may or may not be carried out. A core reset that arrives
+while ``reg_req`` is still high after ``reg_ack`` has risen can drop ``reg_ack`` and raise it again once
+the access has been repeated.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Reads of other addresses
 return 0, and writes to them or to read-only registers do nothing. Counters are 32 bits and wrap.
@@ -443,7 +446,8 @@ and handshakes, within the times below.
 A reset of one domain alone has these effects:
 
 * ``rst_rxN_n`` empties port N's queue and clears its counters. Records of port N held in the queue are
-  lost. The other ports, the table and the registers carry on. After the release, port N ignores every
+  lost, except those that the table takes in the two or three core cycles that the reset needs to
+  reach the queue's core side. The other ports, the table and the registers carry on. After the release, port N ignores every
   beat up to and including the first ``tlast``, so a frame cut by the reset makes no record.
 * ``rst_core_n`` clears the table, the event queue, the registers and the drop epoch, and empties every
   port's queue, since a queue's two sides are reset together. Port counters are kept. ``ev_tvalid`` is

@@ -153,8 +153,9 @@ Register crossing
 ``qfm_cfg_bridge`` holds the request's address, write flag and data in ``cfg_clk`` and raises a request
 level. ``qfm_regs`` sees it through a synchronizer, carries out the access in one core cycle, holds the
 read data and raises an acknowledgment level, which falls when the request level falls. The bridge raises
-``reg_ack`` when it sees the acknowledgment, drops its request level when ``reg_req`` falls, and takes a
-new request only once it sees the acknowledgment low. A core reset clears the acknowledgment level. The
+``reg_ack`` when it sees the acknowledgment while the same request is held. It keeps its request level up
+until it has seen the acknowledgment, drops it once ``reg_req`` has fallen, and takes a new request only
+once it sees the acknowledgment low, so a late acknowledgment can never complete the next request. A core reset clears the acknowledgment level. The
 request level is still high after it, so the access is carried out again and acknowledged. A cfg reset
 drops the request level and ``reg_ack``, and the wait for a low acknowledgment keeps a stale one from
 completing the next request.
@@ -384,7 +385,9 @@ Events
 
 U forms up to three words. An operation's words enter the staging queue only if all fit, and otherwise
 all are counted in ``EVENT_DROPS``. The staging queue writes one word a cycle into the SRAM FIFO, whose
-read side feeds the output register.
+read side feeds the output register. The FIFO is 64 bits wide, so ``ev_tlast`` travels in payload bit 23
+of ``RTT``, ``SQUARE`` and ``LOSS`` words, which is always 0 there. ``NEW``, ``EVICT`` and ``EXPIRE``
+words are always the last of their operation.
 
 Floorplan
 ---------

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix now in the specification
+and the test or run that covers it. Bench runs are named by their plusargs (see the verification plan).
+Layout runs are recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A miss in a full row raised two words and an aging visit up to four, against one FIFO write a
+       cycle, so three such operations lost five words uncounted.
+     - serious
+     - One word per miss with both fingerprints, one expiry per visit, an 8-word staging queue, and
+       every lost word counted in ``EVENT_DROPS``.
+     - ``test=events``
+   * - 2
+     - A sweep paced by idle slots took 2.5 us at full load, so a 7-bit age saturated in 320 us and a
+       flow sending every millisecond expired between packets.
+     - serious
+     - Sweeps start at time-of-day ticks (``AGE_TICK``), ages saturate at 127 and expiry is at
+       ``EXPIRY_AGE``.
+     - ``test=aging``
+   * - 3
+     - A 30 ms flow whose entry was made 18 ms after an edge reported 12 ms, and a square period joined
+       at packet 41 reported 40 losses.
+     - serious
+     - Spin-armed and square-armed bits, so the first edge or flip after the entry only arms.
+     - ``test=aging``
+   * - 4
+     - With zero-length client IDs a non-zero prefix hashed packet numbers, so every server packet
+       missed and a 1 Gb/s download replaced the table every 49 ms.
+     - serious
+     - ``CID_LENGTH`` resets to 0, and the interface states that a non-zero length splits the
+       directions and needs long IDs.
+     - ``test=cid``
+   * - 5
+     - The kit's ``fakeram_256x128`` model ORs writes, so the clear left rows unknown, and the
+       ``fakeregfile_128x64`` model has other ports than its LEF.
+     - serious
+     - Our own models of both, with a pin check against the LEF.
+     - every bench run, and ``tests/check_macro_pins.py``
+   * - 6
+     - With two records held, ``rst_rx0_n`` reset the Gray write pointer and the core side could
+       capture 7, 1 or 0 and read stale entries.
+     - serious
+     - The four-phase reset handshake of the record FIFO: a half clears its pointer only after the
+       other half has stopped.
+     - ``make model`` (crossing model), ``test=resets``, ``test=reset_min``
+   * - 7
+     - After a core reset alone, old flows stayed valid, a record hit a stale way, and the clear wiped
+       the new state later.
+     - serious
+     - The clear writes all sixteen SRAMs for 256 cycles without reading, and nothing is granted until
+       it ends.
+     - ``test=resets``
+   * - 8
+     - A long frame with a late ``tuser`` was parsed by beat 3, a short frame hashed bytes with ``tkeep``
+       low, and a reset released mid-frame took the next beat as a frame start.
+     - serious
+     - A record is written only at ``tlast`` with ``tuser`` low and the prefix inside the frame, and the
+       capture skips to the first ``tlast`` after a reset.
+     - ``test=parse``, ``test=resets``
+   * - 9
+     - One hold buffer on each of the 2,208 SRAM inputs is 161 um2 against about 192 um2 of the top's
+       budget.
+     - serious
+     - SRAM clock pins hung on the register tree about 40 ps early, and SRAM-input buffers reported
+       apart.
+     - hold-buffer report of the first routed top (not run yet)
+   * - 10
+     - With two loaded banks, round-robin granted on even cycles only and served 0.5 against 0.595.
+     - serious
+     - The arbiter prefers a bank read two cycles before, and the single-bank limit of 0.5 is stated.
+     - ``test=banks``, ``test=workload``
+   * - 11
+     - The forward sources, read as stages, missed the write of distance 4, so one flow got two ways.
+     - serious
+     - Forward registers named by read distance: U for 2, S for 3, W for 4.
+     - ``make model`` (pipeline model), ``test=collide``
+   * - 12
+     - In ``shift`` the rx muxes saw ``test_clk`` about 65 ps after the pins and a partition's
+       ``core_clk`` pin about 245 ps after, so crossings needed about 15 buffers an endpoint.
+     - serious
+     - Each mux's ``test_clk`` comes from a branch matched to the core trunk, and each rx tree is built
+       to its core tree's insertion.
+     - shift-mode timing and the skew script (not run yet)
+   * - 13
+     - The top's 245 ps share of insertion cannot cover the 437 um trunk and branch.
+     - minor
+     - An M7 trunk, each partition's ``core_clk`` pin at its end nearest the column's middle, and a split
+       of about 280 ps at the top and 315 ps inside.
+     - insertion-delay script at both levels (not run yet)
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - An rx reset asserted the FIFO's core half asynchronously into flops with synchronous reset, so the
+       head-valid flop could go metastable and the arbiter could collide a read with a write.
+     - serious
+     - A raw reset reaches another domain only through a synchronizer, and the reset side clears its
+       pointer after the other half is seen stopped.
+     - ``make model`` (crossing model), ``test=resets``
+   * - 15
+     - A core reset during a register access dropped the request, so ``reg_ack`` never rose and the
+       port hung.
+     - serious
+     - A request still held after the reset is carried out again and acknowledged, and the interface
+       states that it may be done twice.
+     - ``make model`` (crossing model), ``test=resets``
+   * - 16
+     - Spin edges 1.100 s apart gave a 26 ms sample, because the 24-bit edge time wraps after 1.074 s.
+     - serious
+     - Visits disarm edges 0.537 s old or more, ``AGE_TICK`` is held to at most 26 so a bank that keeps
+       up visits each row every 0.27 s, intervals of 0.537 s or more are not reported, and a bank that
+       falls behind disarms every edge and reports nothing until it has caught up.
+     - ``test=aging``
+   * - 17
+     - Records dropped at a full port queue shortened a flow's square period, and the loss was reported
+       as network loss.
+     - serious
+     - A drop epoch advances with each record that carries a drop count, and an entry that sees a new
+       epoch restarts its square counts without a report.
+     - ``test=banks``
+   * - 18
+     - One saturated bank held the single sweep, so no bank aged while the load lasted and the missed
+       ticks were lost.
+     - serious
+     - A sweep per bank, with owed ticks added by the next sweep.
+     - ``test=banks``, ``test=aging``
+   * - 19
+     - The partition's ``shift`` constraints put one ``test_clk`` on both clock pins, hiding the 28 ps
+       that the top's OCV puts between the two branches.
+     - serious
+     - The partition's ``shift`` constraints give the two pins separate early and late source latencies.
+     - partition ``shift`` hold at sign-off (not run yet)

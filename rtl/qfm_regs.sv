@@ -1,0 +1,130 @@
+// Register file in the core domain and the core side of the register crossing.
+// A request level from the cfg bridge is synchronized, the access is done in one cycle while the
+// bridge holds address and data, and the acknowledgment level stays high with the read data held
+// until the request level falls. A core reset clears the acknowledgment, so a request still held
+// by the bridge is carried out again after the reset.
+module qfm_regs (
+  input  logic         clk,
+  input  logic         reset_n,
+
+  input  logic         request_level,
+  input  logic         request_write,
+  input  logic [13:0]  request_address,
+  input  logic [15:0]  request_data,
+  output logic         ack_level,
+  output logic [31:0]  read_data,
+
+  input  logic         clear_active,
+  input  logic [3:0]   bank_behind,
+  input  logic         record_taken,
+  input  logic [1:0]   words_lost,
+  input  logic [2:0]   drop_epoch,
+  input  logic [511:0] port_counters,
+
+  output logic [15:0]  quic_port,
+  output logic [3:0]   cid_length,
+  output logic [4:0]   age_tick,
+  output logic [6:0]   expiry_age
+);
+
+  import qfm_pkg::CID_PREFIX_BYTES;
+
+  localparam logic [31:0] BlockId = 32'h51464D31;
+
+  logic        request_seen;
+  logic        access;
+  logic [3:0]  cid_length_clamped;
+  logic [4:0]  age_tick_clamped;
+  logic [31:0] read_value;
+  logic [31:0] records;
+  logic [31:0] event_drops;
+
+  qfm_sync #(.WIDTH(1)) u_request_sync (
+    .clk      (clk),
+    .data_in  (request_level),
+    .data_out (request_seen)
+  );
+
+  assign access = request_seen && !ack_level;
+
+  // Acknowledgment
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ack_level <= 1'b0;
+    end else begin
+      ack_level <= request_seen;
+    end
+  end
+
+  // Read
+  always_comb begin
+    read_value = 32'd0;
+    case (request_address)
+      14'h000: read_value = BlockId;
+      14'h001: read_value = {24'd0, bank_behind, 3'd0, !clear_active};
+      14'h002: read_value = {16'd0, quic_port};
+      14'h003: read_value = {28'd0, cid_length};
+      14'h004: read_value = {27'd0, age_tick};
+      14'h005: read_value = {25'd0, expiry_age};
+      14'h006: read_value = records;
+      14'h007: read_value = event_drops;
+      14'h008: read_value = {29'd0, drop_epoch};
+      default: begin
+        if (request_address[13:4] == 10'h004) begin
+          read_value = port_counters[32*request_address[3:0] +: 32];
+        end
+      end
+    endcase
+  end
+
+  // The held read data has no reset, so a read done just before a core reset is still returned.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= read_value;
+    end
+  end
+
+  // Writes
+  always_comb begin
+    cid_length_clamped = request_data[3:0];
+    if (request_data[3:0] > 4'(CID_PREFIX_BYTES)) begin
+      cid_length_clamped = 4'(CID_PREFIX_BYTES);
+    end
+    age_tick_clamped = request_data[4:0];
+    if (request_data[4:0] < 5'd12) begin
+      age_tick_clamped = 5'd12;
+    end
+    if (request_data[4:0] > 5'd26) begin
+      age_tick_clamped = 5'd26;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quic_port <= 16'd443;
+      cid_length <= 4'd0;
+      age_tick <= 5'd24;
+      expiry_age <= 7'd120;
+    end else if (access && request_write) begin
+      case (request_address)
+        14'h002: quic_port <= request_data[15:0];
+        14'h003: cid_length <= cid_length_clamped;
+        14'h004: age_tick <= age_tick_clamped;
+        14'h005: expiry_age <= request_data[6:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      records <= 32'd0;
+      event_drops <= 32'd0;
+    end else begin
+      records <= records + 32'(record_taken);
+      event_drops <= event_drops + 32'(words_lost);
+    end
+  end
+
+endmodule

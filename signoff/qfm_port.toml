@@ -1,0 +1,60 @@
+include = "signoff/qfm_port.limits.toml"
+design = "designs/qfm_port.json"
+patience = 2
+
+[files]
+synth = "build/qfm_port/1_synth.v"
+odb = "build/qfm_port/6_final.odb"
+gds = "build/qfm_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/qfm_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/qfm_port_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Partition port budgets, set by the top: the chip's 1.0 ns on the stream plus the west strip, the
+# arbiter's share of the core cycle on the record interface, and register-to-register elsewhere.
+[[timing.port]]
+name = "rx_t*"
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "rec_pop"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
