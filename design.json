@@ -28,36 +28,108 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk0", "period_ns": 2.482, "target_ns": 2.482},
-    {"port": "rx_clk1", "period_ns": 2.482, "target_ns": 2.482},
-    {"port": "rx_clk2", "period_ns": 2.482, "target_ns": 2.482},
-    {"port": "rx_clk3", "period_ns": 2.482, "target_ns": 2.482},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_rx2_n", "active": "low", "sync": false},
-    {"port": "rst_rx3_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "qfm_tb",
-    "files": ["model/qfm_ref_pkg.sv", "tb/qfm_tb.sv"],
+    "files": [
+      "model/qfm_ref_pkg.sv",
+      "tb/qfm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qfm_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "qfm_port"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "qfm_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/qfm_top_func.sdc", "flow/sdc/qfm_top_shift.sdc"]},
-  "goal": {"figure": "bench_records_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/qfm_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

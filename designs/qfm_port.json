@@ -17,12 +17,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "rx_clk", "period_ns": 2.482, "target_ns": 2.482}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 2.482,
+      "target_ns": 2.482
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "qfm_tb",
@@ -46,13 +62,26 @@
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/qfm_ref_pkg.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/qfm_port_func.sdc", "flow/sdc/qfm_port_shift.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/qfm_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -161,7 +161,7 @@ the connection is the 144-bit value ``{address, port}``. The lower end is *lo* a
 packet's direction is 0 when its source is *lo* (or both ends are equal) and 1 otherwise, so both
 directions of a connection share one key.
 
-The key is a bit vector ``K`` of ``289 + 8*P`` bits, where P is ``CID_PREFIX_BYTES`` (8):
+The key is a bit vector ``K`` of ``289 + 8*P`` bits, where P is ``CID_PREFIX_BYTES`` (12):
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ return 0, and writes to them or to read-only registers do nothing. Counters are 
      - ``CID_LENGTH``
      - RW
      - 0
-     - bits 3:0, connection-ID bytes hashed; a larger value is stored as ``CID_PREFIX_BYTES`` (8)
+     - bits 3:0, connection-ID bytes hashed; a larger value is stored as ``CID_PREFIX_BYTES`` (12)
    * - 0x010
      - ``AGE_TICK``
      - RW

@@ -2,7 +2,7 @@
 package qfm_pkg;
 
   // hashed connection-ID bytes, accepted 4 to 12
-  localparam int CID_PREFIX_BYTES = 8;
+  localparam int CID_PREFIX_BYTES = 12;
 
   // record from a port to the table
   localparam int RECORD_BITS = 42;

@@ -25,27 +25,27 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 # arbiter's share of the core cycle on the record interface, and register-to-register elsewhere.
 [[timing.port]]
 name = "rx_t*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 1.6]
 
 [[timing.port]]
 name = "rec_pop"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "rec_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "stat_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
