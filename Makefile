@@ -30,7 +30,7 @@ COMMON_TCL := flow/common/kit.tcl flow/common/open.tcl
 $(shell mkdir -p "$$(readlink -f build)")
 
 .PHONY: all port synth-port floorplan-port pdn-port scan-port place-port image-port \
-	early-port model ci clean-port FORCE
+	early-port model clean-port FORCE
 FORCE:
 
 all: port
@@ -130,6 +130,10 @@ model:
 # Top level
 -include flow/top/top.mk
 
+# Own checks
+-include tests/signoff/checks.mk
+-include tests/sim/sim.mk
+
 # Landing checks
-CI_TARGETS += port early-port
-ci: $(CI_TARGETS)
+CI_FUNCTION ?= lock,design,bench
+include tests/ci.mk
