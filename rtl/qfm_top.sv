@@ -59,6 +59,8 @@ module qfm_top (
   output logic [19:0]  scan_out
 );
 
+  logic [3:0] port_scan_out [4];
+
   logic          core_clock;
   logic          cfg_clock;
   logic [3:0]    rx_clock;
@@ -190,7 +192,7 @@ module qfm_top (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
-    .scan_out       (),
+    .scan_out       (port_scan_out[0]),
     .rx_tdata       (rx0_tdata),
     .rx_tkeep       (rx0_tkeep),
     .rx_tvalid      (rx0_tvalid),
@@ -215,7 +217,7 @@ module qfm_top (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
-    .scan_out       (),
+    .scan_out       (port_scan_out[1]),
     .rx_tdata       (rx1_tdata),
     .rx_tkeep       (rx1_tkeep),
     .rx_tvalid      (rx1_tvalid),
@@ -240,7 +242,7 @@ module qfm_top (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
-    .scan_out       (),
+    .scan_out       (port_scan_out[2]),
     .rx_tdata       (rx2_tdata),
     .rx_tkeep       (rx2_tkeep),
     .rx_tvalid      (rx2_tvalid),
@@ -265,7 +267,7 @@ module qfm_top (
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
-    .scan_out       (),
+    .scan_out       (port_scan_out[3]),
     .rx_tdata       (rx3_tdata),
     .rx_tkeep       (rx3_tkeep),
     .rx_tvalid      (rx3_tvalid),
@@ -465,7 +467,8 @@ module qfm_top (
     .read_data       (read_data)
   );
 
-  // The flow stitches the chains and holds scan_out low outside test mode.
-  assign scan_out = 20'd0;
+  // Partition chains come out through their own gated scan_out. The flow
+  // stitches the top's four chains and holds them low outside test mode.
+  assign scan_out = {4'd0, port_scan_out[3], port_scan_out[2], port_scan_out[1], port_scan_out[0]};
 
 endmodule

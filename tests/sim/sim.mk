@@ -1,0 +1,52 @@
+# Simulation checks: four-state reset on the RTL, scan shift on the placed netlists
+
+SIM_DIR := build/checks/sim
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+export SIM_TIMEOUT ?= 1800
+
+.PHONY: sim sim-four-state sim-four-state-fault sim-scan sim-scan-fault
+
+sim: sim-four-state sim-scan
+
+# Four-state reset
+DESIGN_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+sim-four-state:
+	tests/sim/four_state.sh $(SIM_DIR)/four_state $(DESIGN_FILES)
+
+# The check must fail on a copy of the RTL whose ev_tvalid flop has no reset.
+sim-four-state-fault:
+	$(PYTHON_EXE) tests/faults/drop_reset.py --out $(SIM_DIR)/four_state_fault/rtl
+	tests/sim/four_state.sh $(SIM_DIR)/four_state_fault $$(cat $(SIM_DIR)/four_state_fault/rtl/files.f); \
+	test $$? -ne 0
+	grep -q '^four_state: [0-9]* passed, [1-9][0-9]* failed$$' $(SIM_DIR)/four_state_fault/four_state.log
+	@echo "sim-four-state-fault: the check failed on the bad RTL, as it must"
+
+# Scan shift
+# SCAN_LEVEL is port or top. SCAN_STAGE names the database that the netlist
+# is written from, so the routed or final one can be checked the same way.
+SCAN_LEVEL ?= port
+SCAN_STAGE ?= 5_place
+SCAN_NETLISTS_port := $(SIM_DIR)/netlist/qfm_port.v
+SCAN_NETLISTS_top := $(SIM_DIR)/netlist/qfm_top.v $(SIM_DIR)/netlist/qfm_port.v
+
+$(SIM_DIR)/netlist/%.v: build/%/$(SCAN_STAGE).odb tests/sim/write_netlist.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit tests/sim/write_netlist.tcl > $(@D)/$*.log
+
+sim-scan: $(SCAN_NETLISTS_$(SCAN_LEVEL))
+	tests/sim/scan_shift.sh $(SCAN_LEVEL) $(SIM_DIR)/scan_$(SCAN_LEVEL) $^
+
+# The check must fail on a partition netlist with one flop's SI left open, and
+# on one with one flop's SE tied low. The first is caught by the trace, the
+# second by the shift.
+sim-scan-fault: $(SIM_DIR)/netlist/qfm_port.v
+	@mkdir -p $(SIM_DIR)/scan_fault
+	$(PYTHON_EXE) tests/faults/scan_fault.py --mode cut $< $(SIM_DIR)/scan_fault/cut.v
+	tests/sim/scan_shift.sh port $(SIM_DIR)/scan_fault/cut $(SIM_DIR)/scan_fault/cut.v; test $$? -ne 0
+	grep -q '^scan_chains: .* with 0 drivers' $(SIM_DIR)/scan_fault/cut/chains.rpt
+	$(PYTHON_EXE) tests/faults/scan_fault.py --mode enable $< $(SIM_DIR)/scan_fault/enable.v
+	tests/sim/scan_shift.sh port $(SIM_DIR)/scan_fault/enable $(SIM_DIR)/scan_fault/enable.v; test $$? -ne 0
+	grep -q '^scan_shift_port: [0-9]* passed, [1-9][0-9]* failed$$' $(SIM_DIR)/scan_fault/enable/scan.log
+	@echo "sim-scan-fault: the check failed on both bad netlists, as it must"
