@@ -1,0 +1,36 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps at SS (setup) and FF (hold), area is the
+standard-cell area in um2, and a dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - `port-synth-cid <port-synth-cid.rst>`_
+     - ``qfm_port``
+     - synthesis at 4, 8 and 12 prefix bytes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,184 (at 12)
+   * - `port-place <port-place.rst>`_
+     - ``qfm_port``
+     - placement
+     - +114.9 (core), +746.5 (rx)
+     - 0
+     - -
+     - -
+     - -
+     - 2,465
