@@ -192,8 +192,8 @@ record is written when both the pipeline's result and the frame's end have arriv
 
 ``CID_PREFIX_BYTES`` (P) sets how many connection-ID bytes can enter the hash. It was fixed at the first
 synthesis at the value within 4 to 12 that brings the partition nearest 24,000 cells. That is 12, and
-even so the partition maps to about 13,300 logic cells (11,940 at 4, 12,629 at 8), about half the
-plan. The parse window, key and hash trees are smaller than the plan's estimate, and no logic is added
+even so the partition maps to 13,270 logic cells (11,940 at 4 and 12,629 at 8, in the run
+``port-synth-cid``), about half the plan. The parse window, key and hash trees are smaller than the plan's estimate, and no logic is added
 to reach a size.
 
 Record
