@@ -457,8 +457,11 @@ A reset of one domain alone has these effects:
 * ``rst_cfg_n`` ends a pending request without an acknowledgment. ``reg_ack`` is 0 during the reset,
   and no stale acknowledgment can complete a later request.
 
-While a reset is low, no port takes a transfer: tap beats are ignored, ``ev_tvalid`` and ``reg_ack`` are
-0.
+While a reset is low, no port takes a transfer: tap beats are ignored, and ``ev_tvalid`` and
+``reg_ack`` fall at the first edge of their clock after the reset is asserted and stay 0 until it is
+released. The minimum lengths hold with every clock that the reset must clear running. A cfg or core
+reset that is shorter, or that stops the other side's clock, can let a stale acknowledgment complete a
+later request.
 
 Throughput
 ----------

@@ -132,7 +132,7 @@ and sends its phase to the other half through a synchronizer.
      - the other half is seen in ``STOP`` or ``CLEAR``: to ``CLEAR``, clearing its pointer
    * - ``CLEAR``
      - 11
-     - pointer at zero
+     - pointer held at zero
      - no reset is seen on either side and the other half is seen in ``CLEAR`` or ``READY``: to
        ``READY``
    * - ``READY``
@@ -141,7 +141,9 @@ and sends its phase to the other half through a synchronizer.
      - the other half is seen in ``READY`` with a synchronized pointer of zero, or in ``RUN``: to
        ``RUN``. A reset seen here goes back to ``CLEAR``.
 
-A half clears its pointer only once the other half has stopped reading it, so the jump is never seen. A
+A half clears its pointer only once the other half has stopped reading it, so the jump is never seen.
+The pointer is held at zero for the whole of ``CLEAR``, because a half can wake from power-up in
+``READY`` with a stale pointer and reach ``CLEAR`` from there without passing ``STOP``. A
 stopped clock holds its half where it is, while the other half goes to ``STOP`` on the synchronized raw
 reset and waits. The write half ignores beats outside ``RUN``, and the read half presents no record
 outside ``RUN``. The phases were checked in a message model (``make model``), which also covers the
@@ -155,7 +157,10 @@ level. ``qfm_regs`` sees it through a synchronizer, carries out the access in on
 read data and raises an acknowledgment level, which falls when the request level falls. The bridge raises
 ``reg_ack`` when it sees the acknowledgment while the same request is held. It keeps its request level up
 until it has seen the acknowledgment, drops it once ``reg_req`` has fallen, and takes a new request only
-once it sees the acknowledgment low, so a late acknowledgment can never complete the next request. A core reset clears the acknowledgment level. The
+once it sees the acknowledgment low, so a late acknowledgment can never complete the next request.
+The message model shows that this holds only with each reset held for its minimum length while the
+other clock runs: a shorter cfg reset lets a stale acknowledgment complete a new request, and a shorter
+core reset can repeat an access while ``reg_ack`` is high. A core reset clears the acknowledgment level. The
 request level is still high after it, so the access is carried out again and acknowledged. A cfg reset
 drops the request level and ``reg_ack``, and the wait for a low acknowledgment keeps a stale one from
 completing the next request.

@@ -131,7 +131,10 @@ module qfm_rec_fifo (
 
   always_ff @(posedge rx_clk) begin
     write_phase <= write_phase_next;
-    if (write_phase == STOP && write_phase_next == CLEAR) begin
+
+    // Held at zero for all of CLEAR, since a half can wake from power-up in
+    // READY with a stale pointer and reach CLEAR without passing STOP.
+    if (write_phase_next == CLEAR) begin
       write_pointer <= 5'd0;
       write_gray <= 5'd0;
     end else if (written) begin
@@ -188,7 +191,7 @@ module qfm_rec_fifo (
 
   always_ff @(posedge core_clk) begin
     read_phase <= read_phase_next;
-    if (read_phase == STOP && read_phase_next == CLEAR) begin
+    if (read_phase_next == CLEAR) begin
       read_pointer <= 5'd0;
       read_gray <= 5'd0;
       fetch_pointer <= 5'd0;
