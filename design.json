@@ -104,11 +104,22 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "timescale": "1ns/1ps",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=linerate",
+      "+test=banks",
+      "+test=parse",
+      "+test=cid",
+      "+test=events",
+      "+test=aging",
+      "+test=rtt",
+      "+test=samebucket",
+      "+test=resets",
+      "+test=core_reset",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qfm_ref_pkg.sv",

@@ -31,13 +31,13 @@ First review
      - serious
      - Sweeps start at time-of-day ticks (``AGE_TICK``), ages saturate at 127 and expiry is at
        ``EXPIRY_AGE``.
-     - ``test=aging``
+     - ``test=aging``, ``test=banks``
    * - 3
      - A 30 ms flow whose entry was made 18 ms after an edge reported 12 ms, and a square period joined
        at packet 41 reported 40 losses.
      - serious
      - Spin-armed and square-armed bits, so the first edge or flip after the entry only arms.
-     - ``test=aging``
+     - ``test=rtt``
    * - 4
      - With zero-length client IDs a non-zero prefix hashed packet numbers, so every server packet
        missed and a 1 Gb/s download replaced the table every 49 ms.
@@ -57,14 +57,14 @@ First review
      - serious
      - The four-phase reset handshake of the record FIFO: a half clears its pointer only after the
        other half has stopped.
-     - ``make model`` (crossing model), ``test=resets``, ``test=reset_min``
+     - ``make model`` (crossing model), ``test=resets``, ``test=core_reset``, ``test=reset_sweep``
    * - 7
      - After a core reset alone, old flows stayed valid, a record hit a stale way, and the clear wiped
        the new state later.
      - serious
      - The clear writes all sixteen SRAMs for 256 cycles without reading, and nothing is granted until
        it ends.
-     - ``test=resets``
+     - ``test=core_reset``
    * - 8
      - A long frame with a late ``tuser`` was parsed by beat 3, a short frame hashed bytes with ``tkeep``
        low, and a reset released mid-frame took the next beat as a frame start.
@@ -88,7 +88,7 @@ First review
      - The forward sources, read as stages, missed the write of distance 4, so one flow got two ways.
      - serious
      - Forward registers named by read distance: U for 2, S for 3, W for 4.
-     - ``make model`` (pipeline model), ``test=collide``
+     - ``make model`` (pipeline model), ``test=samebucket``
    * - 12
      - In ``shift`` the rx muxes saw ``test_clk`` about 65 ps after the pins and a partition's
        ``core_clk`` pin about 245 ps after, so crossings needed about 15 buffers an endpoint.
@@ -123,21 +123,21 @@ These cases were found by reading the plan and the requirements.
      - serious
      - A raw reset reaches another domain only through a synchronizer, and the reset side clears its
        pointer after the other half is seen stopped.
-     - ``make model`` (crossing model), ``test=resets``
+     - ``make model`` (crossing model), ``test=resets``, ``test=reset_sweep``
    * - 15
      - A core reset during a register access dropped the request, so ``reg_ack`` never rose and the
        port hung.
      - serious
      - A request still held after the reset is carried out again and acknowledged, and the interface
        states that it may be done twice.
-     - ``make model`` (crossing model), ``test=resets``
+     - ``make model`` (crossing model), ``test=core_reset``
    * - 16
      - Spin edges 1.100 s apart gave a 26 ms sample, because the 24-bit edge time wraps after 1.074 s.
      - serious
      - Visits disarm edges 0.537 s old or more, ``AGE_TICK`` is held to at most 26 so a bank that keeps
        up visits each row every 0.27 s, intervals of 0.537 s or more are not reported, and a bank that
        falls behind disarms every edge and reports nothing until it has caught up.
-     - ``test=aging``
+     - ``test=rtt``
    * - 17
      - Records dropped at a full port queue shortened a flow's square period, and the loss was reported
        as network loss.
@@ -157,3 +157,33 @@ These cases were found by reading the plan and the requirements.
      - serious
      - The partition's ``shift`` constraints give the two pins separate early and late source latencies.
      - partition ``shift`` hold at sign-off (not run yet)
+
+Protocol models
+---------------
+
+The message model of the crossings (``make model``) gave two counterexamples after the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - At power-up the record FIFO's core half started in ``READY`` with a pointer of 2 while both
+       resets were asserted, went to ``CLEAR`` and back to ``RUN`` without clearing, and presented a
+       slot that was never written.
+     - serious
+     - The pointer is held at zero for the whole of ``CLEAR``.
+     - ``make model``, ``test=reset_sweep`` (random start)
+   * - 21
+     - A cfg reset shorter than its minimum, or with ``core_clk`` stopped, let a stale acknowledgment
+       raise ``reg_ack`` for the next request, and a short core reset repeated an access while
+       ``reg_ack`` was high.
+     - minor
+     - The minimum lengths hold with every clock running, and the interface states that shorter resets
+       are not supported.
+     - ``make model``, ``test=reset_sweep``

@@ -320,9 +320,11 @@ Every event is one 64-bit word. One table operation gives at most three words, i
      - bits 4:0, the entry's packet count
 
 The output follows AXI4-Stream: a word is held with ``ev_tvalid`` high until ``ev_tready`` takes it.
-Words wait in a 128-word queue. When ``ev_tready`` stays low and the queue is full, the table does not
-stop: an operation whose words do not all fit loses all of them, and ``EVENT_DROPS`` counts each lost
-word.
+Words wait in an 8-word staging queue and then a 128-word queue, each of which takes one word a cycle.
+The table never stops for them: an operation whose words do not all fit in the staging queue loses all
+of them, and ``EVENT_DROPS`` counts each lost word. This happens when ``ev_tready`` stays low until the
+queues are full, and also with ``ev_tready`` high when operations of two or three words follow each
+other for more than a few cycles, since the table can form up to three words a cycle.
 
 Registers
 ---------
@@ -336,7 +338,9 @@ while ``reg_req`` is still high after ``reg_ack`` has risen can drop ``reg_ack``
 the access has been repeated.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Reads of other addresses
-return 0, and writes to them or to read-only registers do nothing. Counters are 32 bits and wrap.
+return 0, and writes to them or to read-only registers do nothing. Bits of a register beyond its field
+read as 0. Counters are 32 bits and wrap. An access acknowledged within 20 ns after a core reset is
+released may return the value from before the reset or the reset value.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +451,10 @@ A reset of one domain alone has these effects:
 
 * ``rst_rxN_n`` empties port N's queue and clears its counters. Records of port N held in the queue are
   lost, except those that the table takes in the two or three core cycles that the reset needs to
-  reach the queue's core side. The other ports, the table and the registers carry on. After the release, port N ignores every
-  beat up to and including the first ``tlast``, so a frame cut by the reset makes no record.
+  reach the queue's core side. The other ports, the table and the registers carry on. After the
+  release, port N ignores every beat up to and including the first ``tlast``, so a frame cut by the
+  reset makes no record. The first frame after the release is ignored even when no frame was cut, at
+  power-up too, and it is not counted in ``FRAMES``.
 * ``rst_core_n`` clears the table, the event queue, the registers and the drop epoch, and empties every
   port's queue, since a queue's two sides are reset together. Port counters are kept. ``ev_tvalid`` is
   0 during the reset. A register request held on ``reg_req`` during the reset is carried out after it

@@ -1,0 +1,2144 @@
+// Self-checking top-level testbench of qfm_top
+module qfm_tb;
+  import qfm_ref_pkg::*;
+
+  // Clocks
+
+  real core_period = 1.0;
+  real rx_period[4] = '{2.482, 2.477, 2.488, 2.493};
+  real rx_phase[4] = '{0.37, 1.13, 0.71, 1.96};
+  real cfg_period = 5.0;
+  real test_period = 10.0;
+
+  logic core_clk = 0;
+  logic rx_clk[4] = '{0, 0, 0, 0};
+  logic cfg_clk = 0;
+  logic test_clk = 0;
+  bit rx_clock_stopped[4] = '{0, 0, 0, 0};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx_clock
+    initial begin
+      #(rx_phase[p]);
+      forever begin
+        #(rx_period[p] / 2);
+        if (!rx_clock_stopped[p] || rx_clk[p])
+          rx_clk[p] = ~rx_clk[p];
+      end
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever #(cfg_period / 2) cfg_clk = ~cfg_clk;
+  end
+
+  initial forever #(test_period / 2) test_clk = ~test_clk;
+
+  // Device under test
+
+  logic rst_core_n = 0;
+  logic rst_rx_n[4] = '{0, 0, 0, 0};
+  logic rst_cfg_n = 0;
+
+  logic [255:0] rx_tdata[4];
+  logic [31:0] rx_tkeep[4];
+  logic rx_tvalid[4];
+  logic rx_tlast[4];
+  logic rx_tuser[4];
+
+  logic [47:0] tod = '0;
+  logic [63:0] ev_tdata;
+  logic ev_tvalid;
+  logic ev_tlast;
+  logic ev_tready = 1;
+
+  logic reg_req = 0;
+  logic reg_we = 0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  qfm_top dut (
+    .core_clk   (core_clk),
+    .rx_clk0    (rx_clk[0]),
+    .rx_clk1    (rx_clk[1]),
+    .rx_clk2    (rx_clk[2]),
+    .rx_clk3    (rx_clk[3]),
+    .cfg_clk    (cfg_clk),
+    .test_clk   (test_clk),
+    .rst_core_n (rst_core_n),
+    .rst_rx0_n  (rst_rx_n[0]),
+    .rst_rx1_n  (rst_rx_n[1]),
+    .rst_rx2_n  (rst_rx_n[2]),
+    .rst_rx3_n  (rst_rx_n[3]),
+    .rst_cfg_n  (rst_cfg_n),
+    .rx0_tdata  (rx_tdata[0]),
+    .rx0_tkeep  (rx_tkeep[0]),
+    .rx0_tvalid (rx_tvalid[0]),
+    .rx0_tlast  (rx_tlast[0]),
+    .rx0_tuser  (rx_tuser[0]),
+    .rx1_tdata  (rx_tdata[1]),
+    .rx1_tkeep  (rx_tkeep[1]),
+    .rx1_tvalid (rx_tvalid[1]),
+    .rx1_tlast  (rx_tlast[1]),
+    .rx1_tuser  (rx_tuser[1]),
+    .rx2_tdata  (rx_tdata[2]),
+    .rx2_tkeep  (rx_tkeep[2]),
+    .rx2_tvalid (rx_tvalid[2]),
+    .rx2_tlast  (rx_tlast[2]),
+    .rx2_tuser  (rx_tuser[2]),
+    .rx3_tdata  (rx_tdata[3]),
+    .rx3_tkeep  (rx_tkeep[3]),
+    .rx3_tvalid (rx_tvalid[3]),
+    .rx3_tlast  (rx_tlast[3]),
+    .rx3_tuser  (rx_tuser[3]),
+    .tod        (tod),
+    .ev_tdata   (ev_tdata),
+    .ev_tvalid  (ev_tvalid),
+    .ev_tlast   (ev_tlast),
+    .ev_tready  (ev_tready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Errors and end of run
+
+  int errors = 0;
+  string test_name = "";
+  bit judged = 0;
+
+  int error_limit = 40;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= error_limit)
+      $display("%0.3f ns ERROR %s: %s", $realtime, test_name, text);
+  endfunction
+
+  function automatic void finish_run();
+    $display("%0.1f ns %0d event words, at most %0d in consecutive cycles", $realtime, words_taken, longest_word_run);
+    if (errors == 0) begin
+      $display("%0.3f ns %s done", $realtime, test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0.3f ns %s: %0d errors", $realtime, test_name, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Register map
+
+  localparam bit [15:0] RegId = 16'h000;
+  localparam bit [15:0] RegStatus = 16'h004;
+  localparam bit [15:0] RegQuicPort = 16'h008;
+  localparam bit [15:0] RegCidLength = 16'h00C;
+  localparam bit [15:0] RegAgeTick = 16'h010;
+  localparam bit [15:0] RegExpiryAge = 16'h014;
+  localparam bit [15:0] RegRecords = 16'h018;
+  localparam bit [15:0] RegEventDrops = 16'h01C;
+  localparam bit [15:0] RegDropEpoch = 16'h020;
+  localparam bit [15:0] RegFrames = 16'h100;
+  localparam bit [15:0] RegQuic = 16'h104;
+  localparam bit [15:0] RegMisses = 16'h108;
+  localparam bit [15:0] RegDrops = 16'h10C;
+
+  bit [15:0] cfg_quic_port = 16'd443;
+  int unsigned cfg_cid_length = 0;
+  int unsigned cfg_age_tick = 24;
+  bit [6:0] cfg_expiry_age = 7'd120;
+
+  function automatic void cfg_defaults();
+    cfg_quic_port = 16'd443;
+    cfg_cid_length = 0;
+    cfg_age_tick = 24;
+    cfg_expiry_age = 7'd120;
+  endfunction
+
+  // Core cycle count and time of day
+
+  longint core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  longint unsigned tod_step = 0;
+  int tod_load_request = 0;
+  int tod_load_done = 0;
+  bit [47:0] tod_load_value = '0;
+
+  always @(posedge core_clk) begin
+    if (tod_load_request != tod_load_done) begin
+      tod <= tod_load_value;
+      tod_load_done = tod_load_request;
+    end else begin
+      tod <= tod + 48'(tod_step);
+    end
+  end
+
+  function automatic bit [23:0] stamp_now();
+    return tod[29:6];
+  endfunction
+
+  bit reg_busy = 0;
+
+  // Flows
+
+  typedef struct {
+    bit ipv6;
+    bit [127:0] address[2];
+    bit [15:0] udp_port[2];
+    bit [7:0] dcid[2][20];
+    int unsigned vlan_tags;
+    bit [9:0] bucket;
+    bit [23:0] fingerprint;
+    bit spin[2];
+    bit square[2];
+    int square_phase[2];
+    int square_period;
+    int spin_chance;
+    int loss_chance;
+  } flow_t;
+
+  flow_t flows[$];
+
+  localparam int FlowAllowed = 1;
+  localparam int FlowForbidden = 2;
+  localparam int FlowOnce = 3;
+
+  int flow_state[bit [33:0]];
+  int flow_news[bit [33:0]];
+
+  function automatic bit [33:0] flow_tag(bit [9:0] bucket, bit [23:0] fingerprint);
+    return {fingerprint, bucket};
+  endfunction
+
+  function automatic bit [127:0] random_address(bit ipv6);
+    bit [127:0] value = '0;
+    value[31:0] = $urandom;
+    if (ipv6)
+      value[127:32] = {$urandom, $urandom, $urandom};
+    return value;
+  endfunction
+
+  // A new flow whose bucket matches value under mask, with a tag no other flow has
+  function automatic int new_flow(bit [9:0] mask, bit [9:0] value, bit ipv6 = 0, int unsigned vlan_tags = 0);
+    flow_t f;
+    bit [7:0] no_cid[CidPrefixBytes];
+    bit direction;
+    key_t key;
+    bit [33:0] hash;
+    foreach (no_cid[k])
+      no_cid[k] = 8'h00;
+    forever begin
+      bit [143:0] client = {random_address(ipv6), 16'(1024 + $urandom_range(60000))};
+      bit [143:0] server = {random_address(ipv6), cfg_quic_port};
+      bit [143:0] lo_end = (client < server) ? client : server;
+      bit [143:0] hi_end = (client < server) ? server : client;
+      if (client == server)
+        continue;
+      f.ipv6 = ipv6;
+      f.address[0] = lo_end[143:16];
+      f.udp_port[0] = lo_end[15:0];
+      f.address[1] = hi_end[143:16];
+      f.udp_port[1] = hi_end[15:0];
+      key = make_key(ipv6, f.address[0], f.udp_port[0], f.address[1], f.udp_port[1], no_cid, 0, direction);
+      hash = hash_key(key);
+      f.bucket = hash[9:0];
+      f.fingerprint = hash[33:10];
+      if ((f.bucket & mask) == value && !flow_state.exists(flow_tag(f.bucket, f.fingerprint)))
+        break;
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int i = 0; i < 20; i++)
+        f.dcid[d][i] = 8'($urandom);
+      f.spin[d] = 0;
+      f.square[d] = 0;
+      f.square_phase[d] = 0;
+    end
+    f.vlan_tags = vlan_tags;
+    f.square_period = 64;
+    f.spin_chance = 0;
+    f.loss_chance = 0;
+    flows.push_back(f);
+    flow_state[flow_tag(f.bucket, f.fingerprint)] = FlowAllowed;
+    return flows.size() - 1;
+  endfunction
+
+  function automatic frame_fields_t flow_fields(int index, bit direction, bit spin, bit square, bit loss,
+                                                int unsigned length);
+    frame_fields_t fields = default_fields();
+    fields.ipv6 = flows[index].ipv6;
+    fields.vlan_tags = flows[index].vlan_tags;
+    fields.src_addr = flows[index].address[direction];
+    fields.src_port = flows[index].udp_port[direction];
+    fields.dst_addr = flows[index].address[!direction];
+    fields.dst_port = flows[index].udp_port[!direction];
+    fields.quic_first = {2'b01, spin, square, loss, 3'b010};
+    for (int i = 0; i < 20; i++)
+      fields.dcid[i] = flows[index].dcid[!direction][i];
+    fields.length = length;
+    return fields;
+  endfunction
+
+  // Frames and port drivers
+
+  class frame_item;
+    byte_queue_t bytes;
+    bit tuser;
+    bit uncertain;
+    int idle_before;
+  endclass
+
+  frame_item port_queue[4][$];
+  real pace_ns[4] = '{0.0, 0.0, 0.0, 0.0};
+  real next_start[4] = '{0.0, 0.0, 0.0, 0.0};
+  bit port_busy[4] = '{0, 0, 0, 0};
+  bit idle_noise = 1;
+
+  int sent_frames[4] = '{0, 0, 0, 0};
+  int sent_records[4] = '{0, 0, 0, 0};
+  int sent_misses[4] = '{0, 0, 0, 0};
+  int uncertain_frames[4] = '{0, 0, 0, 0};
+  int records_total = 0;
+  int frames_done[4] = '{0, 0, 0, 0};
+
+  function automatic void send_frame(int p, byte_queue_t bytes, bit tuser = 0, bit uncertain = 0,
+                                     int idle_before = 0);
+    frame_item item = new;
+    item.bytes = bytes;
+    item.tuser = tuser;
+    item.uncertain = uncertain;
+    item.idle_before = idle_before;
+    port_queue[p].push_back(item);
+  endfunction
+
+  // Next packet of a flow, with the sender's square period and random spin and loss
+  function automatic byte_queue_t flow_packet(int index, bit direction, int unsigned length = 64);
+    bit loss;
+    if (flows[index].spin_chance > 0 && $urandom_range(flows[index].spin_chance - 1) == 0)
+      flows[index].spin[direction] = !flows[index].spin[direction];
+    if (flows[index].square_phase[direction] == flows[index].square_period) begin
+      flows[index].square[direction] = !flows[index].square[direction];
+      flows[index].square_phase[direction] = 0;
+    end
+    flows[index].square_phase[direction]++;
+    loss = flows[index].loss_chance > 0 && $urandom_range(flows[index].loss_chance - 1) == 0;
+    return build_frame(flow_fields(index, direction, flows[index].spin[direction],
+                                   flows[index].square[direction], loss, length));
+  endfunction
+
+  function automatic void send_packet(int p, int index, bit direction, int unsigned length = 64,
+                                      int idle_before = 0);
+    send_frame(p, flow_packet(index, direction, length), 0, 0, idle_before);
+  endfunction
+
+  // Inputs change a quarter period after the edge, so that no sampling edge races them
+  task automatic drive_beat(int p, logic [255:0] data, logic [31:0] keep, logic valid, logic last,
+                            logic user);
+    #(rx_period[p] / 4);
+    rx_tdata[p] = data;
+    rx_tkeep[p] = keep;
+    rx_tvalid[p] = valid;
+    rx_tlast[p] = last;
+    rx_tuser[p] = user;
+  endtask
+
+  task automatic drive_idle(int p);
+    if (idle_noise)
+      drive_beat(p, {8{$urandom}}, $urandom, 0, 1'($urandom), 1'($urandom));
+    else
+      drive_beat(p, '0, '0, 0, 0, 0);
+  endtask
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    initial begin
+      frame_item item;
+      drive_beat(p, '0, '0, 0, 0, 0);
+      forever begin
+        @(posedge rx_clk[p]);
+        if (port_queue[p].size() == 0 || $realtime < next_start[p]) begin
+          drive_idle(p);
+          port_busy[p] = 0;
+          continue;
+        end
+        item = port_queue[p].pop_front();
+        port_busy[p] = 1;
+        repeat (item.idle_before) begin
+          drive_idle(p);
+          @(posedge rx_clk[p]);
+        end
+        if (next_start[p] < $realtime - rx_period[p])
+          next_start[p] = $realtime;
+        next_start[p] += pace_ns[p];
+        for (int beat = 0; beat * 32 < item.bytes.size(); beat++) begin
+          logic [255:0] data;
+          logic [31:0] keep;
+          bit last;
+          last = (beat + 1) * 32 >= item.bytes.size();
+          for (int i = 0; i < 32; i++) begin
+            keep[i] = beat * 32 + i < item.bytes.size();
+            data[8*i +: 8] = keep[i] ? item.bytes[beat*32+i] : 8'($urandom);
+          end
+          drive_beat(p, data, keep, 1, last, last && item.tuser);
+          if (last)
+            frame_ended(p, item);
+          else
+            @(posedge rx_clk[p]);
+        end
+      end
+    end
+  end
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++)
+      if (port_queue[p].size() != 0 || port_busy[p])
+        return 0;
+    return 1;
+  endfunction
+
+  // Scoreboard
+
+  bit [64:0] expected[Buckets][$];
+  bit bucket_loose[Buckets];
+  bit [2:0] model_epoch = '0;
+  int rtt_tolerance = 0;
+  bit allow_event_drops = 1;
+  bit strict_event_loss = 0;
+  string first_skip = "";
+  int skipped_words = 0;
+  bit [31:0] event_drops_known = '0;
+  int words_taken = 0;
+  bit [64:0] word_log[$];
+  bit log_words = 0;
+  bit model_on = 1;
+
+  function automatic void set_loose(bit [9:0] mask, bit [9:0] value, bit loose);
+    for (int b = 0; b < Buckets; b++)
+      if ((10'(b) & mask) == value)
+        bucket_loose[b] = loose;
+  endfunction
+
+  function automatic void flush_expected();
+    for (int b = 0; b < Buckets; b++)
+      expected[b].delete();
+  endfunction
+
+  function automatic int pending_words();
+    int count = 0;
+    for (int b = 0; b < Buckets; b++)
+      count += expected[b].size();
+    return count;
+  endfunction
+
+  function automatic void push_expected(bit [9:0] bucket, word_queue_t words);
+    foreach (words[i])
+      expected[bucket].push_back({i == words.size() - 1, words[i]});
+  endfunction
+
+  // Model record at frame end; the stamp is exact while tod stands still
+  int trace_bucket = -2;
+
+  function automatic void frame_ended(int p, frame_item item);
+    parse_result_t result = parse_frame(item.bytes, item.tuser, cfg_quic_port, cfg_cid_length);
+    bit [33:0] tag = flow_tag(result.bucket, result.fingerprint);
+
+    frames_done[p]++;
+    if (trace_bucket == -1 || (result.kind == ParseRecord && trace_bucket == int'(result.bucket)))
+      $display("%0.1f ns port %0d frame %s bucket %0d fp %06h dir %0d spin %0d square %0d loss %0d stamp %06h%s",
+               $realtime, p, result.kind.name(), result.bucket, result.fingerprint, result.direction, result.spin,
+               result.square, result.loss, stamp_now(), item.uncertain ? " uncertain" : "");
+    if (item.uncertain || !rst_core_n || !rst_rx_n[p]) begin
+      uncertain_frames[p]++;
+      if (result.kind == ParseRecord && !flow_state.exists(tag))
+        flow_state[tag] = FlowOnce;
+      return;
+    end
+    sent_frames[p]++;
+    if (result.kind == ParseMiss)
+      sent_misses[p]++;
+    if (result.kind != ParseRecord)
+      return;
+    sent_records[p]++;
+    records_total++;
+    if (!flow_state.exists(tag))
+      flow_state[tag] = FlowAllowed;
+    if (model_on && !bucket_loose[result.bucket])
+      push_expected(result.bucket, table_record(result.bucket, result.fingerprint, result.direction,
+                                                result.spin, result.square, result.loss, stamp_now(),
+                                                model_epoch, 0));
+  endfunction
+
+  function automatic bit word_matches(bit [64:0] want, bit [63:0] word, bit last);
+    bit [23:0] difference;
+    if (want[64] != last || want[63:24] != word[63:24])
+      return 0;
+    if (want[63:61] != EventRtt || rtt_tolerance == 0)
+      return want[23:0] == word[23:0];
+    difference = want[23:0] - word[23:0];
+    return int'($signed(difference)) <= rtt_tolerance && int'($signed(difference)) >= -rtt_tolerance;
+  endfunction
+
+  bit op_open = 0;
+  bit [63:0] op_word = '0;
+  int square_must_be = 0;
+  int square_seen = 0;
+
+  function automatic void loose_check(bit [63:0] word, bit last);
+    bit [2:0] kind = word[63:61];
+    bit [33:0] tag = flow_tag(word[57:48], word[47:24]);
+    if (!flow_state.exists(tag)) begin
+      fail($sformatf("word for an unknown flow: %s", word_text(word)));
+      return;
+    end
+    if (flow_state[tag] == FlowForbidden)
+      fail($sformatf("word for a flow of before the reset: %s", word_text(word)));
+    if (flow_state[tag] == FlowOnce && kind != EventNew && kind != EventEvict && kind != EventExpire)
+      fail($sformatf("word other than NEW for a single-frame flow: %s", word_text(word)));
+    case (kind)
+      EventNew:
+        if (word[23:0] != 0)
+          fail($sformatf("NEW with a payload: %s", word_text(word)));
+      EventEvict:
+        if (!flow_state.exists(flow_tag(word[57:48], word[23:0])))
+          fail($sformatf("EVICT of an unknown flow: %s", word_text(word)));
+      EventRtt:
+        if (word[23])
+          fail($sformatf("RTT of 2^23 or more: %s", word_text(word)));
+      EventSquare: begin
+        if (word[23:7] != 0 || word[6:0] == 0)
+          fail($sformatf("bad SQUARE payload: %s", word_text(word)));
+        if (square_must_be != 0 && word[6:0] != 7'(square_must_be))
+          fail($sformatf("square period shortened by drops: %s", word_text(word)));
+        square_seen++;
+      end
+      EventLoss:
+        if (word[23:7] != 0 || word[6:0] == 0)
+          fail($sformatf("bad LOSS payload: %s", word_text(word)));
+      EventExpire:
+        if (word[23:5] != 0 || word[60])
+          fail($sformatf("bad EXPIRE word: %s", word_text(word)));
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void take_word(bit [63:0] word, bit last);
+    bit [9:0] bucket = word[57:48];
+    bit [2:0] kind = word[63:61];
+    bit [33:0] tag = flow_tag(bucket, word[47:24]);
+
+    words_taken++;
+    if (trace_bucket == -1 || trace_bucket == int'(bucket))
+      $display("%0.1f ns word %s last %0d", $realtime, word_text(word), last);
+    if (log_words)
+      word_log.push_back({last, word});
+
+    // Grouping of one operation's words
+    if (kind == 0 || kind == 7)
+      fail($sformatf("word of unknown type %016h", word));
+    if (op_open && (kind <= op_word[63:61] || kind < EventRtt || kind > EventLoss
+                    || word[60:24] != op_word[60:24]))
+      fail($sformatf("words of one operation out of order: %s after %s", word_text(word),
+                     word_text(op_word)));
+    if (!last && (kind < EventRtt || kind == EventLoss))
+      fail($sformatf("ev_tlast low after a word that ends its operation: %s", word_text(word)));
+    op_open = !last;
+    op_word = word;
+
+    if ((kind == EventNew || kind == EventEvict) && flow_state.exists(tag))
+      flow_news[tag] = flow_news.exists(tag) ? flow_news[tag] + 1 : 1;
+    if (flow_state.exists(tag) && flow_state[tag] == FlowOnce && flow_news.exists(tag) && flow_news[tag] > 1)
+      fail($sformatf("second entry for a single-frame flow: %s", word_text(word)));
+
+    if (bucket_loose[bucket] || !model_on) begin
+      loose_check(word, last);
+      return;
+    end
+
+    if (allow_event_drops)
+      while (expected[bucket].size() > 0 && !word_matches(expected[bucket][0], word, last)) begin
+        bit [64:0] lost;
+        if (first_skip == "")
+          first_skip = $sformatf("%s at %0.1f ns, seen %s", word_text(expected[bucket][0][63:0]), $realtime,
+                                 word_text(word));
+        do begin
+          lost = expected[bucket].pop_front();
+          skipped_words++;
+        end while (!lost[64] && expected[bucket].size() > 0);
+      end
+    if (expected[bucket].size() == 0) begin
+      fail($sformatf("unexpected word: %s last %0d", word_text(word), last));
+    end else begin
+      bit [64:0] want = expected[bucket].pop_front();
+      if (!word_matches(want, word, last))
+        fail($sformatf("word %s last %0d, expected %s last %0d", word_text(word), last,
+                       word_text(want[63:0]), want[64]));
+    end
+  endfunction
+
+  // Event port
+
+  int ready_percent = 100;
+  bit monitor_on = 0;
+  bit stall_pending = 0;
+  bit [64:0] stall_word = '0;
+  int core_reset_cycles = 0;
+  int word_run = 0;
+  int longest_word_run = 0;
+
+  always @(posedge core_clk)
+    ev_tready <= $urandom_range(99) < ready_percent;
+
+  always @(posedge core_clk) begin
+    core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles > 2 && ev_tvalid !== 1'b0 && judged)
+      fail("ev_tvalid is not 0 during the core reset");
+    if (monitor_on && rst_core_n) begin
+      if (ev_tvalid !== 1'b0 && ev_tvalid !== 1'b1)
+        fail("ev_tvalid unknown");
+      if (stall_pending && (ev_tvalid !== 1'b1 || {ev_tlast, ev_tdata} !== stall_word))
+        fail("event word changed or withdrawn before ev_tready");
+      if (ev_tvalid === 1'b1 && ev_tready) begin
+        take_word(ev_tdata, ev_tlast);
+        word_run++;
+        if (word_run > longest_word_run)
+          longest_word_run = word_run;
+      end else begin
+        word_run = 0;
+      end
+      stall_pending = ev_tvalid === 1'b1 && !ev_tready;
+      stall_word = {ev_tlast, ev_tdata};
+    end else begin
+      stall_pending = 0;
+    end
+  end
+
+  int cfg_reset_cycles = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_cycles = rst_cfg_n ? 0 : cfg_reset_cycles + 1;
+    if (cfg_reset_cycles > 2 && reg_ack !== 1'b0 && judged)
+      fail("reg_ack is not 0 during the cfg reset");
+    if (judged && scan_out !== '0)
+      fail("scan_out is not 0 outside test mode");
+  end
+
+  // Port counts
+
+  function automatic void clear_port_counts(int p);
+    sent_frames[p] = 0;
+    sent_records[p] = 0;
+    sent_misses[p] = 0;
+    uncertain_frames[p] = 0;
+  endfunction
+
+  // Resets
+
+  function automatic void core_reset_effects();
+    table_clear();
+    flush_expected();
+    cfg_defaults();
+    model_epoch = '0;
+    records_total = 0;
+    event_drops_known = '0;
+    op_open = 0;
+    foreach (flow_state[tag])
+      if (flow_state[tag] == FlowAllowed || flow_state[tag] == FlowOnce)
+        flow_state[tag] = FlowForbidden;
+  endfunction
+
+  // Helpers of the runs
+
+  bit auto_visits = 0;
+  bit tod_tick_prev = 0;
+
+  always @(posedge core_clk) begin
+    if (auto_visits && tod[cfg_age_tick] && !tod_tick_prev)
+      for (int b = 0; b < Buckets; b++)
+        if (!bucket_loose[b])
+          push_expected(10'(b), table_visit(b % 4, b / 4, 1, tod[29:6], 0, cfg_expiry_age));
+    tod_tick_prev = tod[cfg_age_tick];
+  end
+
+  function automatic void set_pace(real ns);
+    for (int p = 0; p < 4; p++)
+      pace_ns[p] = ns;
+  endfunction
+
+  function automatic void send_random(int p, int pool[$], int count, int unsigned length = 64);
+    repeat (count)
+      send_packet(p, pool[$urandom_range(pool.size() - 1)], 1'($urandom), length);
+  endfunction
+
+  // Flows of port p: bucket bits 9:8 are the port, bit 7 marks the loose half where asked
+  typedef int index_queue_t[$];
+
+  function automatic index_queue_t make_pool(int p, int count, bit loose = 0, bit use_loose_bit = 0,
+                                             bit [9:0] extra_mask = 0, bit [9:0] extra_value = 0);
+    index_queue_t pool;
+    bit [9:0] mask = 10'h300 | (use_loose_bit ? 10'h080 : 10'h000) | extra_mask;
+    bit [9:0] value = (10'(p) << 8) | (loose ? 10'h080 : 10'h000) | extra_value;
+    repeat (count)
+      pool.push_back(new_flow(mask, value));
+    return pool;
+  endfunction
+
+  function automatic void flow_behaviour(int pool[$], int spin_chance, int square_period, int loss_chance);
+    foreach (pool[i]) begin
+      flows[pool[i]].spin_chance = spin_chance;
+      flows[pool[i]].square_period = square_period;
+      flows[pool[i]].loss_chance = loss_chance;
+    end
+  endfunction
+
+  // Parse cases
+
+  typedef enum int {
+    CasePlain, CaseOptions, CaseOptionsFull, CaseWindowEdge, CaseWindowInside, CaseIpv6, CaseIpv6Tag,
+    CaseIpv6Tags, CaseTag, CaseThreeTags, CaseOtherPort, CaseTcp, CaseMoreFragments, CaseFragment,
+    CaseShortIhl, CaseVersion, CaseIpv6Extension, CaseLongHeader, CaseNoFixedBit, CaseErrorLong,
+    CaseLong, CaseErrorShort, CaseTruncatedTags, CaseShortByOne, CaseExactLength, CaseArp
+  } parse_case_t;
+
+  function automatic byte_queue_t parse_case_frame(int index, parse_case_t which, bit direction,
+                                                   ref bit tuser);
+    frame_fields_t fields = flow_fields(index, direction, 1'($urandom), 1'($urandom), 1'($urandom), 64);
+    byte_queue_t frame;
+    int unsigned quic;
+    tuser = 0;
+    case (which)
+      CaseOptions: fields.ipv4_option_words = 1;
+      CaseOptionsFull: begin
+        fields.ipv4_option_words = 10;
+        fields.length = 128;
+      end
+      CaseWindowEdge: begin
+        fields.ipv4_option_words = 10;
+        fields.vlan_tags = 2;
+        fields.length = 128;
+      end
+      CaseWindowInside: begin
+        fields.ipv4_option_words = 9;
+        fields.vlan_tags = 2;
+        fields.length = 128;
+      end
+      CaseIpv6: fields.length = 96;
+      CaseIpv6Extension: begin
+        fields.length = 96;
+        fields.protocol = 8'd0;
+      end
+      CaseIpv6Tag: begin
+        fields.vlan_tags = 1;
+        fields.vlan_tpid[0] = 16'h88A8;
+        fields.length = 100;
+      end
+      CaseIpv6Tags: begin
+        fields.vlan_tags = 2;
+        fields.vlan_tpid[0] = 16'h88A8;
+        fields.vlan_tpid[1] = 16'h8100;
+        fields.length = 100;
+      end
+      CaseTag: fields.vlan_tags = 1;
+      CaseThreeTags: begin
+        fields.vlan_tags = 2;
+        fields.ether_type = 16'h8100;
+      end
+      CaseOtherPort: begin
+        fields.src_port = 16'd53;
+        fields.dst_port = 16'd5353;
+      end
+      CaseTcp: fields.protocol = 8'd6;
+      CaseMoreFragments: fields.more_fragments = 1;
+      CaseFragment: fields.fragment_offset = 13'd185;
+      CaseLongHeader: fields.quic_first = 8'hC3;
+      CaseNoFixedBit: fields.quic_first = 8'h23;
+      CaseErrorLong: begin
+        fields.length = 1518;
+        tuser = 1;
+      end
+      CaseLong: fields.length = 1518;
+      CaseErrorShort: tuser = 1;
+      CaseTruncatedTags: begin
+        fields.vlan_tags = 2;
+        fields.ipv4_option_words = 1;
+        fields.length = 60;
+      end
+      CaseShortByOne, CaseExactLength: fields.length = 42 + cfg_cid_length + (which == CaseExactLength);
+      CaseArp: fields.ether_type = 16'h0806;
+      default: ;
+    endcase
+    frame = build_frame(fields);
+    if (which == CaseShortIhl)
+      frame[14] = 8'h44;
+    if (which == CaseVersion)
+      frame[14] = 8'h55;
+    return frame;
+  endfunction
+
+  function automatic parse_kind_t parse_case_kind(parse_case_t which);
+    case (which)
+      CasePlain, CaseOptions, CaseOptionsFull, CaseWindowInside, CaseIpv6, CaseIpv6Tag, CaseIpv6Tags, CaseTag,
+      CaseLong, CaseExactLength:
+        return ParseRecord;
+      CaseWindowEdge:
+        return (cfg_cid_length > 5) ? ParseMiss : ParseRecord;
+      CaseTruncatedTags:
+        return (cfg_cid_length > 5) ? ParseMiss : ParseRecord;
+      CaseErrorLong, CaseErrorShort, CaseShortByOne:
+        return ParseMiss;
+      default:
+        return ParseNone;
+    endcase
+  endfunction
+
+  function automatic void count_packet(ref int counts[bit [33:0]], input bit [33:0] tag);
+    counts[tag] = counts.exists(tag) ? counts[tag] + 1 : 1;
+  endfunction
+
+  // Frames around resets
+
+  int window_flows = 0;
+
+  function automatic void send_window(int p, int count);
+    repeat (count) begin
+      int index = new_flow(10'h380, (10'(p) << 8) | 10'h080);
+      flow_state[flow_tag(flows[index].bucket, flows[index].fingerprint)] = FlowOnce;
+      send_frame(p, flow_packet(index, 1'($urandom)), 0, 1);
+      window_flows++;
+    end
+  endfunction
+
+  // The frame that starts in the first cycle after an rx reset ends is cut, so it must make no record
+  function automatic void send_cut_frame(int p);
+    int index = new_flow(10'h380, (10'(p) << 8) | 10'h080);
+    flow_state[flow_tag(flows[index].bucket, flows[index].fingerprint)] = FlowForbidden;
+    next_start[p] = 0.0;
+    send_frame(p, flow_packet(index, 0, 1518), 0, 1);
+  endfunction
+
+  real last_ack_time = 0;
+
+  always @(posedge cfg_clk)
+    if (reg_req && reg_ack && rst_cfg_n)
+      last_ack_time = $realtime;
+
+  // Run sequences. They are methods of a class because Verilator copies a module task that waits into
+  // every call site, which made the bench take minutes to compile.
+  class bench_runs;
+
+    task automatic core_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic tod_set(bit [47:0] value);
+      @(negedge core_clk);
+      tod_load_value = value;
+      tod_load_request++;
+      @(posedge core_clk);
+      @(negedge core_clk);
+    endtask
+
+    // Four-phase requester
+    task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
+                              output bit completed);
+      int wait_cycles = 0;
+      completed = 0;
+      read_data = '0;
+      while (reg_busy)
+        @(posedge cfg_clk);
+      reg_busy = 1;
+      @(posedge cfg_clk);
+      while (reg_ack && rst_cfg_n && wait_cycles < 200) begin
+        @(posedge cfg_clk);
+        wait_cycles++;
+      end
+      #(cfg_period / 4);
+      reg_req = 1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      wait_cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        wait_cycles++;
+      end while (!reg_ack && rst_cfg_n && wait_cycles < 400);
+      if (reg_ack && rst_cfg_n) begin
+        read_data = reg_rdata;
+        completed = 1;
+      end else if (rst_cfg_n) begin
+        fail($sformatf("no acknowledgment for address %03h", address));
+      end
+      #(cfg_period / 4);
+      reg_req = 0;
+      wait_cycles = 0;
+      do begin
+        @(posedge cfg_clk);
+        wait_cycles++;
+      end while (reg_ack && wait_cycles < 400);
+      if (reg_ack)
+        fail($sformatf("reg_ack stays high after address %03h", address));
+      reg_busy = 0;
+    endtask
+
+    task automatic reg_read(bit [15:0] address, output bit [31:0] value);
+      bit completed;
+      reg_access(0, address, '0, value, completed);
+    endtask
+
+    task automatic reg_write(bit [15:0] address, bit [31:0] value);
+      bit [31:0] unused;
+      bit completed;
+      reg_access(1, address, value, unused, completed);
+      case (address & 16'hFFFC)
+        RegQuicPort: cfg_quic_port = value[15:0];
+        RegCidLength: cfg_cid_length = (value[3:0] > 8) ? 8 : value[3:0];
+        RegAgeTick: cfg_age_tick = (value[4:0] < 12) ? 12 : (value[4:0] > 26) ? 26 : value[4:0];
+        RegExpiryAge: cfg_expiry_age = value[6:0];
+        default: ;
+      endcase
+    endtask
+
+    task automatic reg_expect(bit [15:0] address, bit [31:0] value, string what);
+      bit [31:0] seen;
+      reg_read(address, seen);
+      if (seen !== value)
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, seen, value));
+    endtask
+
+    task automatic rx_cycles(int p, int count);
+      repeat (count)
+        case (p)
+          0: @(posedge rx_clk[0]);
+          1: @(posedge rx_clk[1]);
+          2: @(posedge rx_clk[2]);
+          default: @(posedge rx_clk[3]);
+        endcase
+    endtask
+
+    task automatic wait_ports_idle();
+      while (!ports_idle())
+        @(posedge core_clk);
+    endtask
+
+    task automatic drain(int cycles = 400);
+      int saved = ready_percent;
+      wait_ports_idle();
+      ready_percent = 100;
+      core_cycles(cycles);
+      ready_percent = saved;
+    endtask
+
+    // Every expected word that did not come out must be counted in EVENT_DROPS
+    task automatic check_drained(string what);
+      bit [31:0] event_drops;
+      int lost = skipped_words + pending_words();
+      reg_read(RegEventDrops, event_drops);
+      if (event_drops - event_drops_known != lost) begin
+        fail($sformatf("%s: %0d expected words did not come out, EVENT_DROPS rose by %0d", what, lost,
+                       event_drops - event_drops_known));
+        if (first_skip != "")
+          fail($sformatf("%s: first word passed over: %s", what, first_skip));
+        for (int b = 0; b < Buckets; b++)
+          if (expected[b].size() > 0) begin
+            fail($sformatf("%s: first word still expected: %s", what, word_text(expected[b][0][63:0])));
+            break;
+          end
+      end
+      if (event_drops != event_drops_known)
+        $display("%0.1f ns %s: %0d words lost and counted", $realtime, what, event_drops - event_drops_known);
+      if (strict_event_loss && event_drops != event_drops_known)
+        fail($sformatf("%s: EVENT_DROPS rose by %0d with ev_tready high", what, event_drops - event_drops_known));
+      event_drops_known = event_drops;
+      skipped_words = 0;
+      first_skip = "";
+      flush_expected();
+    endtask
+
+    task automatic check_port_counters(int p, string what, bit no_drops = 1);
+      bit [31:0] frames;
+      bit [31:0] quic;
+      bit [31:0] misses;
+      bit [31:0] drops;
+      bit [15:0] base = 16'h100 + 16'(p) * 16'h10;
+      core_cycles(250);
+      reg_read(base + 0, frames);
+      reg_read(base + 4, quic);
+      reg_read(base + 8, misses);
+      reg_read(base + 12, drops);
+      if (frames < sent_frames[p] || frames > sent_frames[p] + uncertain_frames[p])
+        fail($sformatf("port %0d FRAMES in %s: %0d, expected %0d to %0d", p, what, frames, sent_frames[p],
+                       sent_frames[p] + uncertain_frames[p]));
+      if (quic < sent_records[p] || quic > sent_records[p] + uncertain_frames[p])
+        fail($sformatf("port %0d QUIC in %s: %0d, expected %0d to %0d", p, what, quic, sent_records[p],
+                       sent_records[p] + uncertain_frames[p]));
+      if (misses < sent_misses[p] || misses > sent_misses[p] + uncertain_frames[p])
+        fail($sformatf("port %0d MISSES in %s: %0d, expected %0d", p, what, misses, sent_misses[p]));
+      if (no_drops && drops != 0)
+        fail($sformatf("port %0d DROPS in %s: %0d, expected 0", p, what, drops));
+    endtask
+
+    task automatic release_all(real core_ns, real rx_ns, real cfg_ns);
+      fork
+        begin
+          #(core_ns);
+          rst_core_n = 1;
+        end
+        begin
+          #(rx_ns);
+          for (int p = 0; p < 4; p++)
+            rst_rx_n[p] = 1;
+        end
+        begin
+          #(cfg_ns);
+          rst_cfg_n = 1;
+        end
+      join
+    endtask
+
+    task automatic core_reset(real length_ns, int window_frames = 0);
+      monitor_on = 0;
+      rst_core_n = 0;
+      core_reset_effects();
+      for (int p = 0; p < 4; p++)
+        send_window(p, window_frames);
+      $display("%0.1f ns rst_core_n low for %0.1f ns", $realtime, length_ns);
+      #(length_ns);
+      rst_core_n = 1;
+      @(posedge core_clk);
+      monitor_on = 1;
+    endtask
+
+    // Start of every run: all resets low from time zero for at least their minimum lengths
+    task automatic start(real core_ns = 60.0, real rx_ns = 30.0, real cfg_ns = 60.0);
+      cfg_defaults();
+      table_clear();
+      for (int b = 0; b < Buckets; b++)
+        bucket_loose[b] = 0;
+      release_all(core_ns, rx_ns, cfg_ns);
+      for (int p = 0; p < 4; p++)
+        send_cut_frame(p);
+      @(posedge core_clk);
+      monitor_on = 1;
+      judged = 1;
+      core_cycles(320);
+      reg_expect(RegId, 32'h51464D31, "identifier");
+      reg_expect(RegStatus, 32'h1, "status after reset");
+    endtask
+
+    // Aging ticks, with the whole table visited while no record is in flight
+    task automatic tick(int sweep_cycles = 1500, int step = 1, bit [3:0] banks = 4'b1111);
+      bit [47:0] period = 48'd1 << (cfg_age_tick + 1);
+      bit [47:0] low = (tod + period) & ~(period - 1);
+      bit [47:0] high = low | (48'd1 << cfg_age_tick);
+      tod_set(low);
+      core_cycles(3);
+      for (int b = 0; b < Buckets; b++)
+        if (banks[b % 4] && !bucket_loose[b])
+          push_expected(10'(b), table_visit(b % 4, b / 4, step, high[29:6], 0, cfg_expiry_age));
+      tod_set(high);
+      core_cycles(sweep_cycles);
+    endtask
+
+    task automatic quiet(int cycles = 150);
+      wait_ports_idle();
+      core_cycles(cycles);
+    endtask
+
+    // Moves tod forward while nothing is in flight, with the sweep that a tick starts
+    task automatic tod_advance(bit [47:0] delta);
+      bit [47:0] value = tod + delta;
+      if (!tod[cfg_age_tick] && value[cfg_age_tick]) begin
+        for (int b = 0; b < Buckets; b++)
+          if (!bucket_loose[b])
+            push_expected(10'(b), table_visit(b % 4, b / 4, 1, value[29:6], 0, cfg_expiry_age));
+        tod_set(value);
+        core_cycles(1500);
+      end else begin
+        tod_set(value);
+      end
+    endtask
+
+    task automatic read_records(output bit [31:0] records, output longint cycle);
+      reg_read(RegRecords, records);
+      cycle = core_cycle;
+    endtask
+
+    task automatic check_records(string what, int dropped = 0);
+      bit [31:0] records;
+      reg_read(RegRecords, records);
+      if (records != records_total - dropped)
+        fail($sformatf("%s: RECORDS %0d, expected %0d", what, records, records_total - dropped));
+    endtask
+
+    task automatic read_drops(output int total);
+      bit [31:0] drops;
+      total = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(RegDrops + 16'(p) * 16'h10, drops);
+        total += drops;
+      end
+    endtask
+
+    task automatic check_status(bit [31:0] value, string what);
+      reg_expect(RegStatus, value, what);
+    endtask
+
+    // Workload: four ports of back-to-back minimum frames to random flows
+    task automatic run_workload();
+      int pool[4][$];
+      bit [31:0] records_start;
+      bit [31:0] records_end;
+      longint cycle_start;
+      longint cycle_end;
+      int rate;
+      int drops;
+      bit [31:0] event_drops;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_loose(0, 0, 1);
+      tod_step = 1;
+      for (int p = 0; p < 4; p++) begin
+        pool[p] = make_pool(p, 1024);
+        flow_behaviour(pool[p], 8, 64, 32);
+        send_random(p, pool[p], 4100);
+      end
+      core_cycles(1500);
+      read_records(records_start, cycle_start);
+      core_cycles(17000);
+      read_records(records_end, cycle_end);
+      rate = int'((longint'(records_end - records_start) * 1000) / (cycle_end - cycle_start));
+      $display("FIGURE records_per_kcycle %0d", rate);
+      if (rate < 600)
+        fail($sformatf("%0d records per 1,000 cycles, below 600", rate));
+      drain();
+      read_drops(drops);
+      check_records("workload", drops);
+      reg_read(RegEventDrops, event_drops);
+      if (event_drops != 0)
+        fail($sformatf("EVENT_DROPS %0d with ev_tready high", event_drops));
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "workload", 0);
+      $display("%0.1f ns workload: %0d records taken, %0d dropped in the ports, %0d words", $realtime, records_end,
+               drops, words_taken);
+    endtask
+
+    // Line rate: exact events at four ports of minimum frames, nothing dropped
+    task automatic run_linerate();
+      int pool[4][$];
+      start();
+      reg_write(RegAgeTick, 26);
+      tod_step = 64;
+      rtt_tolerance = 48;
+      strict_event_loss = 1;
+      set_pace(6.72);
+      for (int p = 0; p < 4; p++) begin
+        pool[p] = make_pool(p, 48);
+        flow_behaviour(pool[p], 6, 8, 5);
+        send_random(p, pool[p], 1500);
+      end
+      drain();
+      check_drained("line rate");
+      check_records("line rate");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "line rate");
+      $display("%0.1f ns line rate: %0d records, %0d words", $realtime, records_total, words_taken);
+    endtask
+
+    // Two loaded banks at line rate, then all four ports in one bank
+    task automatic run_banks();
+      int pool[4][$];
+      int aged[$];
+      int single[4];
+      bit [31:0] records_start;
+      bit [31:0] records_end;
+      longint cycle_start;
+      longint cycle_end;
+      int rate;
+      int drops;
+      bit [31:0] status;
+
+      start();
+      reg_write(RegAgeTick, 12);
+      reg_write(RegExpiryAge, 0);
+
+      // Two banks
+      set_pace(6.72);
+      for (int p = 0; p < 4; p++) begin
+        pool[p] = make_pool(p, 24, 0, 0, 10'h003, 10'(p / 2));
+        flow_behaviour(pool[p], 6, 8, 5);
+        send_random(p, pool[p], 1100);
+      end
+      core_cycles(1000);
+      read_records(records_start, cycle_start);
+      core_cycles(4000);
+      read_records(records_end, cycle_end);
+      rate = int'((longint'(records_end - records_start) * 1000) / (cycle_end - cycle_start));
+      $display("%0.1f ns two banks: %0d records per 1,000 cycles", $realtime, rate);
+      drain();
+      check_drained("two banks");
+      check_records("two banks");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "two banks");
+
+      // Entries in banks 1 to 3 that must age while bank 0 is saturated
+      set_pace(0.0);
+      for (int bank = 1; bank < 4; bank++)
+        repeat (8) begin
+          aged.push_back(new_flow(10'h303, 10'(bank)));
+          send_packet(0, aged[$], 0);
+        end
+      quiet();
+      reg_write(RegExpiryAge, 2);
+
+      // One bank: a flow a port, all in bank 0
+      set_loose(10'h003, 10'h000, 1);
+      for (int p = 0; p < 4; p++) begin
+        single[p] = new_flow(10'h303, 10'(p) << 8);
+        flows[single[p]].square_period = 64;
+        bucket_loose[flows[single[p]].bucket] = 1;
+      end
+      square_must_be = 64;
+      set_pace(6.72);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 1800; i++)
+          send_packet(p, single[p], 1'(i % 2));
+      core_cycles(1500);
+      read_records(records_start, cycle_start);
+      tick(2500, 1, 4'b1110);
+      tick(2500, 1, 4'b1110);
+      reg_read(RegStatus, status);
+      if (status[7:4] != 4'b0001)
+        fail($sformatf("STATUS %08h with bank 0 saturated, expected bank 0 behind only", status));
+      read_records(records_end, cycle_end);
+      rate = int'((longint'(records_end - records_start) * 1000) / (cycle_end - cycle_start));
+      $display("%0.1f ns one bank: %0d records per 1,000 cycles", $realtime, rate);
+      if (rate > 501 || rate < 470)
+        fail($sformatf("one bank takes %0d records per 1,000 cycles, expected 470 to 500", rate));
+      wait_ports_idle();
+
+      // Light load after the drops: square periods must come out whole
+      set_pace(13.44);
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 600; i++)
+          send_packet(p, single[p], 1'(i % 2));
+      drain();
+      check_drained("one bank");
+      read_drops(drops);
+      if (drops == 0)
+        fail("no record dropped with four ports in one bank");
+      check_records("one bank", drops);
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "one bank", 0);
+      if (square_seen < 4)
+        fail($sformatf("only %0d SQUARE words after the saturation", square_seen));
+      $display("%0.1f ns one bank: %0d dropped, %0d SQUARE words of 64", $realtime, drops, square_seen);
+    endtask
+
+    // Registers
+    task automatic run_registers();
+      bit [31:0] value;
+
+      // Reset values
+      reg_expect(RegQuicPort, 443, "QUIC_PORT reset");
+      reg_expect(RegCidLength, 0, "CID_LENGTH reset");
+      reg_expect(RegAgeTick, 24, "AGE_TICK reset");
+      reg_expect(RegExpiryAge, 120, "EXPIRY_AGE reset");
+      reg_expect(RegRecords, 0, "RECORDS reset");
+      reg_expect(RegEventDrops, 0, "EVENT_DROPS reset");
+      reg_expect(RegDropEpoch, 0, "DROP_EPOCH reset");
+      for (int p = 0; p < 4; p++)
+        for (int r = 0; r < 4; r++)
+          reg_expect(16'h100 + 16'(p) * 16'h10 + 16'(r) * 4, 0, "port counter reset");
+
+      // Field widths and limits
+      reg_write(RegQuicPort, 32'hABCD_1F90);
+      reg_expect(RegQuicPort, 32'h1F90, "QUIC_PORT width");
+      reg_write(RegCidLength, 15);
+      reg_expect(RegCidLength, CidPrefixBytes, "CID_LENGTH above the prefix");
+      reg_write(RegCidLength, 32'hFFFF_FFF5);
+      reg_expect(RegCidLength, 5, "CID_LENGTH width");
+      reg_write(RegAgeTick, 3);
+      reg_expect(RegAgeTick, 12, "AGE_TICK below 12");
+      reg_write(RegAgeTick, 31);
+      reg_expect(RegAgeTick, 26, "AGE_TICK above 26");
+      reg_write(RegAgeTick, 19);
+      reg_expect(RegAgeTick, 19, "AGE_TICK");
+      reg_write(RegExpiryAge, 32'h0000_01FF);
+      reg_expect(RegExpiryAge, 32'h7F, "EXPIRY_AGE width");
+
+      // Read-only, unmapped and the low address bits
+      reg_write(RegId, 0);
+      reg_expect(RegId, 32'h51464D31, "write to ID");
+      reg_write(RegRecords, 32'h55);
+      reg_expect(RegRecords, 0, "write to RECORDS");
+      reg_write(16'h0024, 32'hFFFF_FFFF);
+      reg_expect(16'h0024, 0, "unmapped 024");
+      reg_expect(16'h0140, 0, "unmapped 140");
+      reg_expect(16'h0200, 0, "unmapped 200");
+      reg_expect(16'hFFFC, 0, "unmapped FFFC");
+      reg_write(16'h000B, 32'd8443);
+      reg_expect(16'h0008, 8443, "write with address bits 1:0 set");
+      reg_read(16'h000A, value);
+      if (value != 8443)
+        fail($sformatf("read with address bits 1:0 set gives %08h", value));
+      reg_write(RegQuicPort, 443);
+      reg_write(RegCidLength, 0);
+      reg_write(RegAgeTick, 26);
+      reg_write(RegExpiryAge, 120);
+    endtask
+
+    // Parse cases
+    task automatic send_parse_cases(string what, bit one_port);
+      int p = 0;
+      for (int c = 0; c <= int'(CaseArp); c++) begin
+        parse_case_t which = parse_case_t'(c);
+        bit ipv6 = which == CaseIpv6 || which == CaseIpv6Tag || which == CaseIpv6Tags
+                   || which == CaseIpv6Extension;
+        int index;
+        if (which == CaseShortByOne && cfg_cid_length == 0)
+          continue;
+        index = new_flow(10'h300, 10'(p) << 8, ipv6);
+        for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+          bit tuser;
+          bit direction = 1'($urandom);
+          byte_queue_t frame = parse_case_frame(index, which, direction, tuser);
+          parse_result_t result = parse_frame(frame, tuser, cfg_quic_port, cfg_cid_length);
+          if (result.kind != parse_case_kind(which))
+            fail($sformatf("%s: model parses case %s as %s", what, which.name(), result.kind.name()));
+          send_frame(p, frame, tuser, 0, $urandom_range(3));
+        end
+        p = one_port ? 0 : (p + 1) % 4;
+      end
+      quiet(300);
+    endtask
+
+    task automatic run_parse();
+      start();
+      run_registers();
+      set_pace(0.0);
+      send_parse_cases("prefix 0", 0);
+      reg_write(RegCidLength, CidPrefixBytes);
+      core_cycles(150);
+      send_parse_cases("full prefix", 1);
+      reg_write(RegCidLength, 0);
+      reg_write(RegQuicPort, 4433);
+      core_cycles(150);
+      send_parse_cases("port 4433", 0);
+      drain();
+      check_drained("parse");
+      check_records("parse");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "parse");
+    endtask
+
+    // Connection-ID prefix
+    task automatic run_cid();
+      int pool[$];
+      int split[$];
+      bit [23:0] entry_fp[2];
+      bit [9:0] entry_bucket[2];
+      int news;
+
+      start();
+      reg_write(RegAgeTick, 26);
+
+      // Length 0: both directions in one entry
+      for (int p = 0; p < 4; p++) begin
+        int flow_pool[$];
+        flow_pool = make_pool(p, 6);
+        flow_behaviour(flow_pool, 2, 4, 3);
+        pool = {pool, flow_pool};
+      end
+      log_words = 1;
+      for (int round = 0; round < 12; round++) begin
+        foreach (pool[i])
+          for (int d = 0; d < 2; d++)
+            send_packet(i / 6, pool[i], 1'(d));
+        quiet(120);
+        tod_advance(48'd70_000 + 48'($urandom_range(4000)));
+      end
+      drain();
+      check_drained("prefix 0");
+      news = 0;
+      foreach (word_log[i])
+        if (word_log[i][63:61] == EventNew || word_log[i][63:61] == EventEvict)
+          news++;
+      if (news != pool.size())
+        fail($sformatf("prefix 0: %0d new entries for %0d flows", news, pool.size()));
+
+      // Full length: directions split, and a stable prefix keeps its entry
+      reg_write(RegCidLength, CidPrefixBytes);
+      core_cycles(150);
+      word_log.delete();
+      repeat (6)
+        split.push_back(new_flow(10'h000, 10'h000));
+      flow_behaviour(split, 2, 4, 3);
+      for (int round = 0; round < 12; round++) begin
+        foreach (split[i])
+          for (int d = 0; d < 2; d++) begin
+            for (int k = CidPrefixBytes; k < 20; k++)
+              flows[split[i]].dcid[d][k] = 8'($urandom);
+            send_packet(0, split[i], 1'(d));
+          end
+        quiet(120);
+        tod_advance(48'd70_000 + 48'($urandom_range(4000)));
+      end
+      drain();
+      check_drained("full prefix");
+      news = 0;
+      foreach (word_log[i])
+        if (word_log[i][63:61] == EventNew || word_log[i][63:61] == EventEvict)
+          news++;
+      if (news != 2 * split.size())
+        fail($sformatf("full prefix: %0d new entries for %0d flows in two directions", news, split.size()));
+
+      // A shorter prefix ignores the bytes behind it
+      reg_write(RegCidLength, 4);
+      core_cycles(150);
+      for (int round = 0; round < 4; round++) begin
+        foreach (split[i])
+          for (int d = 0; d < 2; d++) begin
+            for (int k = 4; k < 20; k++)
+              flows[split[i]].dcid[d][k] = 8'($urandom);
+            send_packet(0, split[i], 1'(d));
+          end
+        quiet(120);
+        tod_advance(48'd70_000);
+      end
+      drain();
+      check_drained("prefix 4");
+      check_records("prefix");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "prefix");
+      log_words = 0;
+    endtask
+
+    // Event words: misses in full rows, spin edges, expiries, ev_tready high and low
+    task automatic edge_rounds(int pool[4][$], int rounds);
+      for (int round = 0; round < rounds; round++) begin
+        for (int p = 0; p < 4; p++)
+          foreach (pool[p][i])
+            for (int d = 0; d < 2; d++)
+              repeat (2)
+                send_packet(p, pool[p][i], 1'(d));
+        quiet(100);
+        tod_advance(48'd9_000 + 48'($urandom_range(3000)));
+      end
+    endtask
+
+    task automatic run_events();
+      int fill[4][$];
+      int edges[4][$];
+      int spread[4][$];
+      bit [31:0] drops_before;
+      int held;
+
+      start();
+      reg_write(RegAgeTick, 12);
+      reg_write(RegExpiryAge, 0);
+      set_pace(0.0);
+
+      // Misses in full rows: eight flows in each of two buckets a port
+      for (int p = 0; p < 4; p++)
+        for (int row = 0; row < 2; row++) begin
+          bit [9:0] bucket = (10'(p) << 8) | 10'($urandom_range(255));
+          repeat (8)
+            fill[p].push_back(new_flow(10'h3FF, bucket));
+        end
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 64; i++)
+          send_packet(p, fill[p][(i % 8) + 8 * ((i / 8) % 2)], 1'($urandom));
+      drain();
+      check_drained("full rows");
+
+      // Spin edges, square flips and loss bits in one operation
+      for (int p = 0; p < 4; p++) begin
+        edges[p] = make_pool(p, 4);
+        flow_behaviour(edges[p], 1, 1, 1);
+      end
+      edge_rounds(edges, 4);
+      drain();
+      check_drained("three words an operation");
+
+      // Expiries back to back
+      for (int p = 0; p < 4; p++) begin
+        spread[p] = make_pool(p, 60);
+        foreach (spread[p][i])
+          send_packet(p, spread[p][i], 1'($urandom));
+      end
+      quiet();
+      reg_write(RegExpiryAge, 1);
+      tick();
+      drain();
+      check_drained("expiries");
+
+      // ev_tready at random: words may be lost, and every lost word is counted
+      ready_percent = 35;
+      edge_rounds(edges, 3);
+      tick();
+      core_cycles(400);
+      ready_percent = 100;
+      core_cycles(400);
+      check_drained("ev_tready at random");
+
+      // ev_tready low: the queue fills, then whole operations are lost
+      drops_before = event_drops_known;
+      ready_percent = 0;
+      core_cycles(20);
+      edge_rounds(edges, 4);
+      tick();
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 64; i++)
+          send_packet(p, fill[p][(i % 8) + 8 * ((i / 8) % 2)], 1'($urandom));
+      quiet(300);
+      held = words_taken;
+      ready_percent = 100;
+      core_cycles(500);
+      held = words_taken - held;
+      if (held < 128)
+        fail($sformatf("only %0d words held with ev_tready low", held));
+      check_drained("ev_tready low");
+      if (event_drops_known == drops_before)
+        fail("no word lost with ev_tready low");
+
+      // Normal operation afterwards
+      edge_rounds(edges, 2);
+      drain();
+      check_drained("after the losses");
+      check_records("events");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "events");
+    endtask
+
+    // Expiry at the programmed age, and a slow flow under full load
+    task automatic run_aging();
+      int flow_set[4][$];
+      int more[4][$];
+      int background[4][$];
+      int slow;
+      int rtt_words;
+      bit [47:0] toggled;
+
+      start();
+      reg_write(RegAgeTick, 12);
+      reg_write(RegExpiryAge, 3);
+      set_pace(0.0);
+
+      // Singles and pairs in a row
+      for (int p = 0; p < 4; p++) begin
+        flow_set[p] = make_pool(p, 8);
+        for (int row = 0; row < 2; row++) begin
+          bit [9:0] bucket = (10'(p) << 8) | 10'($urandom_range(127));
+          repeat (2)
+            flow_set[p].push_back(new_flow(10'h3FF, bucket));
+        end
+        foreach (flow_set[p][i])
+          send_packet(p, flow_set[p][i], 1'($urandom));
+      end
+      quiet();
+      tick();
+      tick();
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 4; i++)
+          send_packet(p, flow_set[p][i], 1'($urandom));
+      quiet();
+      repeat (4)
+        tick();
+      drain();
+      check_drained("expiry at age 3");
+
+      // Another tod bit rising is no tick
+      for (int p = 0; p < 4; p++) begin
+        more[p] = make_pool(p, 6);
+        foreach (more[p][i])
+          send_packet(p, more[p][i], 1'($urandom));
+      end
+      quiet();
+      tick();
+      tick();
+      toggled = tod;
+      for (int i = 0; i < 6; i++) begin
+        toggled[13] = !toggled[13];
+        toggled[20] = !toggled[20];
+        tod_set(toggled);
+        core_cycles(300);
+      end
+      check_drained("tod bits other than AGE_TICK");
+
+      // A new AGE_TICK, and EXPIRY_AGE 0 keeps every entry
+      reg_write(RegAgeTick, 14);
+      reg_write(RegExpiryAge, 0);
+      repeat (3)
+        tick();
+      reg_write(RegExpiryAge, 4);
+      repeat (2)
+        tick();
+      drain();
+      check_drained("AGE_TICK 14 and EXPIRY_AGE 0");
+
+      // Slow flow among line-rate traffic, with ticks from a running tod
+      reg_write(RegAgeTick, 12);
+      reg_write(RegExpiryAge, 2);
+      slow = new_flow(10'h380, 10'h000);
+      flows[slow].spin_chance = 1;
+      for (int p = 0; p < 4; p++) begin
+        background[p] = make_pool(p, 200, 1, 1);
+        flow_behaviour(background[p], 4, 64, 16);
+      end
+      set_loose(10'h080, 10'h080, 1);
+      log_words = 1;
+      word_log.delete();
+      rtt_tolerance = 3;
+      tod_step = 1;
+      auto_visits = 1;
+      set_pace(6.72);
+      for (int round = 0; round < 6; round++) begin
+        send_packet(0, slow, 0);
+        send_packet(0, slow, 1);
+        for (int p = 0; p < 4; p++)
+          send_random(p, background[p], 740);
+        while (port_queue[0].size() > 8)
+          @(posedge core_clk);
+      end
+      drain();
+      auto_visits = 0;
+      tod_step = 0;
+      check_drained("slow flow");
+      rtt_words = 0;
+      foreach (word_log[i])
+        if (word_log[i][57:48] == flows[slow].bucket && word_log[i][47:24] == flows[slow].fingerprint
+            && word_log[i][63:61] == EventRtt)
+          rtt_words++;
+      if (rtt_words < 6)
+        fail($sformatf("slow flow gave %0d RTT samples, expected 6 or more", rtt_words));
+      $display("%0.1f ns slow flow: %0d RTT samples", $realtime, rtt_words);
+      log_words = 0;
+    endtask
+
+    // Flows joined mid-period, and spin edges more than 1.07 s apart
+    task automatic run_rtt();
+      int joined[4][$];
+      int slow_edges[4];
+      bit [47:0] wide = 48'd100_000_000;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_pace(0.0);
+
+      // Both directions join mid-period, direction 1 later than direction 0
+      for (int p = 0; p < 4; p++) begin
+        joined[p] = make_pool(p, 3);
+        foreach (joined[p][i]) begin
+          flows[joined[p][i]].square_period = 16;
+          flows[joined[p][i]].loss_chance = 4;
+          flows[joined[p][i]].spin[0] = 1;
+          flows[joined[p][i]].spin[1] = 1;
+          flows[joined[p][i]].square_phase[0] = 11 + i;
+          flows[joined[p][i]].square_phase[1] = 3 + i;
+        end
+      end
+      for (int round = 0; round < 40; round++) begin
+        for (int p = 0; p < 4; p++)
+          foreach (joined[p][i]) begin
+            if (round % 3 == 2)
+              flows[joined[p][i]].spin[0] = !flows[joined[p][i]].spin[0];
+            if (round % 4 == 1)
+              flows[joined[p][i]].spin[1] = !flows[joined[p][i]].spin[1];
+            send_packet(p, joined[p][i], 0);
+            if (round >= 6 + i)
+              send_packet(p, joined[p][i], 1);
+          end
+        quiet(100);
+        tod_advance(48'd20_000 + 48'($urandom_range(5000)));
+      end
+      drain();
+      check_drained("joined mid-period");
+
+      // Spin edges 0.1 s apart, then more than 1.07 s apart
+      for (int p = 0; p < 4; p++) begin
+        slow_edges[p] = new_flow(10'h300, 10'(p) << 8);
+        flows[slow_edges[p]].spin_chance = 1;
+        send_packet(p, slow_edges[p], 0);
+      end
+      quiet();
+      tod_advance(48'd1000);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, slow_edges[p], 0);
+      quiet();
+      tod_advance(wide);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, slow_edges[p], 0);
+      quiet();
+      repeat (9)
+        tick();
+      for (int p = 0; p < 4; p++)
+        send_packet(p, slow_edges[p], 0);
+      quiet();
+      tod_advance(wide / 2);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, slow_edges[p], 0);
+      quiet();
+      repeat (4)
+        tick();
+      tod_advance(wide / 2);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, slow_edges[p], 0);
+      drain();
+      check_drained("edges far apart");
+      check_records("rtt");
+    endtask
+
+    // Records of several ports for one bucket, close together
+    task automatic run_samebucket();
+      int packets[bit [33:0]];
+      int news[bit [33:0]];
+      int expires[bit [33:0]];
+      bit [3:0] ways_used[bit [9:0]];
+
+      start();
+      reg_write(RegAgeTick, 12);
+      reg_write(RegExpiryAge, 0);
+      set_loose(0, 0, 1);
+      set_pace(6.72);
+      log_words = 1;
+      for (int round = 0; round < 2; round++) begin
+        int shared[$];
+        int own[$];
+        bit [9:0] buckets[$];
+        word_log.delete();
+        packets.delete();
+        news.delete();
+        expires.delete();
+        ways_used.delete();
+        for (int b = 0; b < 24; b++) begin
+          bit [9:0] bucket = 10'(round * 400 + b * 13 + 5);
+          buckets.push_back(bucket);
+          shared.push_back(new_flow(10'h3FF, bucket));
+          for (int g = 0; g < 3; g++)
+            own.push_back(new_flow(10'h3FF, bucket));
+        end
+        for (int p = 0; p < 4; p++) begin
+          int idle = $urandom_range(3);
+          for (int k = 0; k < 3; k++)
+            foreach (buckets[b]) begin
+              if (k < 2) begin
+                send_frame(p, flow_packet(shared[b], 1'($urandom)), 0, 0, idle);
+                idle = 0;
+                count_packet(packets, flow_tag(buckets[b], flows[shared[b]].fingerprint));
+              end
+              if (p < 3) begin
+                send_packet(p, own[3*b+p], 1'($urandom));
+                count_packet(packets, flow_tag(buckets[b], flows[own[3*b+p]].fingerprint));
+              end
+            end
+        end
+        quiet(400);
+        reg_write(RegExpiryAge, 1);
+        repeat (4)
+          tick();
+        reg_write(RegExpiryAge, 0);
+
+        foreach (word_log[i]) begin
+          bit [33:0] tag = flow_tag(word_log[i][57:48], word_log[i][47:24]);
+          case (word_log[i][63:61])
+            EventNew: begin
+              bit [3:0] used = ways_used.exists(word_log[i][57:48]) ? ways_used[word_log[i][57:48]] : 4'b0000;
+              count_packet(news, tag);
+              if (used[word_log[i][59:58]])
+                fail($sformatf("way taken twice: %s", word_text(word_log[i][63:0])));
+              used[word_log[i][59:58]] = 1;
+              ways_used[word_log[i][57:48]] = used;
+            end
+            EventExpire: begin
+              count_packet(expires, tag);
+              if (packets.exists(tag) && word_log[i][4:0] != 5'(packets[tag]))
+                fail($sformatf("expiry counts %0d packets, %0d were sent: %s", word_log[i][4:0], packets[tag],
+                               word_text(word_log[i][63:0])));
+            end
+            default:
+              fail($sformatf("unexpected word: %s", word_text(word_log[i][63:0])));
+          endcase
+        end
+        foreach (packets[tag]) begin
+          if (!news.exists(tag) || news[tag] != 1)
+            fail($sformatf("flow %09h in bucket %0d got %0d entries", tag, tag[9:0],
+                           news.exists(tag) ? news[tag] : 0));
+          if (!expires.exists(tag) || expires[tag] != 1)
+            fail($sformatf("flow %09h in bucket %0d expired %0d times", tag, tag[9:0],
+                           expires.exists(tag) ? expires[tag] : 0));
+        end
+      end
+      log_words = 0;
+      check_records("same bucket");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "same bucket");
+    endtask
+
+    task automatic wait_port_idle(int p);
+      while (port_queue[p].size() != 0 || port_busy[p])
+        @(posedge core_clk);
+    endtask
+
+    // Resets of one rx port or of the register port in mid-traffic
+    task automatic rx_reset_in_traffic(int target, int steady[4][$], bit stop_clock);
+      for (int p = 0; p < 4; p++)
+        if (p != target)
+          send_random(p, steady[p], 300);
+      send_random(target, steady[target], 60);
+      send_window(target, 40);
+      while (port_queue[target].size() > 25)
+        @(posedge core_clk);
+      #($urandom_range(2400) * 0.001);
+      if (stop_clock) begin
+        rx_clock_stopped[target] = 1;
+        #(10.0);
+      end
+      rst_rx_n[target] = 0;
+      clear_port_counts(target);
+      if (stop_clock) begin
+        #(200.0);
+        rx_clock_stopped[target] = 0;
+      end
+      port_queue[target].delete();
+      #(20.0);
+      wait_port_idle(target);
+      rst_rx_n[target] = 1;
+      send_cut_frame(target);
+      send_random(target, steady[target], 100);
+      quiet(300);
+    endtask
+
+    task automatic cfg_reset_in_traffic(int steady[4][$]);
+      bit [31:0] value;
+      bit completed;
+      int offset = $urandom_range(8);
+      for (int p = 0; p < 4; p++)
+        send_random(p, steady[p], 150);
+      core_cycles(300);
+      fork
+        reg_access(0, RegQuicPort, 0, value, completed);
+        begin
+          @(posedge reg_req);
+          repeat (offset)
+            @(posedge cfg_clk);
+          #($urandom_range(4900) * 0.001);
+          rst_cfg_n = 0;
+          #(40.0);
+          rst_cfg_n = 1;
+        end
+      join
+      reg_expect(RegId, 32'h51464D31, "read in the first cycle after the cfg reset");
+      if (completed && value != 443)
+        fail($sformatf("read cut by the cfg reset gave %08h", value));
+      reg_expect(RegQuicPort, 443, "QUIC_PORT after the cfg reset");
+      quiet(300);
+    endtask
+
+    task automatic run_resets();
+      int steady[4][$];
+      bit [31:0] records;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_loose(10'h080, 10'h080, 1);
+      set_pace(6.72);
+      for (int p = 0; p < 4; p++) begin
+        steady[p] = make_pool(p, 24, 0, 1);
+        flow_behaviour(steady[p], 6, 8, 5);
+      end
+
+      for (int target = 0; target < 4; target++)
+        rx_reset_in_traffic(target, steady, 0);
+      rx_reset_in_traffic(2, steady, 1);
+      cfg_reset_in_traffic(steady);
+      cfg_reset_in_traffic(steady);
+
+      drain();
+      check_drained("resets");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "resets");
+      reg_read(RegRecords, records);
+      if (records < records_total || records > records_total + window_flows)
+        fail($sformatf("RECORDS %0d, expected %0d to %0d", records, records_total, records_total + window_flows));
+    endtask
+
+    // Core reset in mid-traffic and during a register access
+    task automatic run_core_reset();
+      int old_pool[4][$];
+      int after[4][$];
+      bit [31:0] value;
+      bit completed;
+      real asserted;
+      real released;
+      bit [31:0] records;
+
+      start();
+      reg_write(RegAgeTick, 20);
+      reg_write(RegExpiryAge, 100);
+      set_loose(10'h080, 10'h080, 1);
+      set_pace(6.72);
+      for (int p = 0; p < 4; p++) begin
+        old_pool[p] = make_pool(p, 24, 0, 1);
+        flow_behaviour(old_pool[p], 6, 8, 5);
+        send_random(p, old_pool[p], 150);
+      end
+      core_cycles(1200);
+
+      // Full port queues at the reset: back-to-back frames into one bank
+      wait_ports_idle();
+      set_pace(0.0);
+      for (int p = 0; p < 4; p++) begin
+        index_queue_t busy = make_pool(p, 8, 1, 1, 10'h003, 10'h000);
+        send_random(p, busy, 100);
+      end
+      core_cycles(300);
+
+      // Reset with a read held on reg_req
+      fork
+        reg_access(0, RegExpiryAge, 0, value, completed);
+        begin
+          @(posedge reg_req);
+          repeat ($urandom_range(3))
+            @(posedge cfg_clk);
+          for (int p = 0; p < 4; p++)
+            port_queue[p].delete();
+          asserted = $realtime;
+          core_reset(45.0, 90);
+          released = $realtime;
+        end
+      join
+      if (!completed)
+        fail("read held during the core reset was not completed");
+      else if (last_ack_time < asserted && value != 100)
+        fail($sformatf("read acknowledged before the core reset gave %0d", value));
+      else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released))
+        fail($sformatf("read held during the core reset gave %0d, acknowledged at %0.1f ns", value, last_ack_time));
+      quiet(400);
+      set_pace(6.72);
+      check_status(1, "after the core reset");
+      reg_read(RegDropEpoch, value);
+      model_epoch = value[2:0];
+
+      // New flows after the clear
+      for (int p = 0; p < 4; p++) begin
+        after[p] = make_pool(p, 24, 0, 1);
+        flow_behaviour(after[p], 6, 8, 5);
+        send_random(p, after[p], 300);
+      end
+      drain();
+      check_drained("after the core reset");
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "core reset", 0);
+      reg_read(RegRecords, records);
+      if (records < records_total || records > records_total + window_flows)
+        fail($sformatf("RECORDS %0d, expected %0d to %0d", records, records_total, records_total + window_flows));
+
+      // Register read and frames in the first cycle after the reset
+      for (int p = 0; p < 4; p++)
+        send_window(p, 2);
+      quiet(100);
+      monitor_on = 0;
+      rst_core_n = 0;
+      core_reset_effects();
+      #(40.0);
+      rst_core_n = 1;
+      for (int p = 0; p < 4; p++) begin
+        next_start[p] = 0.0;
+        send_window(p, 4);
+      end
+      fork
+        begin
+          @(posedge core_clk);
+          monitor_on = 1;
+        end
+      join_none
+      reg_expect(RegExpiryAge, 120, "read in the first cycle after the core reset");
+      quiet(400);
+      check_status(1, "after the second core reset");
+      reg_read(RegDropEpoch, value);
+      model_epoch = value[2:0];
+      for (int p = 0; p < 4; p++)
+        send_random(p, after[p], 50);
+      drain();
+      check_drained("after the second core reset");
+    endtask
+
+    // Minimum-length resets, alone and together, in each cycle of a transfer
+    task automatic sweep_record_transfer();
+      for (int offset = 0; offset < 10; offset++)
+        for (int kind = 0; kind < 4; kind++) begin
+          bit reset_rx = kind != 1;
+          bit reset_core = kind != 0;
+          int done = frames_done[0];
+          int check;
+          send_window(0, 1);
+          while (frames_done[0] == done)
+            @(posedge core_clk);
+          rx_cycles(0, offset);
+          #($urandom_range(2400) * 0.001);
+          if (reset_core) begin
+            monitor_on = 0;
+            rst_core_n = 0;
+            core_reset_effects();
+          end
+          if (reset_rx) begin
+            rst_rx_n[0] = 0;
+            clear_port_counts(0);
+          end
+          if (kind == 3) begin
+            for (int p = 1; p < 4; p++)
+              rst_rx_n[p] = 0;
+            rst_cfg_n = 0;
+          end
+          #(reset_core ? 40.0 : 20.0);
+          rst_core_n = 1;
+          rst_cfg_n = 1;
+          for (int p = 0; p < 4; p++) begin
+            if (!rst_rx_n[p]) begin
+              rst_rx_n[p] = 1;
+              if (p != 0)
+                clear_port_counts(p);
+              send_cut_frame(p);
+            end
+          end
+          if (reset_core) begin
+            @(posedge core_clk);
+            monitor_on = 1;
+            core_cycles(320);
+            check_status(1, $sformatf("core reset %0d cycles after a frame", offset));
+          end
+          check = new_flow(10'h380, 10'h000);
+          send_packet(0, check, 1'($urandom));
+          check = new_flow(10'h380, 10'h100);
+          send_packet(1, check, 1'($urandom));
+          quiet(200);
+        end
+    endtask
+
+    task automatic sweep_register_transfer();
+      for (int offset = 0; offset < 12; offset++)
+        for (int kind = 0; kind < 3; kind++) begin
+          bit reset_cfg = kind != 1;
+          bit reset_core = kind != 0;
+          bit [31:0] value;
+          bit completed;
+          real asserted;
+          real released;
+          bit [6:0] previous = 7'(40 + offset);
+          reg_write(RegExpiryAge, previous);
+          fork
+            reg_access(0, RegExpiryAge, 0, value, completed);
+            begin
+              @(posedge reg_req);
+              repeat (offset)
+                @(posedge cfg_clk);
+              #($urandom_range(4900) * 0.001);
+              asserted = $realtime;
+              if (reset_core) begin
+                monitor_on = 0;
+                rst_core_n = 0;
+                core_reset_effects();
+              end
+              if (reset_cfg)
+                rst_cfg_n = 0;
+              #(40.0);
+              rst_core_n = 1;
+              rst_cfg_n = 1;
+              released = $realtime;
+              @(posedge core_clk);
+              monitor_on = 1;
+            end
+          join
+          if (reset_cfg) begin
+            if (completed && value != previous)
+              fail($sformatf("read cut by the cfg reset at cycle %0d gave %0d", offset, value));
+            reg_expect(RegId, 32'h51464D31, "read in the first cycle after the cfg reset");
+          end else if (!completed) begin
+            fail($sformatf("read held during the core reset at cycle %0d was not completed", offset));
+          end else if (last_ack_time < asserted && value != previous) begin
+            fail($sformatf("read acknowledged before the core reset gave %0d", value));
+          end else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released)) begin
+            fail($sformatf("read held during the core reset at cycle %0d gave %0d at %0.1f ns", offset, value,
+                           last_ack_time));
+          end
+          if (reset_core) begin
+            core_cycles(320);
+            check_status(1, $sformatf("core reset in cycle %0d of a register access", offset));
+          end
+          reg_expect(RegExpiryAge, reset_core ? 120 : previous, "EXPIRY_AGE after the reset");
+        end
+    endtask
+
+    task automatic run_reset_sweep();
+      start(40.0, 20.0, 40.0);
+      set_loose(10'h080, 10'h080, 1);
+      set_pace(0.0);
+      sweep_record_transfer();
+      sweep_register_transfer();
+      drain();
+      check_drained("reset sweep");
+    endtask
+
+    // Run selection
+    task automatic run_test(string name);
+      case (name)
+        "workload": run_workload();
+        "linerate": run_linerate();
+        "banks": run_banks();
+        "parse": run_parse();
+        "cid": run_cid();
+        "events": run_events();
+        "aging": run_aging();
+        "rtt": run_rtt();
+        "samebucket": run_samebucket();
+        "resets": run_resets();
+        "core_reset": run_core_reset();
+        "reset_sweep": run_reset_sweep();
+        default: fail($sformatf("no run named %s", name));
+      endcase
+    endtask
+
+  endclass
+
+  bench_runs runs;
+
+  initial begin
+    longint limit_ns = 150_000;
+    hash_init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    void'($value$plusargs("trace_bucket=%d", trace_bucket));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    fork
+      begin
+        #(limit_ns * 1.0);
+        fail("watchdog");
+        finish_run();
+      end
+    join_none
+    runs = new;
+    runs.run_test(test_name);
+    finish_run();
+  end
+
+endmodule
