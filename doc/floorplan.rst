@@ -1,0 +1,355 @@
+Top floorplan
+=============
+
+The top is a column of four port partitions in the west and four columns of table SRAMs standing on
+the south edge, with the top's own logic in the channels between them. Data flows west to east. Tap
+streams enter at the west edge, cross a thin strip of input buffers into the partitions, leave each
+partition on its east edge into the arbiter, and go through the banks and the pipeline to the event
+FIFO beside the east edge. The floorplan script (``flow/top/floorplan.tcl``) finds every macro by
+query, takes the partition's size from its abstract and derives the rest, so the figures below move
+with the partition and the netlist. They are from the abstract of the first placed partition
+(47.520 by 92.880 um) and the first top netlist (23,131 cells).
+
+Sizes
+-----
+
+The partition column sets the core height. With four partitions of height 92.88 um and three
+channels of 11.88 um (44 rows, under the 12 um limit), the column is
+
+    4 x 92.88 + 3 x 11.88 = 407.16 um,
+
+which is a whole number of 0.27 um rows (1,508). The SRAM side needs less: four 84 um SRAMs, a 10.8 um
+gap and the 33.6 um event FIFO SRAM make 380.4 um, which leaves 26.8 um above the FIFO SRAM for the
+clock and reset logic under the north pins.
+
+The width is the sum of the columns, west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - holds
+   * - west strip
+     - 6.0
+     - input buffers of the tap streams and the four rx clock muxes
+   * - partitions
+     - 47.52
+     - ``u_port0`` to ``u_port3``, north to south
+   * - arbiter channel
+     - 20.0
+     - ``qfm_arbiter`` and the partitions' record and counter nets
+   * - bank 0
+     - 16.72
+     - four ``fakeram_256x128``, mirrored, pins east
+   * - logic channel A
+     - 30.0
+     - input flops of banks 0 and 1, their hold buffers, the D registers
+   * - bank 1
+     - 16.72
+     - pins west
+   * - pipeline
+     - 30.0
+     - stages C and U
+   * - bank 2
+     - 16.72
+     - mirrored, pins east
+   * - logic channel B
+     - 30.0
+     - input flops of banks 2 and 3, their hold buffers, the D registers
+   * - bank 3
+     - 16.72
+     - pins west, with the event FIFO SRAM above it
+   * - events
+     - 20.0
+     - staging queue, output register, ``tod`` inputs
+
+This adds up to 250.40 um, rounded up to whole 0.054 um sites as 250.452 um. The pipeline column
+is the one that grows with the netlist. The script widens it when the top's cell area at 35%
+starting utilization exceeds the free area. The first netlist needs 3,213 / 0.35 = 9,180 um2
+against 61,567 um2 free, so the pipeline keeps its 30 um minimum, which is set by routing between
+the two bank pairs. A margin of 2.16 um on every side gives the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 254.772 x 411.480 um
+   * - core
+     - 250.452 x 407.160 um (101,974 um2)
+   * - partition
+     - 47.520 x 92.880 um, four in a column, 11.856 to 11.904 um apart after pin alignment
+   * - table SRAM column
+     - 16.72 x 336.0 um, four, flush with the core's south edge
+   * - event FIFO SRAM
+     - 8.36 x 33.6 um, 10.8 um above bank 3, east edges flush
+   * - macro area
+     - 40,407 um2, 39.6% of the core
+   * - top cell area
+     - 3,213 um2 from synthesis, 5.2% of the area left by the macros
+
+The top is therefore set by its macros, not by its own logic. Its cells fill about a twentieth of the
+free rows, which leaves room for the clock tree, the SRAM input hold buffers and repair, and keeps the
+channels at the SRAM pins open for routing.
+
+Macros
+------
+
+Partitions and SRAMs are placed with ``place_macro``, which puts each one, mirrored or not, on the
+routing tracks, and they are then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lower left (um)
+     - orientation
+     - reason
+   * - ``u_port0``, ``u_port1``
+     - (8.160, 316.440), (8.160, 211.704)
+     - MX
+     - the abstract has ``core_clk`` at the north end of its east edge, so the northern pair is
+       flipped to bring it to the end nearest the column's middle
+   * - ``u_port2``, ``u_port3``
+     - (8.160, 106.944), (8.160, 2.160)
+     - R0
+     -
+   * - bank 0 and bank 2 SRAMs
+     - x = 75.680 and 169.120, y = 2.16 + 84 x way
+     - MY
+     - pins face logic channel A or B
+   * - bank 1 and bank 3 SRAMs
+     - x = 122.400 and 215.840, y = 2.16 + 84 x way
+     - R0
+     - pins face logic channel A or B
+   * - ``u_events.u_sram.u_macro``
+     - (224.200, 348.960)
+     - R0
+     - pins face the write side in the west
+
+Way 0 of each bank is at the south edge. The script reads the bank and way from each SRAM
+instance's name and stops if it does not find exactly sixteen table SRAMs in four banks and one FIFO
+SRAM.
+
+Rows are cut 1.08 um around every macro, which is the halo. Soft placement blockages cover the three
+channels between partitions, so that global placement leaves them to buffers and the nets that reach
+the partitions' north and south pins. Taps are placed every 25 um in each row and as end caps, which
+keeps every cell within the kit's 30 um. The 4.9 um rows of the west strip beside each partition are
+tapped by their end caps. The script checks that every row segment holds a tap and adds one where a
+segment has none.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span (um)
+     - mean pitch (um)
+   * - west, beside each partition
+     - 4 x 292: ``rxN_tdata``, ``rxN_tkeep``, ``rxN_tvalid``, ``rxN_tlast``, ``rxN_tuser``,
+       ``rx_clkN``
+     - M4
+     - 90.9 each
+     - 0.311
+   * - north, over the partition column
+     - 47: ``scan_*``, ``test_mode``, ``rst_core_n``, ``rst_rx0_n`` to ``rst_rx3_n``
+     - M5
+     - 66.5
+     - 1.42
+   * - north, over banks 0 and 1
+     - 85: ``reg_*``, ``cfg_clk``, ``rst_cfg_n``
+     - M5
+     - 70.4
+     - 0.83
+   * - north, over the pipeline
+     - 2: ``core_clk``, ``test_clk``
+     - M5
+     - 12.0
+     -
+   * - east, beside the FIFO SRAM
+     - 67: ``ev_*``
+     - M4
+     - 33.6
+     - 0.50
+   * - east, below it
+     - 48: ``tod``
+     - M4
+     - 176.8
+     - 3.68
+   * - south
+     - 0
+     -
+     -
+     -
+
+Pins are kept two tracks apart, which is 0.096 um on both M4 and M5. The densest span, the west edge
+beside a partition, uses a third of its slots, so each tap stream can run straight to its partition.
+The script stops if a port matches none of these groups.
+
+Power grid
+----------
+
+The top's grid continues the partitions' M5 and M6 straps and adds a mesh on M7 to M9 that the bumps
+feed (``flow/top/pdn.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS spacing (um)
+     - pitch of a pair (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 4.32
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 8.64
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.6
+     - 10.0
+   * - M9
+     - vertical
+     - 1.6
+     - 1.6
+     - 10.0
+
+The partitions block M1 to M6, so the top's rails and M5 and M6 straps stop at their halo. Each
+partition brings its own M5 and M6 grid with M6 straps every 5.4 um as its supply pins, and the top's
+M7 straps cross them, about four of each net over a partition, with vias at every crossing. The table
+SRAMs have their supplies on M4 across the whole macro, and the top's M5 straps, four of each net
+over an SRAM, land on them. Vias above M6 get a cut pitch of 0.078 um (V6, V7) and 0.114 um (V8),
+because pdngen's default arrays break the cut spacing there.
+
+Bumps stand on a 50 um grid for each supply, VDD and VSS offset by 25 um in both directions, with the
+array centred on the die, which gives 40 bumps of each. A bump's 16 um pad covers two M9 straps of its
+net, and each strap under a pad is a source point at the pad's centre. ``pdn.tcl`` writes the points
+as ``power.sources`` entries to ``build/qfm_top/reports/3_pdn/power_sources.toml``.
+
+IR drop estimate
+~~~~~~~~~~~~~~~~
+
+The top's share of the static drop is 1.5% of the supply, 10.5 mV at the typical 0.70 V, on each of
+VDD and VSS. The estimate below is ours and rests on typical power with a default activity of 0.1, so
+it is a guide until sign-off's own analysis runs on the routed top.
+
+Power. A placed partition draws 14.3 mW at TT before its clock tree, which we round up to 20 mW with
+the tree, 4.5 W/mm2 over its 4,414 um2. The top's own logic is taken at 25 mW by the same ratio of
+cells, and the seventeen SRAMs at 3 mW each, so the block draws about 80 + 25 + 51 = 156 mW, or
+1.5 W/mm2 on average over the die.
+
+Spreading from a bump. The M8 and M9 straps of one net are 1.6 um wide every 10 um, at about
+0.36 ohm a square, so the mesh behaves as a sheet of 0.36 x 10 / 1.6 = 2.25 ohm a square for each
+net. A bump feeds a 50 um cell, whose equivalent radius is 28 um, through points spread over an 8 um
+radius, and the drop at the cell's edge is about
+
+    I / (2 pi) x 2.25 x (ln(28 / 8) - 1/2) = 0.27 ohm x I.
+
+Over a partition the current density is 4.5 / 0.70 = 6.5 A/mm2, so a bump cell carries 16 mA and
+drops 4.4 mV. The straps below the mesh add little, because each one collects current only over
+half its pitch before it meets the layer above. Over a partition only the top's M7 is in the path
+(0.6 mV), and elsewhere M7, M6, M5 and the rails add 0.9 mV together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - current a bump
+     - estimated drop
+     - of 0.70 V
+   * - over a partition (the top's grid only)
+     - 16 mA
+     - 5.0 mV
+     - 0.71%
+   * - over the SRAMs and the top's logic
+     - 5.3 mA
+     - 2.3 mV
+     - 0.33%
+
+Both are inside the 1.5%, and the partition's own 0.5% comes on top of the first.
+
+Partition abstract
+------------------
+
+The top places the partition from an abstract of the placed partition (``flow/top/abstract.tcl``,
+``make abstract-port``). The LEF comes from ``write_abstract_lef`` with every layer that the partition
+uses blocked whole. The Liberty views come from ``write_timing_model``, one corner a session (SS, TT,
+FF), from the partition's functional SDC without its driving cell, because a driving cell on the
+clock port is counted into every arc and a second corner in the session leaks its clock-to-output
+into the first. The partition has no clock tree yet, so its arcs assume ideal clocks, and every top
+figure that passes through a partition is an estimate until the abstract is written from the routed
+partition.
+
+Placement
+---------
+
+``flow/top/place.tcl`` gates each partition's scan outputs with ``test_mode`` on their way to the
+top's ``scan_out[0]`` to ``scan_out[15]``, places the cells globally (timing and routability driven,
+target density 0.6), stitches the top's own four chains (``scan_in[16]`` to ``[19]``, three on
+``core_clk`` and one on ``cfg_clk``), buffers every port, repairs slew and capacitance, and legalizes.
+``buffer_ports`` leaves out ports that are constant under the functional case analysis, so
+``test_mode``, ``scan_en`` and ``scan_out`` get their buffers by ``insert_buffer``. The stage stops on
+a macro that has moved, left the core or overlaps another, on an instance without a supply, and on an
+unconstrained endpoint.
+
+The first placement, with ideal clocks and the functional SDC at SS, gave the figures below. They
+rest on the partition abstract and on the typical-only SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - ``core_clk``
+     - -90.5
+     - -5,289.7
+     - 157
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1,327.3
+     - 0
+     - 0
+   * - ``cfg_clk``
+     - 2,256.9
+     - 0
+     - 0
+   * - crossings and resets (``set_max_delay``)
+     - 20.9
+     - 0
+     - 0
+
+The ``core_clk`` misses are logic depth inside the pipeline, for example from the C stage's time
+register through the RTT compare into ``event_valid``, not wire: the same endpoints fail by about
+100 ps before placement. The placed top has 25,392 cells (3,863 um2), and cells, taps and macros
+fill 44.0% of the core. Most of the top's logic sits in the pipeline column and along the pin edges
+of the banks, and the arbiter channel and the space above the SRAMs stay sparse. A trial global
+route of this placement on M2 to M7, with the kit's layer adjustment of 0.25, had no overflow and
+used 7% of the routing resources (M3 12%, M6 10%).
+
+``scan_en`` (6,007 loads) and the ``core_clk`` root (3,335 loads) are still single nets after this
+stage. ``repair_design`` skips ``scan_en`` because it is constant in the functional mode, so its
+buffer tree has to come from a repair under the shift constraints.

@@ -1,0 +1,25 @@
+# Partition abstract for the top, one corner a session
+
+source flow/common/open.tcl
+
+set corner $::env(CORNERS)
+set abstract_dir $::env(ABSTRACT_DIR)
+file mkdir $abstract_dir
+
+if {[llength $corner] != 1} {
+    error "abstract: one corner a session, got $corner"
+}
+if {![info exists ::env(NO_DRIVING_CELL)]} {
+    error "abstract: the views need the partition's SDC without its driving cell"
+}
+
+estimate_parasitics -placement
+write_timing_model -library_name qfm_port_$corner -cell_name qfm_port \
+    $abstract_dir/qfm_port_$corner.lib
+
+# Layout view
+# Layers that the partition uses are blocked whole, so the top routes over
+# it on M7 only and its M5 and M6 straps stop at the halo.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/qfm_port.lef
+}
