@@ -34,3 +34,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - -
      - -
      - 2,465
+   * - `top-place <top-place.rst>`_
+     - ``qfm_top``
+     - placement
+     - -90.6 (core)
+     - -5,290
+     - -
+     - 0 (trial global route)
+     - -
+     - 3,861

@@ -1,0 +1,67 @@
+# Twinflower-QFM
+
+Twinflower-QFM is the four-port QUIC flow monitor of a visibility chip, in ASAP7 at a 1.0 GHz core
+clock. Each of four port partitions (`qfm_port`) parses its 100GbE receive tap in the tap's recovered
+clock, builds a direction-free key for every QUIC 1-RTT packet and hands a 42-bit record to the core
+clock. The top (`qfm_top`) takes the records round-robin into a read-modify-write pipeline over a
+four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
+loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
+
+<img src="runs/top-place.png" alt="placed top level" width="240">
+
+The placed top (run `top-place`): four partitions in the west column, the four SRAM columns of the
+table flush with the south edge, and the event FIFO above bank 3.
+
+## Status
+
+The design is **not signed off**. The RTL, testbench, models and both levels through placement are in
+place. The layout after placement and the full `signoff run` are open. RTL freeze has not been declared.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +114.9 ps, top -90.5 ps (placed, ideal clocks) | `port-place`, `top-place` |
+| rx clock, setup at SS | 402.83 MHz | partition +746.5 ps | `port-place` |
+| throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
+| cells, partition | 24,000 planned | 13,270 logic cells at synthesis | `port-synth-cid` |
+| cells, top of its own | 16,000 planned | 21,532 logic cells at synthesis | `top-place` |
+| SLVT share | <= 35% of cells | partition 1.9%, top 1.6% (placed) | `port-place`, `top-place` |
+| core_clk insertion | <= 595 ps through the hierarchy, <= 350 ps in a partition | not measured on a routed layout | |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | not measured on a routed layout | |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | not measured on a routed layout | |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | not measured | |
+
+## Running it
+
+The landing check is `make ci` (what `.ci/run` calls). It runs the sign-off command's function checks
+on the RTL, takes the partition through placement with its stage checks, holds the placed partition to
+the floorplan and scan targets, shows each of the project's own checks failing on a bad input, and runs
+`signoff run --early` on both levels. It closes with a line `ci: N passed, N failed`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the landing check |
+| `make port`, `make top` | each level through placement (`build/qfm_port`, `build/qfm_top`) |
+| `make model` | the Murphi models of the crossings and the pipeline (installs `rumur`) |
+| `make sim-four-state`, `make sim-scan` | the four-state reset check and the scan shift check |
+| `make signoff-own` | flat timing, clock insertion and skew, hold-buffer area, SLVT share |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS signs a level off. Our own scripts in `tests/` cover only the targets it does not measure
+(see `doc/signoff.rst`). The flow uses Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for layout pictures, and `rumur` for the
+models, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Documents
+
+| document | content |
+|---|---|
+| `doc/spec.rst` | the specification: structure, pipeline, clocks, resets, floorplan and budgets |
+| `doc/interface.rst` | what is seen at the ports and registers, complete enough to verify from |
+| `doc/design_review.rst` | the review findings with their fixes and covering tests |
+| `doc/floorplan.rst` | the top's floorplan with its sizes derived |
+| `doc/verification.rst` | the testbench and its runs |
+| `doc/test.rst` | scan and the four-state check |
+| `doc/signoff.rst` | the project's own checks beside the sign-off command |
+| `runs/runs.rst` | the table of runs and a record of each |
