@@ -736,7 +736,8 @@ module qfm_tb;
         fields.length = 128;
       end
       CaseWindowInside: begin
-        fields.ipv4_option_words = 9;
+        // Put the last byte of a full prefix within the window's last four bytes, whatever the prefix.
+        fields.ipv4_option_words = (53 - CidPrefixBytes) / 4 - 2;
         fields.vlan_tags = 2;
         fields.length = 128;
       end
@@ -909,7 +910,7 @@ module qfm_tb;
       reg_access(1, address, value, unused, completed);
       case (address & 16'hFFFC)
         RegQuicPort: cfg_quic_port = value[15:0];
-        RegCidLength: cfg_cid_length = (value[3:0] > 8) ? 8 : value[3:0];
+        RegCidLength: cfg_cid_length = (value[3:0] > CidPrefixBytes) ? CidPrefixBytes : value[3:0];
         RegAgeTick: cfg_age_tick = (value[4:0] < 12) ? 12 : (value[4:0] > 26) ? 26 : value[4:0];
         RegExpiryAge: cfg_expiry_age = value[6:0];
         default: ;
