@@ -345,8 +345,8 @@ Pipeline
      - bank mux
      - the 512 bits of the row that was read
    * - C
-     - forward, compare four fingerprints, pick the hit or the victim
-     - the chosen row and way
+     - forward, compare four fingerprints, pick the hit or the victim, test the age of each spin edge
+     - the chosen row and way, and which edges are stale
    * - U
      - update the way, form the events
      - U: the updated row, its bank and row number

@@ -13,18 +13,17 @@ module qfm_age_scan (
   output logic        clear_write,
   output logic [7:0]  clear_row,
 
-  input  logic        visit_taken,
-  input  logic [1:0]  visit_bank,
+  input  logic [3:0]  visit_grant,
   output logic [3:0]  visit_pending,
   output logic [31:0] visit_row,
   output logic [11:0] visit_step,
   output logic [3:0]  bank_behind
 );
 
-  logic       tick_sample;
-  logic       tick_previous;
-  logic       tick;
-  logic [3:0] tick_select;
+  logic        tick_sample;
+  logic        tick_previous;
+  logic        tick;
+  logic [14:0] tick_select;
 
   logic [3:0] running;
   logic [7:0] row [4];
@@ -48,11 +47,12 @@ module qfm_age_scan (
   assign clear_write = clear_active && reset_n;
 
   // Tick
-  // AGE_TICK is held within 12 to 26, so only that slice of tod reaches the mux.
-  assign tick_select = 4'(age_tick - 5'd12);
-
+  // AGE_TICK is held within 12 to 26, so only that slice of tod reaches the mux. The select is
+  // decoded into a register because tod arrives late in the cycle, which delays a new AGE_TICK
+  // by one cycle.
   always_ff @(posedge clk) begin
-    tick_sample <= tick_source[tick_select];
+    tick_select <= 15'(1 << (age_tick - 5'd12));
+    tick_sample <= (tick_source & tick_select) != 15'd0;
     tick_previous <= tick_sample;
   end
 
@@ -64,7 +64,7 @@ module qfm_age_scan (
     logic       last;
     logic [2:0] owed_now;
 
-    assign visited = visit_taken && visit_bank == 2'(bank);
+    assign visited = visit_grant[bank];
     assign last = visited && row[bank] == 8'd255;
     assign owed_now = (tick && running[bank] && owed[bank] != 3'd7) ? owed[bank] + 3'd1 : owed[bank];
 

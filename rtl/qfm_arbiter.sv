@@ -12,20 +12,17 @@ module qfm_arbiter (
   input  logic [167:0] head_data,
   output logic [3:0]   head_pop,
 
-  input  logic         write_valid,
-  input  logic [1:0]   write_bank,
+  input  logic [3:0]   write_next,
 
   input  logic [3:0]   visit_pending,
   input  logic [31:0]  visit_row,
   input  logic [11:0]  visit_step,
   input  logic [3:0]   bank_behind,
-  output logic         visit_taken,
-  output logic [1:0]   visit_bank,
+  output logic [3:0]   visit_grant,
 
   input  logic [23:0]  time_now,
 
-  output logic         read_valid,
-  output logic [1:0]   read_bank,
+  output logic [3:0]   read_select,
   output logic [7:0]   read_row,
 
   output logic         op_valid,
@@ -46,98 +43,119 @@ module qfm_arbiter (
   output logic [2:0]   drop_epoch
 );
 
+  // First request after the last grant, both one-hot
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] last);
+    logic [3:0] grant;
+    logic       taken;
+
+    grant = 4'd0;
+    for (int from = 0; from < 4; from++) begin
+      taken = 1'b0;
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (last[from] && request[(from + offset) % 4] && !taken) begin
+          grant[(from + offset) % 4] = 1'b1;
+        end
+        taken = taken || request[(from + offset) % 4];
+      end
+    end
+    return grant;
+  endfunction
+
   logic [3:0]  read_last;
-  logic [3:0]  read_before;
+  logic [3:0]  bank_free;
+  logic [3:0]  bank_preferred;
   logic [3:0]  granted_last;
-  logic [1:0]  last_port;
-  logic [1:0]  last_visit;
+  logic [3:0]  last_port;
+  logic [3:0]  last_visit;
   logic [2:0]  epoch;
 
-  logic [3:0]  bank_free;
   logic [3:0]  eligible;
   logic [3:0]  preferred;
-  logic [3:0]  candidates;
+  logic [3:0]  port_grant;
   logic        record_grant;
-  logic [1:0]  record_port;
-  logic [3:0]  visit_request;
-  logic        visit_grant;
-  logic [1:0]  visit_choice;
+  logic [3:0]  visit_choice;
+  logic        visit_any;
   logic [41:0] record;
-  logic [2:0]  next_epoch;
+  logic [3:0]  has_drops;
+  logic        drops_seen;
+  logic [7:0]  visit_row_chosen;
 
-  // Bank and port gaps
+  // Head eligibility
+  // The heads come late from the partitions, so the per-bank terms are registered a cycle ahead
+  // and each head only picks its bank's bit. A bank read two cycles ago took no read last cycle,
+  // so its preferred bit needs no read term.
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_free[bank] = !read_last[bank] && !(write_valid && write_bank == 2'(bank));
-    end
     for (int port = 0; port < 4; port++) begin
       eligible[port] = head_valid[port] && !granted_last[port] && !clear_active
                        && bank_free[head_data[42*port +: 2]];
-      preferred[port] = eligible[port] && read_before[head_data[42*port +: 2]];
+      preferred[port] = head_valid[port] && !granted_last[port] && !clear_active
+                        && bank_preferred[head_data[42*port +: 2]];
+      has_drops[port] = head_data[42*port + 38 +: 4] != 4'd0;
     end
-    candidates = (preferred != 4'd0) ? preferred : eligible;
   end
 
   // Round-robin over ports
-  always_comb begin
-    record_grant = 1'b0;
-    record_port = last_port;
-    for (int offset = 1; offset <= 4; offset++) begin
-      if (!record_grant && candidates[2'(32'(last_port) + offset)]) begin
-        record_grant = 1'b1;
-        record_port = 2'(32'(last_port) + offset);
-      end
-    end
-  end
+  assign port_grant = (preferred != 4'd0) ? round_robin(preferred, last_port)
+                                          : round_robin(eligible, last_port);
+  assign record_grant = eligible != 4'd0;
 
   // Round-robin over banks for visits
+  // The choice uses registered state only, and a record grant cancels it at the end.
+  assign visit_choice = round_robin(visit_pending & bank_free & {4{!clear_active}}, last_visit);
+  assign visit_any = visit_choice != 4'd0;
+  assign visit_grant = record_grant ? 4'd0 : visit_choice;
+
+  // Record and row muxes
   always_comb begin
-    visit_request = visit_pending & bank_free & {4{!clear_active}};
-    visit_grant = 1'b0;
-    visit_choice = last_visit;
-    for (int offset = 1; offset <= 4; offset++) begin
-      if (!record_grant && !visit_grant && visit_request[2'(32'(last_visit) + offset)]) begin
-        visit_grant = 1'b1;
-        visit_choice = 2'(32'(last_visit) + offset);
-      end
+    record = 42'd0;
+    for (int port = 0; port < 4; port++) begin
+      record = record | ({42{port_grant[port]}} & head_data[42*port +: 42]);
+    end
+    visit_row_chosen = 8'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      visit_row_chosen = visit_row_chosen | ({8{visit_choice[bank]}} & visit_row[8*bank +: 8]);
     end
   end
 
-  assign record = head_data[42*record_port +: 42];
-  assign next_epoch = (record[41:38] != 4'd0) ? epoch + 3'd1 : epoch;
+  assign drops_seen = (port_grant & has_drops) != 4'd0;
 
   // Grants
   always_comb begin
-    head_pop = 4'd0;
-    head_pop[record_port] = record_grant;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_select[bank] = visit_grant[bank];
+      for (int port = 0; port < 4; port++) begin
+        if (port_grant[port] && head_data[42*port +: 2] == 2'(bank)) begin
+          read_select[bank] = 1'b1;
+        end
+      end
+    end
   end
 
-  assign visit_taken = visit_grant;
-  assign visit_bank = visit_choice;
-  assign read_valid = record_grant || visit_grant;
-  assign read_bank = record_grant ? record[1:0] : visit_choice;
-  assign read_row = record_grant ? record[9:2] : visit_row[8*visit_choice +: 8];
+  assign head_pop = port_grant;
+  assign read_row = record_grant ? record[9:2] : visit_row_chosen;
 
   // History
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_last <= 4'd0;
-      read_before <= 4'd0;
+      bank_free <= 4'hf;
+      bank_preferred <= 4'd0;
       granted_last <= 4'd0;
-      last_port <= 2'd3;
-      last_visit <= 2'd3;
+      last_port <= 4'b1000;
+      last_visit <= 4'b1000;
       epoch <= 3'd0;
     end else begin
-      read_last <= read_valid ? 4'(1 << read_bank) : 4'd0;
-      read_before <= read_last;
-      granted_last <= head_pop;
+      read_last <= read_select;
+      bank_free <= ~read_select & ~write_next;
+      bank_preferred <= read_last & ~write_next;
+      granted_last <= port_grant;
       if (record_grant) begin
-        last_port <= record_port;
-        epoch <= next_epoch;
+        last_port <= port_grant;
       end
-      if (visit_grant) begin
-        last_visit <= visit_choice;
+      if (visit_grant != 4'd0) begin
+        last_visit <= visit_grant;
       end
+      epoch <= epoch + 3'(drops_seen);
     end
   end
 
@@ -146,10 +164,10 @@ module qfm_arbiter (
     if (!reset_n) begin
       op_valid <= 1'b0;
     end else begin
-      op_valid <= read_valid;
+      op_valid <= record_grant || visit_any;
     end
     op_visit <= !record_grant;
-    op_bank <= read_bank;
+    op_bank <= {read_select[3] || read_select[2], read_select[3] || read_select[1]};
     op_row <= read_row;
     op_fingerprint <= record[33:10];
     op_direction <= record[34];
@@ -157,9 +175,12 @@ module qfm_arbiter (
     op_square <= record[36];
     op_loss <= record[37];
     op_time <= time_now;
-    op_epoch <= next_epoch;
-    op_behind <= bank_behind[read_bank];
-    op_step <= visit_step[3*visit_choice +: 3];
+    op_epoch <= epoch + 3'(drops_seen);
+    op_behind <= (read_select & bank_behind) != 4'd0;
+    op_step <= ({3{visit_choice[0]}} & visit_step[2:0])
+               | ({3{visit_choice[1]}} & visit_step[5:3])
+               | ({3{visit_choice[2]}} & visit_step[8:6])
+               | ({3{visit_choice[3]}} & visit_step[11:9]);
   end
 
   assign record_taken = record_grant;

@@ -30,7 +30,9 @@ module qfm_event_fifo (
 
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
-  logic [7:0]  fifo_count;
+  (* keep *) logic [7:0] read_pointer_next;
+  logic        fifo_empty;
+  logic        fifo_full;
   logic        read_start;
   logic        read_held;
   logic        take;
@@ -85,8 +87,9 @@ module qfm_event_fifo (
   end
 
   // Staging pop into the SRAM
-  assign fifo_count = write_pointer - read_pointer;
-  assign pop = stage_count != 4'd0 && fifo_count != 8'd128;
+  assign fifo_empty = write_pointer == read_pointer;
+  assign fifo_full = write_pointer == {!read_pointer[7], read_pointer[6:0]};
+  assign pop = stage_count != 4'd0 && !fifo_full;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -112,9 +115,12 @@ module qfm_event_fifo (
   );
 
   // Read side
+  // The increment is kept as a net of its own. ABC sees ev_tready at time zero, and without the
+  // keep it puts the late read_start at the head of the carry chain.
+  assign read_pointer_next = read_pointer + 8'd1;
   assign take = ev_tvalid && ev_tready;
   assign load_output = read_held && (!ev_tvalid || take);
-  assign read_start = fifo_count != 8'd0 && (!read_held || load_output);
+  assign read_start = !fifo_empty && (!read_held || load_output);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -123,7 +129,9 @@ module qfm_event_fifo (
       ev_tvalid <= 1'b0;
       ev_tlast <= 1'b0;
     end else begin
-      read_pointer <= read_pointer + 8'(read_start);
+      if (read_start) begin
+        read_pointer <= read_pointer_next;
+      end
       read_held <= read_start || (read_held && !load_output);
       ev_tvalid <= load_output || (ev_tvalid && !take);
       if (load_output) begin

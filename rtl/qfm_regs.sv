@@ -38,6 +38,8 @@ module qfm_regs (
   logic [31:0] read_value;
   logic [31:0] records;
   logic [31:0] event_drops;
+  logic        records_added;
+  logic [1:0]  drops_added;
 
   qfm_sync #(.WIDTH(1)) u_request_sync (
     .clk      (clk),
@@ -117,13 +119,19 @@ module qfm_regs (
   end
 
   // Counters
+  // The increments come late from the arbiter and the event queue, so we register them first and
+  // each count lands one cycle after its event.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      records_added <= 1'b0;
+      drops_added <= 2'd0;
       records <= 32'd0;
       event_drops <= 32'd0;
     end else begin
-      records <= records + 32'(record_taken);
-      event_drops <= event_drops + 32'(words_lost);
+      records_added <= record_taken;
+      drops_added <= words_lost;
+      records <= records + 32'(records_added);
+      event_drops <= event_drops + 32'(drops_added);
     end
   end
 

@@ -30,8 +30,7 @@ module qfm_table_pipe (
   output logic [3:0]    bank_write_valid,
   output logic [7:0]    bank_write_row,
   output logic [511:0]  bank_write_data,
-  output logic          write_valid,
-  output logic [1:0]    write_bank,
+  output logic [3:0]    write_next,
 
   output logic [2:0]    event_valid,
   output logic [191:0]  event_word
@@ -173,6 +172,7 @@ module qfm_table_pipe (
   logic [511:0] c_data;
   logic         c_hit;
   logic [1:0]   c_way;
+  logic [1:0]   c_edge_stale [4];
 
   // U, S and W registers (operations in S, in W and just written)
   // The W register keeps only the row, because its match is taken from the S register a cycle early.
@@ -290,17 +290,22 @@ module qfm_table_pipe (
     c_data <= forward_data;
     c_hit <= found[2];
     c_way <= found[1:0];
+    for (int way = 0; way < 4; way++) begin
+      c_edge_stale[way][0] <= stale(d_time, forward_data[128*way + Direction0 + EdgeTop -: 24]);
+      c_edge_stale[way][1] <= stale(d_time, forward_data[128*way + Direction1 + EdgeTop -: 24]);
+    end
   end
 
-  // Stage U, age of every spin edge in the row
-  // Both the visit and the RTT test need these, and taking them from every way in parallel keeps
-  // the subtraction ahead of the way mux.
-  logic [1:0] edge_stale [4];
+  // Stage U, RTT interval
+  // The stale test of every edge is registered in C, since the visit and the RTT test both need it
+  // late in U. The interval is taken from every edge of the row, which keeps the subtraction ahead
+  // of the way and direction muxes.
+  logic [22:0] edge_interval [4][2];
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      edge_stale[way][0] = stale(c_time, c_data[128*way + Direction0 + EdgeTop -: 24]);
-      edge_stale[way][1] = stale(c_time, c_data[128*way + Direction1 + EdgeTop -: 24]);
+      edge_interval[way][0] = 23'(c_time - c_data[128*way + Direction0 + EdgeTop -: 24]);
+      edge_interval[way][1] = 23'(c_time - c_data[128*way + Direction1 + EdgeTop -: 24]);
     end
   end
 
@@ -341,7 +346,7 @@ module qfm_table_pipe (
 
     state = c_direction ? way_base[Direction1 +: 43] : way_base[Direction0 +: 43];
     seen = way_base[Seen0 + 32'(c_direction)];
-    interval = 23'(c_time - state[EdgeTop -: 24]);
+    interval = edge_interval[c_way][c_direction];
     rtt_event = 1'b0;
     square_event = 1'b0;
     square_count = state[CountTop -: 7];
@@ -354,7 +359,7 @@ module qfm_table_pipe (
     end else begin
       // Spin
       if (c_spin != state[Spin]) begin
-        rtt_event = state[SpinArmed] && !edge_stale[c_way][c_direction] && !c_behind;
+        rtt_event = state[SpinArmed] && !c_edge_stale[c_way][c_direction] && !c_behind;
         state[Spin] = c_spin;
         state[SpinArmed] = 1'b1;
         state[EdgeTop -: 24] = c_time;
@@ -415,10 +420,10 @@ module qfm_table_pipe (
       expire[way] = entry[Valid] && c_expire_on && entry[AgeTop -: 7] >= c_expire_min;
       if (entry[Valid]) begin
         entry[AgeTop -: 7] = age_sum[7] ? 7'd127 : age_sum[6:0];
-        if (c_behind || edge_stale[way][0]) begin
+        if (c_behind || c_edge_stale[way][0]) begin
           entry[Direction0 + SpinArmed] = 1'b0;
         end
-        if (c_behind || edge_stale[way][1]) begin
+        if (c_behind || c_edge_stale[way][1]) begin
           entry[Direction1 + SpinArmed] = 1'b0;
         end
       end
@@ -493,8 +498,12 @@ module qfm_table_pipe (
 
   assign bank_write_row = clear_write ? clear_row : u_row;
   assign bank_write_data = clear_write ? 512'd0 : u_data;
-  assign write_valid = u_valid;
-  assign write_bank = u_bank;
+  // Banks that S loads in the next cycle, for the arbiter's registered bank masks
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_next[bank] = c_valid && c_bank == 2'(bank);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -84,14 +84,11 @@ module qfm_top (
   logic [31:0]   visit_row;
   logic [11:0]   visit_step;
   logic [3:0]    bank_behind;
-  logic          visit_taken;
-  logic [1:0]    visit_bank;
+  logic [3:0]    visit_grant;
 
-  logic          read_valid;
-  logic [1:0]    read_bank;
+  logic [3:0]    read_select;
   logic [7:0]    read_row;
-  logic          write_valid;
-  logic [1:0]    write_bank;
+  logic [3:0]    write_next;
   logic [3:0]    bank_write_valid;
   logic [7:0]    bank_write_row;
   logic [511:0]  bank_write_data;
@@ -292,17 +289,14 @@ module qfm_top (
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_pop       (head_pop),
-    .write_valid    (write_valid),
-    .write_bank     (write_bank),
+    .write_next     (write_next),
     .visit_pending  (visit_pending),
     .visit_row      (visit_row),
     .visit_step     (visit_step),
     .bank_behind    (bank_behind),
-    .visit_taken    (visit_taken),
-    .visit_bank     (visit_bank),
+    .visit_grant    (visit_grant),
     .time_now       (tod[29:6]),
-    .read_valid     (read_valid),
-    .read_bank      (read_bank),
+    .read_select    (read_select),
     .read_row       (read_row),
     .op_valid       (op_valid),
     .op_visit       (op_visit),
@@ -330,8 +324,7 @@ module qfm_top (
     .clear_active  (clear_active),
     .clear_write   (clear_write),
     .clear_row     (clear_row),
-    .visit_taken   (visit_taken),
-    .visit_bank    (visit_bank),
+    .visit_grant   (visit_grant),
     .visit_pending (visit_pending),
     .visit_row     (visit_row),
     .visit_step    (visit_step),
@@ -343,7 +336,7 @@ module qfm_top (
   qfm_table_bank u_bank0 (
     .clk         (core_clock),
     .scan_en     (scan_en),
-    .read_valid  (read_valid && read_bank == 2'd0),
+    .read_valid  (read_select[0]),
     .read_row    (read_row),
     .write_valid (bank_write_valid[0]),
     .write_row   (bank_write_row),
@@ -354,7 +347,7 @@ module qfm_top (
   qfm_table_bank u_bank1 (
     .clk         (core_clock),
     .scan_en     (scan_en),
-    .read_valid  (read_valid && read_bank == 2'd1),
+    .read_valid  (read_select[1]),
     .read_row    (read_row),
     .write_valid (bank_write_valid[1]),
     .write_row   (bank_write_row),
@@ -365,7 +358,7 @@ module qfm_top (
   qfm_table_bank u_bank2 (
     .clk         (core_clock),
     .scan_en     (scan_en),
-    .read_valid  (read_valid && read_bank == 2'd2),
+    .read_valid  (read_select[2]),
     .read_row    (read_row),
     .write_valid (bank_write_valid[2]),
     .write_row   (bank_write_row),
@@ -376,7 +369,7 @@ module qfm_top (
   qfm_table_bank u_bank3 (
     .clk         (core_clock),
     .scan_en     (scan_en),
-    .read_valid  (read_valid && read_bank == 2'd3),
+    .read_valid  (read_select[3]),
     .read_row    (read_row),
     .write_valid (bank_write_valid[3]),
     .write_row   (bank_write_row),
@@ -408,8 +401,7 @@ module qfm_top (
     .bank_write_valid (bank_write_valid),
     .bank_write_row   (bank_write_row),
     .bank_write_data  (bank_write_data),
-    .write_valid      (write_valid),
-    .write_bank       (write_bank),
+    .write_next       (write_next),
     .event_valid      (event_valid),
     .event_word       (event_word)
   );

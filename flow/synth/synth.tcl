@@ -62,7 +62,13 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $buffer_cell"
 puts $handle "set_load 3.9"
 close $handle
-set abc_args [list -D $period -constr $constraints]
+# ABC times each path from flop output to flop input at zero, without the
+# clock-to-output, setup, uncertainty, 5% derate or wires. At 1 GHz in SS
+# these take about 300 ps (70 + 30 + 30 + 45 + about 125 of wire and
+# placement buffers), so ABC gets 70% of the period. Given the whole period
+# it recovers area by turning adders and comparators into ripple chains.
+set abc_delay [expr {round(0.7 * $period)}]
+set abc_args [list -D $abc_delay -constr $constraints]
 foreach lib $libs(SS) {
     lappend abc_args -liberty $lib
 }
