@@ -43,3 +43,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0 (trial global route)
      - -
      - 3,861
+   * - `top-place-timing <top-place-timing.rst>`_
+     - ``qfm_top``
+     - placement
+     - +14.2 (core)
+     - 0
+     - +22.1 (ideal clocks)
+     - -
+     - -
+     - 3,976

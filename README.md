@@ -19,7 +19,7 @@ place. The layout after placement and the full `signoff run` are open. RTL freez
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +114.9 ps, top -90.5 ps (placed, ideal clocks) | `port-place`, `top-place` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +114.9 ps, top +14.2 ps (placed, ideal clocks) | `port-place`, `top-place-timing` |
 | rx clock, setup at SS | 402.83 MHz | partition +746.5 ps | `port-place` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
 | cells, partition | 24,000 planned | 13,270 logic cells at synthesis | `port-synth-cid` |
