@@ -14,7 +14,8 @@ table at once, and the words it forms are queued under its bucket. An event word
 ``ev_tdata`` must match the head of its bucket's queue, with ``ev_tlast`` on the last word of each
 operation. Checking per bucket removes the free order between ports, as long as one bucket is fed by one
 port at a time. For this reason each port gets its own buckets (bits 9:8 of the bucket index) in every
-run that compares words exactly.
+run that compares words exactly. Where ``CID_LENGTH`` puts connection-ID bytes into the key, the bench
+draws the ID bytes again until the record falls in its port's buckets.
 
 The model stamps a record with the ``tod`` seen at the frame's end. Most runs hold ``tod`` still while
 frames are in flight and move it only when the ports and the pipeline are idle, so stamps are exact. The
@@ -30,7 +31,11 @@ not appear after it at all.
 Words that the model expects and that do not come out must add up to the rise of ``EVENT_DROPS`` at the
 next quiet point. With ``ev_tready`` high and less than one word a cycle offered, that rise must be
 zero. The port counters, ``RECORDS`` and ``STATUS`` are read at quiet points and compared with the
-bench's own counts.
+bench's own counts. On the register port, ``reg_rdata`` must not change while ``reg_ack`` stays high
+after a read.
+
+In test mode the tap drivers and the event checker follow ``test_clk`` instead of ``rx_clkN`` and
+``core_clk``, and the model is used as in functional mode.
 
 Running it
 ----------
@@ -39,7 +44,7 @@ The sign-off tool builds the bench with Verilator and runs each entry of the ``p
 ``design.json``; ``signoff run signoff/qfm_top.toml --only design,bench`` does both. A run passes
 when its last line is ``BENCH PASS``. ``+trace_bucket=N`` prints every record and word of bucket N
 (``-1`` for all), and ``+error_limit=N`` raises the number of errors printed. The reset sweep starts
-from a random state (``+verilator+rand+reset+2``). The twelve runs take about 8 s together.
+from a random state (``+verilator+rand+reset+2``). The twelve runs take about 10 s together.
 
 Runs
 ----
@@ -68,32 +73,44 @@ Runs
        bank 0 behind and banks 1 to 3 expiring on time; every square period after the drops reports 64
      - review 2 and 10, drop epoch
    * - ``parse``
-     - register map checks, then 26 frame cases on every port with ``CID_LENGTH`` 0 and 12 and with
-       ``QUIC_PORT`` 4433
+     - register map checks, then 29 frame cases, each on every port, with ``CID_LENGTH`` 0 and 12 and
+       with ``QUIC_PORT`` 4433; then, for ``CID_LENGTH`` 0 to 3 and each of the 13 QUIC header
+       offsets, frames that end exactly at the prefix or one byte short of it, with the rest of the
+       frame on the lanes that ``tkeep`` leaves out
      - reset values, field widths and limits, read-only and unmapped addresses; record, miss or nothing
        for each case; ``FRAMES``, ``QUIC`` and ``MISSES``
-     - parse rules, review 8
+     - parse rules, wrong IP versions behind zero to two tags, header fields in the third beat of
+       frames longer than 96 bytes, a frame that ends in each lane of its last beat, review 8
    * - ``cid``
-     - both directions of 24 flows with ``CID_LENGTH`` 0; then 6 flows at 12 and 4 with the bytes behind
-       the prefix changing on every packet
+     - both directions of 24 flows with ``CID_LENGTH`` 0; then 8 flows with random IDs, two on each
+       port, at 12 and 4 with the bytes behind the prefix changing on every packet
      - one entry a flow at 0, two at 12 (one a direction), hits for a stable prefix
      - review 4
    * - ``events``
-     - misses in full rows, operations with RTT, SQUARE and LOSS together, expiries back to back, with
+     - misses in full rows, also after refreshes between ticks have aged the ways apart; a refresh of
+       way 0 and a miss in one full row sent on two ports at nearly the same time; operations with
+       RTT, SQUARE and LOSS together; square periods of 140 packets; expiries back to back; with
        ``ev_tready`` high, at random and held low
-     - every word against the model, whole operations lost, ``EVENT_DROPS`` equal to the lost words, at
-       least 128 words held with ``ev_tready`` low
-     - review 1
+     - every word against the model (the victim is the oldest way, the lowest among equals, also when
+       the miss reads a row still in the pipeline), a ``SQUARE`` of 127, whole operations lost,
+       ``EVENT_DROPS`` equal to the lost words, at least 128 words held with ``ev_tready`` low
+     - review 1, victim choice
    * - ``aging``
-     - ticks with ``EXPIRY_AGE`` 3, a refresh between ticks, other ``tod`` bits toggling, ``AGE_TICK``
-       14, ``EXPIRY_AGE`` 0; then a slow flow among line-rate traffic with a running ``tod``
-     - expiry at the programmed age, one way a visit, no tick from other bits; the slow flow keeps its
-       entry and gives its RTT samples
-     - review 2
+     - ticks with ``EXPIRY_AGE`` 3 over flows that include rows 0 to 31 and row 255 of every bank, a
+       refresh between ticks, other ``tod`` bits toggling, ``AGE_TICK`` 14, ``EXPIRY_AGE`` 0; bursts
+       of eight ticks that take ages past 127, then ``EXPIRY_AGE`` 127; then a slow flow among
+       line-rate traffic with a running ``tod``
+     - expiry at the programmed age in every row, one way a visit, no tick from other bits; owed ticks
+       added by the next sweep, ages held at 127, ``STATUS`` clear after the bursts; the slow flow
+       keeps its entry and gives its RTT samples
+     - review 2, owed ticks
    * - ``rtt``
      - flows whose directions join mid-period at different times; spin edges 0.1 s apart, then more
-       than 1.07 s apart with every tick, then 0.05 s apart
-     - first edge and first flip only arm; no RTT after 1.07 s; words against the model
+       than 1.07 s apart with every tick, then 0.05 s apart; then, in every way and direction, an edge
+       whose time has bit 11 set, visits 320 units before and 64 units after it is 2^23 units old, and
+       edges 100 units short of 2^23 and after the 24-bit time wraps
+     - first edge and first flip only arm; no RTT after 1.07 s; an edge stays armed through a visit 320
+       units short of 2^23 units and is disarmed by one 64 units past; words against the model
      - review 3, spin range
    * - ``samebucket``
      - 48 buckets, each with one flow sent by all four ports and three flows sent by one port each, at
@@ -102,10 +119,12 @@ Runs
      - review 11, records that meet in one bucket
    * - ``resets``
      - each ``rst_rxN_n`` alone in mid-traffic, one with its clock stopped, and ``rst_cfg_n`` alone
-       during a register read; a frame and a request in the first cycle after each
+       during a register read; a frame and a request in the first cycle after each; then all resets,
+       ``test_mode`` high with ``scan_en`` low, and frames on every port with the functional clocks
+       still running
      - the cut frame makes no record, the next one does; other ports exact; no stale acknowledgment;
-       counters of the reset port cleared
-     - review 6 and 8, resets alone
+       counters of the reset port cleared; in test mode every word against the model
+     - review 6 and 8, resets alone, clock muxes and reset bypass in test mode
    * - ``core_reset``
      - ``rst_core_n`` alone with full port queues and a register read held on ``reg_req``; a second
        reset with a read and frames in the first cycle after it
@@ -114,11 +133,14 @@ Runs
      - review 6 and 7
    * - ``reset_sweep``
      - from a random start, minimum-length resets (rx alone, core alone, both, all) in each of ten
-       ``rx_clk`` cycles after a frame, and cfg, core or both in each of twelve ``cfg_clk`` cycles of a
-       register read
+       ``rx_clk`` cycles after a frame, on each port in turn; cfg, core or both in each of twelve
+       ``cfg_clk`` cycles of a register read, with a read or a write as the next request; a core
+       reset while ``reg_ack`` is high and ``reg_req`` is held for 12 more cycles, for a read and a
+       write
      - recovery after each (a new record gives its word, ``STATUS``, register values), no stale
-       acknowledgment
-     - minimum reset lengths, resets in a crossing
+       acknowledgment; the held access completes, with the value from before the reset or the
+       repeated access
+     - minimum reset lengths, resets in a crossing, the cases found by the crossing model
 
 Known misses
 ------------

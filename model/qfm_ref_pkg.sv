@@ -195,10 +195,15 @@ package qfm_ref_pkg;
 
   // Parse rules
 
-  function automatic bit [127:0] take_bytes(byte_queue_t frame, int unsigned offset, int count);
+  // Bytes beyond the frame's length read as 0, whatever the lanes with tkeep low carry
+  function automatic bit [7:0] frame_byte(const ref byte_queue_t frame, input int unsigned offset);
+    return (offset < frame.size()) ? frame[offset] : 8'h00;
+  endfunction
+
+  function automatic bit [127:0] take_bytes(const ref byte_queue_t frame, input int unsigned offset, int count);
     bit [127:0] value = '0;
     for (int i = 0; i < count; i++)
-      value = {value[119:0], frame[offset+i]};
+      value = {value[119:0], frame_byte(frame, offset + i)};
     return value;
   endfunction
 
@@ -240,19 +245,20 @@ package qfm_ref_pkg;
 
     // IPv4 or IPv6
     if (ether_type == 16'h0800) begin
-      bit [7:0] version_ihl = frame[offset];
+      bit [7:0] version_ihl = frame_byte(frame, offset);
       bit [15:0] fragment = 16'(take_bytes(frame, offset + 6, 2));
       ipv6 = 0;
       if (version_ihl[7:4] != 4'd4 || version_ihl[3:0] < 4'd5)
         return result;
-      if (frame[offset+9] != 8'd17 || fragment[13] || fragment[12:0] != 0)
+      if (frame_byte(frame, offset + 9) != 8'd17 || fragment[13] || fragment[12:0] != 0)
         return result;
       src_addr[31:0] = 32'(take_bytes(frame, offset + 12, 4));
       dst_addr[31:0] = 32'(take_bytes(frame, offset + 16, 4));
       udp_start = offset + 4 * version_ihl[3:0];
     end else if (ether_type == 16'h86DD) begin
+      bit [7:0] version_class = frame_byte(frame, offset);
       ipv6 = 1;
-      if (frame[offset][7:4] != 4'd6 || frame[offset+6] != 8'd17)
+      if (version_class[7:4] != 4'd6 || frame_byte(frame, offset + 6) != 8'd17)
         return result;
       src_addr = take_bytes(frame, offset + 8, 16);
       dst_addr = take_bytes(frame, offset + 24, 16);
@@ -268,7 +274,7 @@ package qfm_ref_pkg;
       return result;
     quic = udp_start + 8;
     result.quic_offset = quic;
-    first = frame[quic];
+    first = frame_byte(frame, quic);
     if (first[7] != 1'b0 || first[6] != 1'b1)
       return result;
 
@@ -279,7 +285,7 @@ package qfm_ref_pkg;
     end
 
     foreach (cid[k])
-      cid[k] = (k < cid_length) ? frame[quic+1+k] : 8'h00;
+      cid[k] = (k < cid_length) ? frame_byte(frame, quic + 1 + k) : 8'h00;
     result.key = make_key(ipv6, src_addr, src_port, dst_addr, dst_port, cid, cid_length,
                           result.direction);
     {result.fingerprint, result.bucket} = hash_key(result.key);

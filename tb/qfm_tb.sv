@@ -303,6 +303,7 @@ module qfm_tb;
 
   class frame_item;
     byte_queue_t bytes;
+    byte_queue_t tail;
     bit tuser;
     bit uncertain;
     int idle_before;
@@ -354,7 +355,7 @@ module qfm_tb;
   // Inputs change a quarter period after the edge, so that no sampling edge races them
   task automatic drive_beat(int p, logic [255:0] data, logic [31:0] keep, logic valid, logic last,
                             logic user);
-    #(rx_period[p] / 4);
+    #((test_mode ? test_period : rx_period[p]) / 4);
     rx_tdata[p] = data;
     rx_tkeep[p] = keep;
     rx_tvalid[p] = valid;
@@ -374,7 +375,10 @@ module qfm_tb;
       frame_item item;
       drive_beat(p, '0, '0, 0, 0, 0);
       forever begin
-        @(posedge rx_clk[p]);
+        if (test_mode)
+          @(posedge test_clk);
+        else
+          @(posedge rx_clk[p]);
         if (port_queue[p].size() == 0 || $realtime < next_start[p]) begin
           drive_idle(p);
           port_busy[p] = 0;
@@ -384,7 +388,10 @@ module qfm_tb;
         port_busy[p] = 1;
         repeat (item.idle_before) begin
           drive_idle(p);
-          @(posedge rx_clk[p]);
+          if (test_mode)
+            @(posedge test_clk);
+          else
+            @(posedge rx_clk[p]);
         end
         if (next_start[p] < $realtime - rx_period[p])
           next_start[p] = $realtime;
@@ -395,12 +402,21 @@ module qfm_tb;
           bit last;
           last = (beat + 1) * 32 >= item.bytes.size();
           for (int i = 0; i < 32; i++) begin
-            keep[i] = beat * 32 + i < item.bytes.size();
-            data[8*i +: 8] = keep[i] ? item.bytes[beat*32+i] : 8'($urandom);
+            int beyond;
+            beyond = beat * 32 + i - item.bytes.size();
+            keep[i] = beyond < 0;
+            if (keep[i])
+              data[8*i +: 8] = item.bytes[beat*32+i];
+            else if (beyond < item.tail.size())
+              data[8*i +: 8] = item.tail[beyond];
+            else
+              data[8*i +: 8] = 8'($urandom);
           end
           drive_beat(p, data, keep, 1, last, last && item.tuser);
           if (last)
             frame_ended(p, item);
+          else if (test_mode)
+            @(posedge test_clk);
           else
             @(posedge rx_clk[p]);
         end
@@ -607,7 +623,16 @@ module qfm_tb;
   always @(posedge core_clk)
     ev_tready <= $urandom_range(99) < ready_percent;
 
-  always @(posedge core_clk) begin
+  // The event port runs on test_clk in test mode
+  always @(posedge core_clk)
+    if (!test_mode)
+      event_port_cycle();
+
+  always @(posedge test_clk)
+    if (test_mode)
+      event_port_cycle();
+
+  function automatic void event_port_cycle();
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
     if (core_reset_cycles > 2 && ev_tvalid !== 1'b0 && judged)
       fail("ev_tvalid is not 0 during the core reset");
@@ -629,7 +654,7 @@ module qfm_tb;
     end else begin
       stall_pending = 0;
     end
-  end
+  endfunction
 
   int cfg_reset_cycles = 0;
 
@@ -637,7 +662,7 @@ module qfm_tb;
     cfg_reset_cycles = rst_cfg_n ? 0 : cfg_reset_cycles + 1;
     if (cfg_reset_cycles > 2 && reg_ack !== 1'b0 && judged)
       fail("reg_ack is not 0 during the cfg reset");
-    if (judged && scan_out !== '0)
+    if (judged && !test_mode && scan_out !== '0)
       fail("scan_out is not 0 outside test mode");
   end
 
@@ -715,11 +740,16 @@ module qfm_tb;
     CasePlain, CaseOptions, CaseOptionsFull, CaseWindowEdge, CaseWindowInside, CaseIpv6, CaseIpv6Tag,
     CaseIpv6Tags, CaseTag, CaseThreeTags, CaseOtherPort, CaseTcp, CaseMoreFragments, CaseFragment,
     CaseShortIhl, CaseVersion, CaseIpv6Extension, CaseLongHeader, CaseNoFixedBit, CaseErrorLong,
-    CaseLong, CaseErrorShort, CaseTruncatedTags, CaseShortByOne, CaseExactLength, CaseArp
+    CaseLong, CaseErrorShort, CaseTruncatedTags, CaseShortByOne, CaseExactLength, CaseVersionTag,
+    CaseVersionTags, CaseIpv6Version, CaseArp
   } parse_case_t;
 
+  // Wrong IP versions, each one bit away from the right one (4 for IPv4, 6 for IPv6)
+  bit [3:0] wrong_ipv4_version[4] = '{4'h0, 4'hC, 4'h6, 4'h5};
+  bit [3:0] wrong_ipv6_version[4] = '{4'h2, 4'hE, 4'h4, 4'h7};
+
   function automatic byte_queue_t parse_case_frame(int index, parse_case_t which, bit direction,
-                                                   ref bit tuser);
+                                                   ref bit tuser, input int variant = 0);
     frame_fields_t fields = flow_fields(index, direction, 1'($urandom), 1'($urandom), 1'($urandom), 64);
     byte_queue_t frame;
     int unsigned quic;
@@ -783,6 +813,12 @@ module qfm_tb;
         fields.length = 60;
       end
       CaseShortByOne, CaseExactLength: fields.length = 42 + cfg_cid_length + (which == CaseExactLength);
+      CaseVersionTag: fields.vlan_tags = 1;
+      CaseVersionTags: fields.vlan_tags = 2;
+      CaseIpv6Version: begin
+        fields.vlan_tags = 1;
+        fields.length = 100;
+      end
       CaseArp: fields.ether_type = 16'h0806;
       default: ;
     endcase
@@ -790,7 +826,13 @@ module qfm_tb;
     if (which == CaseShortIhl)
       frame[14] = 8'h44;
     if (which == CaseVersion)
-      frame[14] = 8'h55;
+      frame[14] = {wrong_ipv4_version[variant % 4], 4'h5};
+    if (which == CaseVersionTag)
+      frame[18] = {wrong_ipv4_version[variant % 4], 4'h5};
+    if (which == CaseVersionTags)
+      frame[22] = {wrong_ipv4_version[variant % 4], 4'h5};
+    if (which == CaseIpv6Version)
+      frame[18][7:4] = wrong_ipv6_version[variant % 4];
     return frame;
   endfunction
 
@@ -837,6 +879,20 @@ module qfm_tb;
 
   real last_ack_time = 0;
 
+  // Read data holds while reg_ack stays high, and falls of reg_ack under a held request are counted
+  bit ack_before = 0;
+  bit [31:0] rdata_before = '0;
+  int ack_falls = 0;
+
+  always @(posedge cfg_clk) begin
+    if (judged && !test_mode && rst_cfg_n && reg_ack && ack_before && !reg_we && reg_rdata !== rdata_before)
+      fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", rdata_before, reg_rdata));
+    if (reg_req && ack_before && !reg_ack)
+      ack_falls++;
+    ack_before = reg_ack === 1'b1 && rst_cfg_n;
+    rdata_before = reg_rdata;
+  end
+
   always @(posedge cfg_clk)
     if (reg_req && reg_ack && rst_cfg_n)
       last_ack_time = $realtime;
@@ -859,7 +915,7 @@ module qfm_tb;
 
     // Four-phase requester
     task automatic reg_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] read_data,
-                              output bit completed);
+                              output bit completed, input int hold_cycles = 0);
       int wait_cycles = 0;
       completed = 0;
       read_data = '0;
@@ -887,6 +943,21 @@ module qfm_tb;
       end else if (rst_cfg_n) begin
         fail($sformatf("no acknowledgment for address %03h", address));
       end
+
+      // Held past the acknowledgment, until reg_ack is high again at the end
+      if (completed && hold_cycles > 0) begin
+        repeat (hold_cycles)
+          @(posedge cfg_clk);
+        wait_cycles = 0;
+        while (!reg_ack && wait_cycles < 400) begin
+          @(posedge cfg_clk);
+          wait_cycles++;
+        end
+        if (!reg_ack)
+          fail($sformatf("reg_ack does not return for the held request to %03h", address));
+        read_data = reg_rdata;
+      end
+
       #(cfg_period / 4);
       reg_req = 0;
       wait_cycles = 0;
@@ -1045,17 +1116,39 @@ module qfm_tb;
     endtask
 
     // Aging ticks, with the whole table visited while no record is in flight
-    task automatic tick(int sweep_cycles = 1500, int step = 1, bit [3:0] banks = 4'b1111);
-      bit [47:0] period = 48'd1 << (cfg_age_tick + 1);
-      bit [47:0] low = (tod + period) & ~(period - 1);
-      bit [47:0] high = low | (48'd1 << cfg_age_tick);
-      tod_set(low);
+    task automatic tick_at(bit [47:0] high, int sweep_cycles = 1500, int step = 1, bit [3:0] banks = 4'b1111);
+      tod_set(high & ~(48'd1 << cfg_age_tick));
       core_cycles(3);
       for (int b = 0; b < Buckets; b++)
         if (banks[b % 4] && !bucket_loose[b])
           push_expected(10'(b), table_visit(b % 4, b / 4, step, high[29:6], 0, cfg_expiry_age));
       tod_set(high);
       core_cycles(sweep_cycles);
+    endtask
+
+    task automatic tick(int sweep_cycles = 1500, int step = 1, bit [3:0] banks = 4'b1111);
+      bit [47:0] period = 48'd1 << (cfg_age_tick + 1);
+      bit [47:0] low = (tod + period) & ~(period - 1);
+      tick_at(low | (48'd1 << cfg_age_tick), sweep_cycles, step, banks);
+    endtask
+
+    // A tick, then seven more while its sweep runs. The bank owes them and runs behind, and its next sweep
+    // adds all seven. A sweep takes about 1,030 cycles with no traffic.
+    task automatic tick_burst();
+      bit [47:0] period = 48'd1 << (cfg_age_tick + 1);
+      bit [47:0] high;
+      repeat (8) begin
+        bit [47:0] low = (tod + period) & ~(period - 1);
+        high = low | (48'd1 << cfg_age_tick);
+        tod_set(low);
+        tod_set(high);
+      end
+      for (int b = 0; b < Buckets; b++)
+        if (!bucket_loose[b]) begin
+          push_expected(10'(b), table_visit(b % 4, b / 4, 1, high[29:6], 1, cfg_expiry_age));
+          push_expected(10'(b), table_visit(b % 4, b / 4, 7, high[29:6], 1, cfg_expiry_age));
+        end
+      core_cycles(2400);
     endtask
 
     task automatic quiet(int cycles = 150);
@@ -1307,49 +1400,133 @@ module qfm_tb;
       reg_write(RegExpiryAge, 120);
     endtask
 
-    // Parse cases
-    task automatic send_parse_cases(string what, bit one_port);
-      int p = 0;
+    // A parse case on port p. Where the key holds connection-ID bytes, they are drawn again until the
+    // record falls in the port's own buckets.
+    function automatic byte_queue_t port_case_frame(int p, int index, parse_case_t which, bit direction,
+                                                    int variant, ref bit tuser);
+      byte_queue_t frame;
+      for (int tries = 0; tries < 400; tries++) begin
+        parse_result_t result;
+        frame = parse_case_frame(index, which, direction, tuser, variant);
+        result = parse_frame(frame, tuser, cfg_quic_port, cfg_cid_length);
+        if (result.kind != ParseRecord || result.bucket[9:8] == 2'(p))
+          return frame;
+        for (int k = 0; k < CidPrefixBytes; k++)
+          flows[index].dcid[!direction][k] = 8'($urandom);
+      end
+      fail($sformatf("no connection ID puts case %s in the buckets of port %0d", which.name(), p));
+      return frame;
+    endfunction
+
+    // Parse cases, each on every port
+    task automatic send_parse_cases(string what);
       for (int c = 0; c <= int'(CaseArp); c++) begin
         parse_case_t which = parse_case_t'(c);
         bit ipv6 = which == CaseIpv6 || which == CaseIpv6Tag || which == CaseIpv6Tags
-                   || which == CaseIpv6Extension;
-        int index;
+                   || which == CaseIpv6Extension || which == CaseIpv6Version;
         if (which == CaseShortByOne && cfg_cid_length == 0)
           continue;
-        index = new_flow(10'h300, 10'(p) << 8, ipv6);
-        for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
-          bit tuser;
-          bit direction = 1'($urandom);
-          byte_queue_t frame = parse_case_frame(index, which, direction, tuser);
-          parse_result_t result = parse_frame(frame, tuser, cfg_quic_port, cfg_cid_length);
-          if (result.kind != parse_case_kind(which))
-            fail($sformatf("%s: model parses case %s as %s", what, which.name(), result.kind.name()));
-          send_frame(p, frame, tuser, 0, $urandom_range(3));
+        for (int p = 0; p < 4; p++) begin
+          int index = new_flow(10'h300, 10'(p) << 8, ipv6);
+          for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+            bit tuser;
+            bit direction = 1'($urandom);
+            byte_queue_t frame = port_case_frame(p, index, which, direction, repeat_count + p, tuser);
+            parse_result_t result = parse_frame(frame, tuser, cfg_quic_port, cfg_cid_length);
+            if (result.kind != parse_case_kind(which))
+              fail($sformatf("%s: model parses case %s as %s", what, which.name(), result.kind.name()));
+            send_frame(p, frame, tuser, 0, $urandom_range(3));
+          end
         end
-        p = one_port ? 0 : (p + 1) % 4;
       end
       quiet(300);
+    endtask
+
+    // Fields whose record, if the frame makes one, falls in the buckets of port p
+    function automatic frame_fields_t fields_for_port(int p, frame_fields_t fields);
+      for (int tries = 0; tries < 400; tries++) begin
+        parse_result_t result = parse_frame(build_frame(fields), 0, cfg_quic_port, cfg_cid_length);
+        if (result.kind != ParseRecord || result.bucket[9:8] == 2'(p))
+          return fields;
+        for (int k = 0; k < CidPrefixBytes; k++)
+          fields.dcid[k] = 8'($urandom);
+      end
+      fail($sformatf("no connection ID puts a frame in the buckets of port %0d", p));
+      return fields;
+    endfunction
+
+    // Frames that end exactly at the prefix or one byte short of it. The lanes after the end carry the
+    // rest of the frame with tkeep low, and the prefix ends in every lane of the last beat.
+    task automatic send_length_cases();
+      for (int prefix = 0; prefix < 4; prefix++) begin
+        reg_write(RegCidLength, prefix);
+        core_cycles(150);
+        for (int p = 0; p < 4; p++)
+          for (int step = 0; step < 13; step++)
+            for (int cut = 0; cut < 2; cut++) begin
+              bit ipv6 = p % 2 == 1 && step >= 5 && step <= 7;
+              int index = new_flow(10'h300, 10'(p) << 8, ipv6);
+              frame_fields_t fields = flow_fields(index, 1'($urandom), 1'($urandom), 1'($urandom), 1'($urandom),
+                                                  128);
+              byte_queue_t frame;
+              frame_item item = new;
+              int unsigned quic = 42 + 4 * step;
+              int unsigned frame_end = quic + cfg_cid_length + 1 - cut;
+              fields.vlan_tags = ipv6 ? step - 5 : (step >= 10) ? 2 : step % 3;
+              fields.ipv4_option_words = ipv6 ? 0 : step - fields.vlan_tags;
+              fields = fields_for_port(p, fields);
+              frame = build_frame(fields);
+              while (frame.size() > frame_end)
+                item.tail.push_front(frame.pop_back());
+              item.bytes = frame;
+              port_queue[p].push_back(item);
+            end
+        quiet(300);
+      end
     endtask
 
     task automatic run_parse();
       start();
       run_registers();
       set_pace(0.0);
-      send_parse_cases("prefix 0", 0);
+      send_parse_cases("prefix 0");
       reg_write(RegCidLength, CidPrefixBytes);
       core_cycles(150);
-      send_parse_cases("full prefix", 1);
+      send_parse_cases("full prefix");
       reg_write(RegCidLength, 0);
       reg_write(RegQuicPort, 4433);
       core_cycles(150);
-      send_parse_cases("port 4433", 0);
+      send_parse_cases("port 4433");
+      send_length_cases();
       drain();
       check_drained("parse");
       check_records("parse");
       for (int p = 0; p < 4; p++)
         check_port_counters(p, "parse");
     endtask
+
+    // Random connection IDs for both directions of a flow, drawn until the keys with a prefix of 4 and
+    // of the full length fall in the buckets of port p
+    function automatic void cid_for_port(int index, int p);
+      for (int d = 0; d < 2; d++) begin
+        int tries = 0;
+        bit placed = 0;
+        while (!placed && tries < 2000) begin
+          byte_queue_t frame;
+          parse_result_t short_prefix;
+          parse_result_t full_prefix;
+          for (int k = 0; k < 20; k++)
+            flows[index].dcid[!d][k] = 8'($urandom);
+          frame = build_frame(flow_fields(index, 1'(d), 0, 0, 0, 64));
+          short_prefix = parse_frame(frame, 0, cfg_quic_port, 4);
+          full_prefix = parse_frame(frame, 0, cfg_quic_port, CidPrefixBytes);
+          placed = short_prefix.bucket[9:8] == 2'(p) && full_prefix.bucket[9:8] == 2'(p);
+          tries++;
+        end
+        if (!placed)
+          fail($sformatf("no connection ID puts flow %0d in the buckets of port %0d", index, p));
+      end
+    endfunction
 
     // Connection-ID prefix
     task automatic run_cid();
@@ -1390,15 +1567,17 @@ module qfm_tb;
       reg_write(RegCidLength, CidPrefixBytes);
       core_cycles(150);
       word_log.delete();
-      repeat (6)
+      for (int i = 0; i < 8; i++) begin
         split.push_back(new_flow(10'h000, 10'h000));
+        cid_for_port(split[i], i % 4);
+      end
       flow_behaviour(split, 2, 4, 3);
       for (int round = 0; round < 12; round++) begin
         foreach (split[i])
           for (int d = 0; d < 2; d++) begin
             for (int k = CidPrefixBytes; k < 20; k++)
               flows[split[i]].dcid[d][k] = 8'($urandom);
-            send_packet(0, split[i], 1'(d));
+            send_packet(i % 4, split[i], 1'(d));
           end
         quiet(120);
         tod_advance(48'd70_000 + 48'($urandom_range(4000)));
@@ -1420,7 +1599,7 @@ module qfm_tb;
           for (int d = 0; d < 2; d++) begin
             for (int k = 4; k < 20; k++)
               flows[split[i]].dcid[d][k] = 8'($urandom);
-            send_packet(0, split[i], 1'(d));
+            send_packet(i % 4, split[i], 1'(d));
           end
         quiet(120);
         tod_advance(48'd70_000);
@@ -1446,10 +1625,60 @@ module qfm_tb;
       end
     endtask
 
+    // The flow of group that holds a way of the bucket in the model's table
+    function automatic int way_flow(int group[$], bit [9:0] bucket, int way);
+      foreach (group[i])
+        if (flows[group[i]].fingerprint == table_ways[bucket][way].fingerprint)
+          return group[i];
+      fail($sformatf("no flow of bucket %0d holds way %0d", bucket, way));
+      return group[0];
+    endfunction
+
+    // A refresh of way 0 and a miss in the same full row, sent on two ports at nearly the same time, so
+    // that the miss often reads the row that the refresh has just updated. Way 0 is never the oldest,
+    // so either order gives the same entries and the same EVICT word.
+    task automatic victim_pairs();
+      int resident[4][$];
+      bit [9:0] bucket[4];
+
+      for (int p = 0; p < 4; p++) begin
+        bucket[p] = empty_bucket(p);
+        repeat (Ways) begin
+          resident[p].push_back(new_flow(10'h3FF, bucket[p]));
+          send_packet(p, resident[p][$], 1'($urandom));
+        end
+      end
+      quiet();
+
+      for (int round = 0; round < 12; round++) begin
+        // Way 0 and one other way refreshed between two ticks
+        tick(1200);
+        for (int p = 0; p < 4; p++) begin
+          send_packet(p, way_flow(resident[p], bucket[p], 0), 1'($urandom));
+          send_packet(p, way_flow(resident[p], bucket[p], $urandom_range(1, 3)), 1'($urandom));
+        end
+        quiet();
+        tick(1200);
+
+        // The pair
+        for (int p = 0; p < 4; p++) begin
+          int newcomer = new_flow(10'h3FF, bucket[p]);
+          resident[p].push_back(newcomer);
+          send_packet(p, way_flow(resident[p], bucket[p], 0), 1'($urandom));
+          #($urandom_range(2000) * 0.001);
+          send_packet((p + 1) % 4, newcomer, 1'($urandom));
+          quiet(40);
+        end
+      end
+      drain();
+      check_drained("victims of two ports");
+    endtask
+
     task automatic run_events();
       int fill[4][$];
       int edges[4][$];
       int spread[4][$];
+      int by_age[8][$];
       bit [31:0] drops_before;
       int held;
 
@@ -1471,6 +1700,23 @@ module qfm_tb;
       drain();
       check_drained("full rows");
 
+      // Victims by age: refreshes between ticks leave the ways of a row at different ages
+      for (int row = 0; row < 8; row++) begin
+        bit [9:0] bucket = (10'(row / 2) << 8) | 10'($urandom_range(255));
+        repeat (6)
+          by_age[row].push_back(new_flow(10'h3FF, bucket));
+      end
+      for (int step = 0; step < 10; step++) begin
+        for (int row = 0; row < 8; row++)
+          repeat ($urandom_range(1, 3))
+            send_packet(row / 2, by_age[row][$urandom_range(5)], 1'($urandom));
+        quiet(100);
+        tick();
+      end
+      drain();
+      check_drained("victims by age");
+      victim_pairs();
+
       // Spin edges, square flips and loss bits in one operation
       for (int p = 0; p < 4; p++) begin
         edges[p] = make_pool(p, 4);
@@ -1479,6 +1725,16 @@ module qfm_tb;
       edge_rounds(edges, 4);
       drain();
       check_drained("three words an operation");
+
+      // Square periods longer than the count: the count stops at 127
+      for (int p = 0; p < 4; p++) begin
+        int index = new_flow(10'h303, (10'(p) << 8) | 10'(p));
+        flows[index].square_period = 140;
+        repeat (290)
+          send_packet(p, index, 0);
+      end
+      drain();
+      check_drained("square count at 127");
 
       // Expiries back to back
       for (int p = 0; p < 4; p++) begin
@@ -1534,6 +1790,7 @@ module qfm_tb;
     task automatic run_aging();
       int flow_set[4][$];
       int more[4][$];
+      int oldest[4][$];
       int background[4][$];
       int slow;
       int rtt_words;
@@ -1552,9 +1809,18 @@ module qfm_tb;
           repeat (2)
             flow_set[p].push_back(new_flow(10'h3FF, bucket));
         end
+      end
+
+      // The first and last rows of every bank's sweep, and more in rows below 32
+      for (int bank = 0; bank < 4; bank++) begin
+        flow_set[0].push_back(new_flow(10'h3FF, 10'(bank)));
+        flow_set[0].push_back(new_flow(10'h383, 10'(bank)));
+        flow_set[0].push_back(new_flow(10'h383, 10'(bank)));
+        flow_set[3].push_back(new_flow(10'h3FF, 10'h3FC | 10'(bank)));
+      end
+      for (int p = 0; p < 4; p++)
         foreach (flow_set[p][i])
           send_packet(p, flow_set[p][i], 1'($urandom));
-      end
       quiet();
       tick();
       tick();
@@ -1595,6 +1861,23 @@ module qfm_tb;
         tick();
       drain();
       check_drained("AGE_TICK 14 and EXPIRY_AGE 0");
+
+      // Ages stop at 127, and EXPIRY_AGE 127 then removes the entries
+      reg_write(RegExpiryAge, 0);
+      for (int p = 0; p < 4; p++) begin
+        oldest[p] = make_pool(p, 3);
+        foreach (oldest[p][i])
+          send_packet(p, oldest[p][i], 1'($urandom));
+      end
+      quiet();
+      repeat (17)
+        tick_burst();
+      reg_write(RegExpiryAge, 127);
+      repeat (4)
+        tick();
+      drain();
+      check_drained("ages at 127");
+      check_status(1, "after the sweeps that ran behind");
 
       // Slow flow among line-rate traffic, with ticks from a running tod
       reg_write(RegAgeTick, 12);
@@ -1705,7 +1988,79 @@ module qfm_tb;
         send_packet(p, slow_edges[p], 0);
       drain();
       check_drained("edges far apart");
+      stale_edges();
       check_records("rtt");
+    endtask
+
+    // An empty bucket of port p
+    function automatic bit [9:0] empty_bucket(int p);
+      forever begin
+        bit [9:0] bucket = (10'(p) << 8) | 10'($urandom_range(255));
+        bit used = 0;
+        for (int w = 0; w < Ways; w++)
+          used |= table_ways[bucket][w].valid;
+        if (!used)
+          return bucket;
+      end
+    endfunction
+
+    task automatic send_spin(int group[$], int p, bit spin);
+      foreach (group[i])
+        for (int d = 0; d < 2; d++) begin
+          flows[group[i]].spin[d] = spin;
+          send_packet(p, group[i], 1'(d));
+        end
+    endtask
+
+    // Visits just before and just after an edge becomes 2^23 units old, in every way and direction. The
+    // edge time has bit 11 set and the first visit comes 320 units short of 2^23, so an elapsed time
+    // that lost that bit would disarm. Every other tod value keeps tod[12] low, so that only tick_at
+    // makes a tick.
+    task automatic stale_edges();
+      longint edge_time = 'h2D80;
+      bit [47:0] base = ((tod >> 30) + 48'd1) << 30;
+      int near[4][$];
+      int far[4][$];
+
+      tod_set(base + 48'((edge_time - 'h400) << 6));
+      reg_write(RegAgeTick, 12);
+      core_cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        bit [9:0] near_bucket = empty_bucket(p);
+        bit [9:0] far_bucket = empty_bucket(p);
+        repeat (Ways) begin
+          near[p].push_back(new_flow(10'h3FF, near_bucket));
+          far[p].push_back(new_flow(10'h3FF, far_bucket));
+        end
+        send_spin(near[p], p, 0);
+        send_spin(far[p], p, 0);
+      end
+      quiet();
+
+      // Edge, then the visit 320 units short
+      tod_set(base + 48'(edge_time << 6));
+      for (int p = 0; p < 4; p++) begin
+        send_spin(near[p], p, 1);
+        send_spin(far[p], p, 1);
+      end
+      quiet();
+      tick_at(base + 48'((edge_time + (1 << 23) - 320) << 6));
+
+      // An edge 100 units short gives its sample
+      tod_set(base + 48'((edge_time + (1 << 23) - 100) << 6));
+      for (int p = 0; p < 4; p++)
+        send_spin(near[p], p, 0);
+      quiet();
+
+      // A visit 64 units past disarms, and an edge after the 24-bit time wraps gives no sample
+      tick_at(base + 48'((edge_time + (1 << 23) + 64) << 6));
+      tod_set(base + 48'((edge_time + (1 << 24) + 200) << 6));
+      for (int p = 0; p < 4; p++) begin
+        send_spin(near[p], p, 1);
+        send_spin(far[p], p, 0);
+      end
+      drain();
+      check_drained("visits near 2^23");
     endtask
 
     // Records of several ports for one bucket, close together
@@ -1880,6 +2235,55 @@ module qfm_tb;
       reg_read(RegRecords, records);
       if (records < records_total || records > records_total + window_flows)
         fail($sformatf("RECORDS %0d, expected %0d to %0d", records, records_total, records_total + window_flows));
+      test_mode_capture();
+    endtask
+
+    // Capture with test_mode high and scan_en low: every domain runs on test_clk while the functional
+    // clocks keep running, and the resets act straight from their pins. Frames must still give their words.
+    task automatic test_mode_capture();
+      int flow_set[4][$];
+      int words_before = words_taken;
+
+      wait_ports_idle();
+      core_cycles(400);
+      monitor_on = 0;
+      rst_core_n = 0;
+      rst_cfg_n = 0;
+      for (int p = 0; p < 4; p++) begin
+        rst_rx_n[p] = 0;
+        clear_port_counts(p);
+      end
+      core_reset_effects();
+      set_pace(0.0);
+      #(20.0);
+      test_mode = 1;
+      repeat (8)
+        @(posedge test_clk);
+      #(test_period / 4);
+      rst_core_n = 1;
+      rst_cfg_n = 1;
+      for (int p = 0; p < 4; p++)
+        rst_rx_n[p] = 1;
+      @(posedge test_clk);
+      monitor_on = 1;
+      repeat (300)
+        @(posedge test_clk);
+
+      for (int p = 0; p < 4; p++) begin
+        send_cut_frame(p);
+        flow_set[p] = make_pool(p, 3, 0, 1);
+        flow_behaviour(flow_set[p], 2, 4, 3);
+        send_random(p, flow_set[p], 24);
+      end
+      wait_ports_idle();
+      repeat (100)
+        @(posedge test_clk);
+      if (pending_words() != 0)
+        fail($sformatf("test mode: %0d expected words did not come out", pending_words()));
+      $display("%0.1f ns test mode: %0d records, %0d words", $realtime, records_total, words_taken - words_before);
+      for (int p = 0; p < 4; p++)
+        if (sent_records[p] == 0)
+          fail($sformatf("test mode: no record sent on port %0d", p));
     endtask
 
     // Core reset in mid-traffic and during a register access
@@ -1987,14 +2391,15 @@ module qfm_tb;
     task automatic sweep_record_transfer();
       for (int offset = 0; offset < 10; offset++)
         for (int kind = 0; kind < 4; kind++) begin
+          int target = (offset + kind) % 4;
           bit reset_rx = kind != 1;
           bit reset_core = kind != 0;
-          int done = frames_done[0];
+          int done = frames_done[target];
           int check;
-          send_window(0, 1);
-          while (frames_done[0] == done)
+          send_window(target, 1);
+          while (frames_done[target] == done)
             @(posedge core_clk);
-          rx_cycles(0, offset);
+          rx_cycles(target, offset);
           #($urandom_range(2400) * 0.001);
           if (reset_core) begin
             monitor_on = 0;
@@ -2002,11 +2407,11 @@ module qfm_tb;
             core_reset_effects();
           end
           if (reset_rx) begin
-            rst_rx_n[0] = 0;
-            clear_port_counts(0);
+            rst_rx_n[target] = 0;
+            clear_port_counts(target);
           end
           if (kind == 3) begin
-            for (int p = 1; p < 4; p++)
+            for (int p = 0; p < 4; p++)
               rst_rx_n[p] = 0;
             rst_cfg_n = 0;
           end
@@ -2016,7 +2421,7 @@ module qfm_tb;
           for (int p = 0; p < 4; p++) begin
             if (!rst_rx_n[p]) begin
               rst_rx_n[p] = 1;
-              if (p != 0)
+              if (p != target)
                 clear_port_counts(p);
               send_cut_frame(p);
             end
@@ -2027,10 +2432,10 @@ module qfm_tb;
             core_cycles(320);
             check_status(1, $sformatf("core reset %0d cycles after a frame", offset));
           end
-          check = new_flow(10'h380, 10'h000);
-          send_packet(0, check, 1'($urandom));
-          check = new_flow(10'h380, 10'h100);
-          send_packet(1, check, 1'($urandom));
+          check = new_flow(10'h380, 10'(target) << 8);
+          send_packet(target, check, 1'($urandom));
+          check = new_flow(10'h380, 10'((target + 1) % 4) << 8);
+          send_packet((target + 1) % 4, check, 1'($urandom));
           quiet(200);
         end
     endtask
@@ -2072,7 +2477,12 @@ module qfm_tb;
           if (reset_cfg) begin
             if (completed && value != previous)
               fail($sformatf("read cut by the cfg reset at cycle %0d gave %0d", offset, value));
-            reg_expect(RegId, 32'h51464D31, "read in the first cycle after the cfg reset");
+            if (reset_core || offset % 2 == 0) begin
+              reg_expect(RegId, 32'h51464D31, "read in the first cycle after the cfg reset");
+            end else begin
+              previous = 7'(20 + offset);
+              reg_write(RegExpiryAge, previous);
+            end
           end else if (!completed) begin
             fail($sformatf("read held during the core reset at cycle %0d was not completed", offset));
           end else if (last_ack_time < asserted && value != previous) begin
@@ -2089,12 +2499,63 @@ module qfm_tb;
         end
     endtask
 
+    // A minimum-length core reset while reg_ack is high and reg_req is still held. The access may be
+    // carried out again, and reg_ack then falls and rises once more.
+    task automatic sweep_held_access();
+      int repeated = 0;
+      for (int offset = 0; offset < 4; offset++)
+        for (int write = 0; write < 2; write++) begin
+          bit [31:0] value;
+          bit completed;
+          bit [6:0] previous = 7'(70 + offset);
+          bit [6:0] written = 7'(90 + offset);
+          int falls;
+          reg_write(RegExpiryAge, previous);
+          falls = ack_falls;
+          fork
+            reg_access(1'(write), RegExpiryAge, 32'(written), value, completed, 12);
+            begin
+              @(posedge reg_ack);
+              repeat (offset)
+                @(posedge cfg_clk);
+              #($urandom_range(4900) * 0.001);
+              monitor_on = 0;
+              rst_core_n = 0;
+              core_reset_effects();
+              #(40.0);
+              rst_core_n = 1;
+              @(posedge core_clk);
+              monitor_on = 1;
+            end
+          join
+          if (!completed)
+            fail($sformatf("access held through a core reset at cycle %0d was not completed", offset));
+          if (ack_falls != falls)
+            repeated++;
+          if (!write && ack_falls == falls && value != previous)
+            fail($sformatf("read held through a core reset at cycle %0d gave %0d", offset, value));
+          if (!write && ack_falls != falls && value != previous && value != 120)
+            fail($sformatf("read repeated after a core reset at cycle %0d gave %0d", offset, value));
+          core_cycles(320);
+          if (write) begin
+            reg_read(RegExpiryAge, value);
+            if (ack_falls != falls ? value != written : value != written && value != 120)
+              fail($sformatf("write held through a core reset at cycle %0d left EXPIRY_AGE at %0d, reg_ack %s",
+                             offset, value, ack_falls != falls ? "fell and rose again" : "stayed high"));
+          end
+          cfg_expiry_age = 7'(value);
+          check_status(1, $sformatf("core reset while reg_ack was high, cycle %0d", offset));
+        end
+      $display("%0.1f ns %0d of 8 accesses held through a core reset were acknowledged again", $realtime, repeated);
+    endtask
+
     task automatic run_reset_sweep();
       start(40.0, 20.0, 40.0);
       set_loose(10'h080, 10'h080, 1);
       set_pace(0.0);
       sweep_record_transfer();
       sweep_register_transfer();
+      sweep_held_access();
       drain();
       check_drained("reset sweep");
     endtask
