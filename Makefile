@@ -57,6 +57,12 @@ PORT_DENSITY ?= 0.66
 PORT_SCAN_CHAINS := 0 rx_clk 1 rx_clk 2 rx_clk 3 core_clk
 SYNC_FIRST_STAGE := *first_stage*
 
+# Clock tree and repair settings
+# Hold is repaired with a margin, since routing and extraction move it by a
+# few ps. Stages after placement repair at SS and FF together.
+PORT_HOLD_MARGIN ?= 5
+PORT_CORNERS := SS FF
+
 PORT_ENV = LEVEL=port DESIGN=qfm_port VT_FLAVOURS="$(PORT_FLAVOURS)"
 
 port: place-port image-port
@@ -117,6 +123,85 @@ $(PORT)/5_place.png: $(PORT)/5_place.odb flow/common/image.py
 	$(foreach flavour,$(PORT_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	2> $(PORT_LOGS)/5_place_image.log
 
+cts-port: $(PORT)/6_cts.odb
+route-port: $(PORT)/7_route.odb
+eco-port: $(PORT)/8_eco.odb
+finish-port: $(PORT)/9_final.odb
+gds-port: $(PORT)/9_final.gds
+image-route-port: $(PORT)/9_final.png
+
+# Clock trees
+# The trees are built and repaired in func, then hold is repaired in shift,
+# whose test_clk times the crossings between the two trees.
+$(PORT)/6_cts.sha: $(PORT)/5_place.odb $(COMMON_TCL) flow/common/report.tcl flow/common/hold.tcl \
+		flow/port/cts.tcl $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(call stamp,$(PORT_HOLD_MARGIN) $(PORT_CORNERS))
+
+$(PORT)/6_cts.odb: $(PORT)/6_cts.sha
+	$(PORT_ENV) STAGE=6_cts CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/5_place.odb ODB_OUT=$(PORT)/6_cts_func.odb \
+	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/6_cts HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/6_cts.log flow/port/cts.tcl > /dev/null
+	@cat $(PORT_REPORTS)/6_cts/6_cts_figures.rpt
+	$(PORT_ENV) STAGE=6_cts_shift CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/6_cts_func.odb ODB_OUT=$@ \
+	SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/6_cts HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/6_cts_shift.log flow/common/hold.tcl > /dev/null
+	@cat $(PORT_REPORTS)/6_cts/6_cts_shift_figures.rpt
+
+# Routing
+# Detailed routing starts only from a global route without overflow and
+# with setup no worse than the floor (ps).
+PORT_ROUTE_SETUP_FLOOR ?= -20
+
+$(PORT)/7_route.sha: $(PORT)/6_cts.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/port/route.tcl $(PORT_FUNC_SDC) FORCE
+	$(call stamp,$(PORT_HOLD_MARGIN) $(PORT_CORNERS) $(PORT_ROUTE_SETUP_FLOOR))
+
+$(PORT)/7_route.odb: $(PORT)/7_route.sha
+	$(PORT_ENV) STAGE=7_route CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/6_cts.odb ODB_OUT=$@ \
+	GLOBAL_ODB_OUT=$(PORT)/7_groute.odb SPEF_OUT=$(PORT)/7_route.spef SDC=$(PORT_FUNC_SDC) \
+	REPORTS=$(PORT_REPORTS)/7_route HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	ROUTE_SETUP_FLOOR=$(PORT_ROUTE_SETUP_FLOOR) \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/7_route.log flow/port/route.tcl > /dev/null
+	@cat $(PORT_REPORTS)/7_route/7_route_global_figures.rpt $(PORT_REPORTS)/7_route/7_route_figures.rpt
+
+# Post-route ECO
+# One round a mode, each on the database and parasitics of the round before.
+$(PORT)/8_eco.sha: $(PORT)/7_route.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/port/eco.tcl $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(call stamp,$(PORT_HOLD_MARGIN) $(PORT_CORNERS))
+
+$(PORT)/8_eco.odb: $(PORT)/8_eco.sha
+	$(PORT_ENV) STAGE=8_eco_func CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/7_route.odb \
+	SPEF_IN=$(PORT)/7_route.spef ODB_OUT=$(PORT)/8_eco_func.odb SPEF_OUT=$(PORT)/8_eco_func.spef \
+	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_func.log flow/port/eco.tcl > /dev/null
+	$(PORT_ENV) STAGE=8_eco_shift CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco_func.odb \
+	SPEF_IN=$(PORT)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(PORT)/8_eco.spef \
+	SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_shift.log flow/port/eco.tcl > /dev/null
+	@cat $(PORT_REPORTS)/8_eco/8_eco_func_figures.rpt $(PORT_REPORTS)/8_eco/8_eco_shift_figures.rpt
+
+# Antennas, fill and final views
+$(PORT)/9_final.sha: $(PORT)/8_eco.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/port/finish.tcl $(PORT_FUNC_SDC) FORCE
+	$(call stamp,$(PORT_CORNERS))
+
+$(PORT)/9_final.odb $(PORT)/9_final.def $(PORT)/9_final.v $(PORT)/9_final.gds &: $(PORT)/9_final.sha
+	$(PORT_ENV) STAGE=9_final CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco.odb ODB_OUT=$(PORT)/9_final.odb \
+	DEF_OUT=$(PORT)/9_final.def NETLIST_OUT=$(PORT)/9_final.v SPEF_OUT=$(PORT)/9_final.spef \
+	GDS_OUT=$(PORT)/9_final.gds SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/9_final \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/9_final.log flow/port/finish.tcl > /dev/null
+	@cat $(PORT_REPORTS)/9_final/9_final_figures.rpt
+
+$(PORT)/9_final.png: $(PORT)/9_final.def flow/common/image.py
+	$(PYTHON_EXE) flow/common/image.py $(PORT)/9_final.def $@ $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(PORT_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	2> $(PORT_LOGS)/9_final_image.log
+
+# Full sign-off of the partition
+signoff-port: $(PORT)/9_final.gds
+	$(SIGNOFF) run signoff/qfm_port.toml --out build/signoff/qfm_port
+
 early-port: $(PORT)/5_place.odb
 	$(SIGNOFF) run signoff/qfm_port.toml --early $(PORT)/5_place.odb --out build/signoff/qfm_port.early
 
@@ -125,6 +210,7 @@ clean-port:
 
 # Protocol models
 model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # Top level
@@ -135,5 +221,5 @@ model:
 -include tests/sim/sim.mk
 
 # Landing checks
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 include tests/ci.mk

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/qfm_port/1_synth.v"
-odb = "build/qfm_port/6_final.odb"
-gds = "build/qfm_port/6_final.gds"
+odb = "build/qfm_port/9_final.odb"
+gds = "build/qfm_port/9_final.gds"
 
 [[mode]]
 name = "func"

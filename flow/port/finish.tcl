@@ -1,0 +1,61 @@
+# Antennas, fill and final views of the port partition
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+source flow/common/parasitics.tcl
+set_propagated_clock [all_clocks]
+
+# Antennas
+# The kit states no antenna rules and has no diode cell, so the check is
+# expected to find nothing and a jumper is the only repair on offer.
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $reports/antenna_route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+    if {$antennas > 0} {
+        error "$antennas antenna violations remain"
+    }
+}
+
+# Fill
+# Every gap in every row is filled, each with the flavour of its neighbours'
+# implant. Plain fillers only, because decap cells placed after routing can
+# break spacing to the M1 wires.
+set fillers {}
+foreach flavour $flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Final views
+write_db $::env(ODB_OUT)
+write_def $::env(DEF_OUT)
+write_verilog $::env(NETLIST_OUT)
+
+# Figures with extracted parasitics
+extract_routed $::env(SPEF_OUT)
+set parasitics extracted
+source flow/common/report.tcl
+
+# GDS
+# KLayout reads the DEF with the platform's technology file, whose layer
+# map gives the stream layers, and puts in the kit's cell layouts. A
+# run-time copy of the technology file names the LEFs by absolute path,
+# since relative paths would count from the DEF's folder.
+set tech_file [file rootname $::env(GDS_OUT)].lyt
+set handle [open $kit_dir/KLayout/asap7.lyt]
+set tech [read $handle]
+close $handle
+set lef_entries [join [lmap lef [concat $tech_lef $cell_lefs] {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]
+regsub {<lef-files>.*?</lef-files>} $tech $lef_entries tech
+set handle [open $tech_file w]
+puts -nonewline $handle $tech
+close $handle
+
+set cell_gds [lmap flavour $flavours {string cat $kit_dir/gds/asap7sc7p5t_28_ $flavour _220121a.gds}]
+exec klayout -zz -rd design_name=$design -rd in_def=$::env(DEF_OUT) -rd in_files=$cell_gds \
+    -rd seal_file= -rd out_file=$::env(GDS_OUT) -rd tech_file=$tech_file -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
