@@ -60,10 +60,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=linerate",
+      "+test=banks",
+      "+test=parse",
+      "+test=cid",
+      "+test=events",
+      "+test=aging",
+      "+test=rtt",
+      "+test=samebucket",
+      "+test=resets",
+      "+test=core_reset",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,7 +74,7 @@ Runs
      - review 2 and 10, drop epoch
    * - ``parse``
      - register map checks, then 29 frame cases, each on every port, with ``CID_LENGTH`` 0 and 12 and
-       with ``QUIC_PORT`` 4433; then, for ``CID_LENGTH`` 0 to 3 and each of the 13 QUIC header
+       with ``QUIC_PORT`` 65092 (0xFE44, every bit unlike 443); then, for ``CID_LENGTH`` 0 to 3 and each of the 13 QUIC header
        offsets, frames that end exactly at the prefix or one byte short of it, with the rest of the
        frame on the lanes that ``tkeep`` leaves out
      - reset values, field widths and limits, read-only and unmapped addresses; record, miss or nothing

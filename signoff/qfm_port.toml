@@ -15,6 +15,15 @@ sdc = ["flow/sdc/qfm_port_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/qfm_port_shift.sdc"]
 
+# The top's SRAMs, simulated where the partition is tested, inside the top's bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1494,9 +1494,10 @@ module qfm_tb;
       core_cycles(150);
       send_parse_cases("full prefix");
       reg_write(RegCidLength, 0);
-      reg_write(RegQuicPort, 4433);
+      // Every bit of QUIC_PORT differs from the reset value 443
+      reg_write(RegQuicPort, 32'hFE44);
       core_cycles(150);
-      send_parse_cases("port 4433");
+      send_parse_cases("port 65092");
       send_length_cases();
       drain();
       check_drained("parse");
