@@ -147,3 +147,28 @@ Known misses
 
 Runs that fail against the RTL because of a design fault stay in the list above and have a row in
 ``tb/pending`` with the reason.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check passes at both levels, and these drawn mutants still survive the bench. Each
+is written down with the reason no short test at the ports reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - a reset synchronizer's second stage (rx) or first stage (cfg) never reset
+     - the release comes one cycle earlier, which the interface does not constrain
+   * - the record FIFO leaves ``CLEAR`` without waiting for the other half's ``CLEAR``
+     - it matters only when pointer bits cross with skew, which zero-delay simulation does not show; the
+       crossing model checks that rule
+   * - the configuration copy loads during an rx reset, and the FIFO's head-fresh flag ignores a take
+     - no sequence at the ports tells them apart from the correct design in the runs we have
+   * - port 1's parse-valid flag is not cleared by its rx reset
+     - it can only change a frame that the interface already lets go either way
+   * - the counter snapshot loads every cycle
+     - in zero-delay simulation the snapshot is then still consistent
+   * - bit 29 of a port counter stuck at 0
+     - reaching it needs about 2^29 frames
