@@ -220,6 +220,33 @@ model:
 -include tests/signoff/checks.mk
 -include tests/sim/sim.mk
 
+# Full sign-off
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. Each step runs even when an earlier one fails, and the
+# closing line counts them.
+SIGNOFF_STEPS := signoff-port signoff-top signoff-own sim-four-state scan-final-port scan-final-top
+
+.PHONY: signoff scan-final-port scan-final-top
+
+scan-final-port:
+	$(MAKE) --no-print-directory sim-scan SCAN_LEVEL=port SCAN_STAGE=9_final
+
+scan-final-top:
+	$(MAKE) --no-print-directory sim-scan SCAN_LEVEL=top SCAN_STAGE=9_final
+
+signoff:
+	@mkdir -p build/signoff/steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step (see build/signoff/steps/$$step.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Landing checks
 CI_FUNCTION ?= lock,design,bench,mutants
 include tests/ci.mk
