@@ -24,6 +24,37 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_rx_n", "rst_core_n"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester's resets reach the registers directly, and they change only between shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_rec_fifo.read_gray", "u_rec_fifo.read_phase", "u_rec_fifo.u_write_state_sync.data_in", "u_config.request", "u_config.answer", "u_stats.request", "u_stats.answer"]
+reason = "record FIFO Gray pointers and phases, and the toggles of the configuration and counter handshakes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_rx_n", "rst_core_n"]
+reason = "each raw reset goes to its own domain's reset synchronizer and, for the record FIFO, through a synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_rec_fifo.entries"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_stats.snapshot", "u_config.held"]
+reason = "held data, loaded on the synchronized toggle of its handshake"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set physical_area [expr {$physical_area + $cell_area}]
-    if {[string match TAPCELL* [$master getName]]} {
+    if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} {
         continue
     }
     incr cells
