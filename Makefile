@@ -128,7 +128,6 @@ route-port: $(PORT)/7_route.odb
 eco-port: $(PORT)/8_eco.odb
 finish-port: $(PORT)/9_final.odb
 gds-port: $(PORT)/9_final.gds
-image-route-port: $(PORT)/9_final.png
 
 # Clock trees
 # The trees are built and repaired in func, then hold is repaired in shift,
@@ -193,17 +192,12 @@ $(PORT)/9_final.odb $(PORT)/9_final.def $(PORT)/9_final.v $(PORT)/9_final.gds &:
 	$(OPENROAD_RUN) -log $(PORT_LOGS)/9_final.log flow/port/finish.tcl > /dev/null
 	@cat $(PORT_REPORTS)/9_final/9_final_figures.rpt
 
-$(PORT)/9_final.png: $(PORT)/9_final.def flow/common/image.py
-	$(PYTHON_EXE) flow/common/image.py $(PORT)/9_final.def $@ $(KIT_LEF)/asap7_tech_1x_201209.lef \
-	$(foreach flavour,$(PORT_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	2> $(PORT_LOGS)/9_final_image.log
-
 # Full sign-off of the partition
 signoff-port: $(PORT)/9_final.gds
-	$(SIGNOFF) run signoff/qfm_port.toml --out build/signoff/qfm_port
+	$(SIGNOFF) run signoff/qfm_port.toml -j $(THREADS) --out build/signoff/qfm_port
 
 early-port: $(PORT)/5_place.odb
-	$(SIGNOFF) run signoff/qfm_port.toml --early $(PORT)/5_place.odb --out build/signoff/qfm_port.early
+	$(SIGNOFF) run signoff/qfm_port.toml -j $(THREADS) --early $(PORT)/5_place.odb --out build/signoff/qfm_port.early
 
 clean-port:
 	rm -rf $(PORT)

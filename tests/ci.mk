@@ -33,10 +33,10 @@ ci:
 
 # Bench, design rules and mutants on the RTL
 ci-function-top:
-	$(SIGNOFF) run signoff/qfm_top.toml --only $(CI_FUNCTION) --out build/signoff/ci-top
+	$(SIGNOFF) run signoff/qfm_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-top
 
 ci-function-port:
-	$(SIGNOFF) run signoff/qfm_port.toml --only $(CI_FUNCTION) --out build/signoff/ci-port
+	$(SIGNOFF) run signoff/qfm_port.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci-port
 
 # Partition through global placement
 ci-port-flow:
@@ -65,4 +65,4 @@ ci-port-early: ci-port-flow
 
 ci-top-early: ci-port-flow
 	$(MAKE) --no-print-directory abstract-port synth-top
-	$(SIGNOFF) run signoff/qfm_top.toml --early $(TOP)/1_synth.v --out build/signoff/qfm_top.early
+	$(SIGNOFF) run signoff/qfm_top.toml -j $(THREADS) --early $(TOP)/1_synth.v --out build/signoff/qfm_top.early
