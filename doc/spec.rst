@@ -452,7 +452,9 @@ Flops map to ``DFFHQNx1`` to ``DFFHQNx3`` (``DFFHQx4`` has no scan twin) and are
 and stitched by location in the flow. No chain crosses a clock domain or ends on a synchronizer's first
 stage. Each partition has four chains (three ``rx_clk``, one ``core_clk``) and the top four of its own
 (three ``core_clk``, one ``cfg_clk``), which gives the 20 chains at the top's ports. Clock gates are
-``qfm_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``.
+``qfm_clock_gate`` wrappers around ``ICGx1_ASAP7_75t_R`` with the test enable on ``scan_en``. The flow
+swaps every gate to its LVT twin before the clock tree, because the tree is built of LVT buffers and an
+RVT gate among them skewed its branch by 30 ps at FF.
 
 Power
 -----
