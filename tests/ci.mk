@@ -4,7 +4,7 @@
 # closing line counts the steps that passed and failed.
 
 CI_OUT := build/ci
-CI_STEPS := ci-function-top ci-function-port ci-port-flow ci-port-stage-checks ci-port-targets \
+CI_STEPS := ci-function-top ci-function-port ci-macro-pins ci-port-flow ci-port-stage-checks ci-port-targets \
 	ci-faults ci-port-early ci-top-early
 
 PORT_STAGE_LOGS := $(foreach stage,1_synth 2_floorplan 3_pdn 4_scan 5_place,$(PORT)/logs/$(stage).log)
@@ -14,6 +14,12 @@ TARGET_CHECK = LEVEL=port DESIGN=qfm_port THREADS=$(THREADS) REPORTS=build/check
 	SDC=$(PORT_FUNC_SDC) $(OPENROAD_RUN) tests/check_targets.tcl
 
 .PHONY: ci $(CI_STEPS)
+
+# Our SRAM models against the kit's LEF, and against a model one pin short
+ci-macro-pins:
+	python3 tests/check_macro_pins.py
+	tests/faults/narrow_sram_pin.sh
+	! python3 tests/check_macro_pins.py build/checks/faults/fakeram_256x128.v
 
 ci:
 	@rm -rf $(CI_OUT)
