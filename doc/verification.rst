@@ -146,7 +146,7 @@ Known misses
 ------------
 
 Runs that fail against the RTL because of a design fault stay in the list above and have a row in
-``tb/pending`` with the reason.
+``signoff/pending`` with the reason.
 
 Surviving mutants
 -----------------
