@@ -14,21 +14,26 @@ table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models and both levels through placement are in
-place. The layout after placement and the full `signoff run` are open. RTL freeze has not been declared.
+The design is **not signed off**. RTL, testbench, reference model and protocol models are in place,
+and the function checks of the sign-off command pass at both levels (bench, coverage, mutants). The
+partition has been routed to GDS once and through one full `signoff run`, which failed on the items in
+`signoff/pending`. The top is placed on the partition's abstract, and its clock tree and routing are
+open. RTL freeze has not been declared.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +114.9 ps, top +14.2 ps (placed, ideal clocks) | `port-place`, `top-place-timing` |
-| rx clock, setup at SS | 402.83 MHz | partition +746.5 ps | `port-place` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +32 ps (sign-off, routed); top +14.2 ps (placed, ideal clocks) | `port-first-gds`, `top-place-timing` |
+| rx clock, setup at SS | 402.83 MHz | partition met (sign-off, routed) | `port-first-gds` |
+| hold at FF, both modes | >= 0 | partition func +3 ps, shift -40 ps at `rec_pop` | `port-first-gds` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
 | cells, partition | 24,000 planned | 13,270 logic cells at synthesis | `port-synth-cid` |
 | cells, top of its own | 16,000 planned | 21,532 logic cells at synthesis | `top-place` |
-| SLVT share | <= 35% of cells | partition 1.9%, top 1.6% (placed) | `port-place`, `top-place` |
-| core_clk insertion | <= 595 ps through the hierarchy, <= 350 ps in a partition | not measured on a routed layout | |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | not measured on a routed layout | |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | not measured on a routed layout | |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | not measured | |
+| SLVT share | <= 35% of cells | partition 2.1% (routed), top 1.6% (placed) | `port-first-gds`, `top-place` |
+| core_clk insertion in a partition | <= 350 ps | 270 ps at most, 258 ps mean (routed, SS) | `port-first-gds` |
+| core_clk insertion through the hierarchy | <= 595 ps | not measured, the top has no clock tree yet | |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | partition 32 ps (core), 41 ps (rx); block not measured | `port-first-gds` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 6.4%; top not measured | `port-first-gds` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.520% (VDD); top not measured | `port-first-gds` |
 
 ## Running it
 
