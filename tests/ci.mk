@@ -69,6 +69,8 @@ ci-faults: ci-port-flow
 ci-port-early: ci-port-flow
 	$(MAKE) --no-print-directory early-port
 
+# The top's constraints are judged on its synthesized netlist, with views of
+# the placed partition, because CI routes nothing.
 ci-top-early: ci-port-flow
-	$(MAKE) --no-print-directory abstract-port synth-top
+	$(MAKE) --no-print-directory abstract-port synth-top PORT_ABSTRACT_SOURCE=$(PORT)/5_place.odb PORT_ABSTRACT_SPEF=
 	$(SIGNOFF) run signoff/qfm_top.toml -j $(THREADS) --early $(TOP)/1_synth.v --out build/signoff/qfm_top.early
