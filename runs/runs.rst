@@ -52,3 +52,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - -
      - -
      - 3,976
+   * - `top-first-cts <top-first-cts.rst>`_
+     - ``qfm_top``
+     - clock tree, global route
+     - -0.7 (core, after the tree)
+     - -0.7
+     - -79.1 (core, FF)
+     - 0
+     - -
+     - 4,765

@@ -4,8 +4,13 @@ patience = 4
 
 [files]
 synth = "build/qfm_top/1_synth.v"
-odb = "build/qfm_top/6_final.odb"
-gds = "build/qfm_top/6_final.gds"
+odb = "build/qfm_top/9_final.odb"
+gds = "build/qfm_top/9_final.gds"
+
+# Bump points on the M9 straps under each 16 um pad, from flow/top/pdn.tcl
+[power]
+sources.VDD = [["M9", 7.360, 18.240], ["M9", 17.360, 18.240], ["M9", 57.360, 18.240], ["M9", 67.360, 18.240], ["M9", 107.360, 18.240], ["M9", 117.360, 18.240], ["M9", 157.360, 18.240], ["M9", 167.360, 18.240], ["M9", 207.360, 18.240], ["M9", 217.360, 18.240], ["M9", 7.360, 68.240], ["M9", 17.360, 68.240], ["M9", 57.360, 68.240], ["M9", 67.360, 68.240], ["M9", 107.360, 68.240], ["M9", 117.360, 68.240], ["M9", 157.360, 68.240], ["M9", 167.360, 68.240], ["M9", 207.360, 68.240], ["M9", 217.360, 68.240], ["M9", 7.360, 118.240], ["M9", 17.360, 118.240], ["M9", 57.360, 118.240], ["M9", 67.360, 118.240], ["M9", 107.360, 118.240], ["M9", 117.360, 118.240], ["M9", 157.360, 118.240], ["M9", 167.360, 118.240], ["M9", 207.360, 118.240], ["M9", 217.360, 118.240], ["M9", 7.360, 168.240], ["M9", 17.360, 168.240], ["M9", 57.360, 168.240], ["M9", 67.360, 168.240], ["M9", 107.360, 168.240], ["M9", 117.360, 168.240], ["M9", 157.360, 168.240], ["M9", 167.360, 168.240], ["M9", 207.360, 168.240], ["M9", 217.360, 168.240], ["M9", 7.360, 218.240], ["M9", 17.360, 218.240], ["M9", 57.360, 218.240], ["M9", 67.360, 218.240], ["M9", 107.360, 218.240], ["M9", 117.360, 218.240], ["M9", 157.360, 218.240], ["M9", 167.360, 218.240], ["M9", 207.360, 218.240], ["M9", 217.360, 218.240], ["M9", 7.360, 268.240], ["M9", 17.360, 268.240], ["M9", 57.360, 268.240], ["M9", 67.360, 268.240], ["M9", 107.360, 268.240], ["M9", 117.360, 268.240], ["M9", 157.360, 268.240], ["M9", 167.360, 268.240], ["M9", 207.360, 268.240], ["M9", 217.360, 268.240], ["M9", 7.360, 318.240], ["M9", 17.360, 318.240], ["M9", 57.360, 318.240], ["M9", 67.360, 318.240], ["M9", 107.360, 318.240], ["M9", 117.360, 318.240], ["M9", 157.360, 318.240], ["M9", 167.360, 318.240], ["M9", 207.360, 318.240], ["M9", 217.360, 318.240], ["M9", 7.360, 368.240], ["M9", 17.360, 368.240], ["M9", 57.360, 368.240], ["M9", 67.360, 368.240], ["M9", 107.360, 368.240], ["M9", 117.360, 368.240], ["M9", 157.360, 368.240], ["M9", 167.360, 368.240], ["M9", 207.360, 368.240], ["M9", 217.360, 368.240]]
+sources.VSS = [["M9", 34.160, 43.240], ["M9", 44.160, 43.240], ["M9", 84.160, 43.240], ["M9", 94.160, 43.240], ["M9", 134.160, 43.240], ["M9", 144.160, 43.240], ["M9", 184.160, 43.240], ["M9", 194.160, 43.240], ["M9", 234.160, 43.240], ["M9", 244.160, 43.240], ["M9", 34.160, 93.240], ["M9", 44.160, 93.240], ["M9", 84.160, 93.240], ["M9", 94.160, 93.240], ["M9", 134.160, 93.240], ["M9", 144.160, 93.240], ["M9", 184.160, 93.240], ["M9", 194.160, 93.240], ["M9", 234.160, 93.240], ["M9", 244.160, 93.240], ["M9", 34.160, 143.240], ["M9", 44.160, 143.240], ["M9", 84.160, 143.240], ["M9", 94.160, 143.240], ["M9", 134.160, 143.240], ["M9", 144.160, 143.240], ["M9", 184.160, 143.240], ["M9", 194.160, 143.240], ["M9", 234.160, 143.240], ["M9", 244.160, 143.240], ["M9", 34.160, 193.240], ["M9", 44.160, 193.240], ["M9", 84.160, 193.240], ["M9", 94.160, 193.240], ["M9", 134.160, 193.240], ["M9", 144.160, 193.240], ["M9", 184.160, 193.240], ["M9", 194.160, 193.240], ["M9", 234.160, 193.240], ["M9", 244.160, 193.240], ["M9", 34.160, 243.240], ["M9", 44.160, 243.240], ["M9", 84.160, 243.240], ["M9", 94.160, 243.240], ["M9", 134.160, 243.240], ["M9", 144.160, 243.240], ["M9", 184.160, 243.240], ["M9", 194.160, 243.240], ["M9", 234.160, 243.240], ["M9", 244.160, 243.240], ["M9", 34.160, 293.240], ["M9", 44.160, 293.240], ["M9", 84.160, 293.240], ["M9", 94.160, 293.240], ["M9", 134.160, 293.240], ["M9", 144.160, 293.240], ["M9", 184.160, 293.240], ["M9", 194.160, 293.240], ["M9", 234.160, 293.240], ["M9", 244.160, 293.240], ["M9", 34.160, 343.240], ["M9", 44.160, 343.240], ["M9", 84.160, 343.240], ["M9", 94.160, 343.240], ["M9", 134.160, 343.240], ["M9", 144.160, 343.240], ["M9", 184.160, 343.240], ["M9", 194.160, 343.240], ["M9", 234.160, 343.240], ["M9", 244.160, 343.240], ["M9", 34.160, 393.240], ["M9", 44.160, 393.240], ["M9", 84.160, 393.240], ["M9", 94.160, 393.240], ["M9", 134.160, 393.240], ["M9", 144.160, 393.240], ["M9", 184.160, 393.240], ["M9", 194.160, 393.240], ["M9", 234.160, 393.240], ["M9", 244.160, 393.240]]
 
 [[mode]]
 name = "func"
@@ -26,7 +31,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "qfm_port"
 lef = "build/qfm_port/abstract/qfm_port.lef"
-gds = "build/qfm_port/6_final.gds"
+gds = "build/qfm_port/9_final.gds"
 lib = { slow = "build/qfm_port/abstract/qfm_port_SS.lib", typical = "build/qfm_port/abstract/qfm_port_TT.lib", fast = "build/qfm_port/abstract/qfm_port_FF.lib" }
 
 [[inserted]]

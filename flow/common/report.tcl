@@ -130,6 +130,10 @@ foreach clock [all_clocks] {
     }
     set name [get_name $clock]
     set latencies [lmap pin [all_registers -clock $name -clock_pins] {get_property $pin arrival_max_rise}]
+    if {[llength $latencies] == 0} {
+        puts $handle [format "%-22s no registers of this level" latency_${name}_ps]
+        continue
+    }
     set latencies [lsort -real $latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $handle [format "%-22s %6.1f %6.1f %6.1f  skew %5.1f" latency_${name}_ps \

@@ -1,5 +1,10 @@
 # Partition abstract for the top, one corner a session
 
+# A routed partition is timed with its built trees and extracted wires.
+set routed [expr {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 source flow/common/open.tcl
 
 set corner $::env(CORNERS)
@@ -13,7 +18,12 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
     error "abstract: the views need the partition's SDC without its driving cell"
 }
 
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF_IN)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name qfm_port_$corner -cell_name qfm_port \
     $abstract_dir/qfm_port_$corner.lib
 

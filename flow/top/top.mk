@@ -9,6 +9,8 @@ TOP_OWN_RTL := $(addprefix rtl/,qfm_pkg.sv qfm_sync.sv qfm_reset_sync.sv qfm_clo
 	qfm_age_scan.sv qfm_table_pipe.sv qfm_event_fifo.sv qfm_regs.sv qfm_cfg_bridge.sv qfm_top.sv)
 TOP_RTL := $(TOP_OWN_RTL) $(filter-out $(TOP_OWN_RTL),$(PORT_RTL))
 TOP_FUNC_SDC := flow/sdc/qfm_top_func.sdc
+TOP_SHIFT_SDC := flow/sdc/qfm_top_shift.sdc
+TOP_OPEN_TCL := flow/common/kit.tcl flow/top/open.tcl
 
 # Synthesis settings
 # The partition is a black box here, read from its RTL for its ports.
@@ -20,14 +22,16 @@ TOP_DENSITY ?= 0.6
 TOP_SCAN_CHAINS := 16 core_clk 17 core_clk 18 core_clk 19 cfg_clk
 TOP_EARLY_INPUT ?= $(TOP)/5_place.odb
 
-# Partition database that the abstract is written from
-PORT_ABSTRACT_SOURCE ?= $(PORT)/5_place.odb
+# Partition database that the abstract is written from, with its extracted
+# parasitics. The routed partition gives the top its real clock insertion.
+PORT_ABSTRACT_SOURCE ?= $(PORT)/9_final.odb
+PORT_ABSTRACT_SPEF ?= $(PORT)/9_final.spef
 
 TOP_ENV = LEVEL=top DESIGN=qfm_top VT_FLAVOURS="$(TOP_FLAVOURS)" \
 	EXTRA_LEFS=$(ABSTRACT)/qfm_port.lef EXTRA_LIBS=$(ABSTRACT)/qfm_port_SS.lib
 
 .PHONY: abstract-port synth-top floorplan-top pdn-top scan-top place-top image-top top \
-	early-top clean-top
+	cts-top route-top eco-top finish-top gds-top image-route-top signoff-top early-top clean-top
 
 abstract-port: $(ABSTRACT)/qfm_port.lef
 synth-top: $(TOP)/1_synth.v
@@ -41,14 +45,16 @@ top: place-top image-top
 # Partition abstract
 # Each corner's view is written in a session of its own, from the
 # partition's SDC without its driving cell.
-$(ABSTRACT)/abstract.sha: $(PORT_ABSTRACT_SOURCE) $(COMMON_TCL) flow/top/abstract.tcl $(PORT_FUNC_SDC) FORCE
+$(ABSTRACT)/abstract.sha: $(PORT_ABSTRACT_SOURCE) $(PORT_ABSTRACT_SPEF) $(COMMON_TCL) flow/top/abstract.tcl \
+		$(PORT_FUNC_SDC) FORCE
 	$(call stamp)
 
 $(ABSTRACT)/qfm_port.lef $(ABSTRACT)/qfm_port_SS.lib $(ABSTRACT)/qfm_port_TT.lib \
 		$(ABSTRACT)/qfm_port_FF.lib &: $(ABSTRACT)/abstract.sha
 	@mkdir -p $(PORT_LOGS)
 	for corner in SS TT FF; do \
-	$(PORT_ENV) CORNERS=$$corner ODB_IN=$(PORT_ABSTRACT_SOURCE) SDC=$(PORT_FUNC_SDC) NO_DRIVING_CELL=1 \
+	$(PORT_ENV) CORNERS=$$corner ODB_IN=$(PORT_ABSTRACT_SOURCE) SPEF_IN=$(PORT_ABSTRACT_SPEF) \
+	SDC=$(PORT_FUNC_SDC) NO_DRIVING_CELL=1 \
 	ABSTRACT_DIR=$(ABSTRACT) REPORTS=$(PORT_REPORTS)/abstract \
 	$(OPENROAD_RUN) -log $(PORT_LOGS)/abstract_$$corner.log flow/top/abstract.tcl > /dev/null \
 	|| exit 1; done
@@ -112,6 +118,100 @@ $(TOP)/5_place.png: $(TOP)/5_place.odb flow/common/image.py
 	$(foreach flavour,$(TOP_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/qfm_port.lef \
 	2> $(TOP_LOGS)/5_place_image.log
+
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/7_route.odb
+eco-top: $(TOP)/8_eco.odb
+finish-top: $(TOP)/9_final.odb
+gds-top: $(TOP)/9_final.gds
+image-route-top: $(TOP)/9_final.png
+
+# Clock tree and repair settings
+# The routed partition's core_clk tree takes 258 ps on average at SS from
+# its pin to its registers (237.5 to 269.6), so the top's registers are
+# clocked that much after the partition pins. SRAM clock pins lead their
+# input flops by 40 ps.
+TOP_HOLD_MARGIN ?= 5
+TOP_CORNERS := SS FF
+TOP_PORT_CORE_LATENCY ?= 258
+TOP_SRAM_CLOCK_LEAD ?= 40
+
+# Clock trees
+# The trees are built and repaired in func. The shift run then takes the rx
+# and cfg muxes' test_clk from the core tree, buffers scan_en and repairs hold.
+$(TOP)/6_cts.sha: $(TOP)/5_place.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/top/clock_taps.tcl \
+		flow/top/cts.tcl flow/top/shift.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_PORT_CORE_LATENCY) $(TOP_SRAM_CLOCK_LEAD))
+
+$(TOP)/6_cts.odb: $(TOP)/6_cts.sha
+	$(TOP_ENV) STAGE=6_cts CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/5_place.odb ODB_OUT=$(TOP)/6_cts_func.odb \
+	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/6_cts HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	PORT_CORE_LATENCY=$(TOP_PORT_CORE_LATENCY) SRAM_CLOCK_LEAD=$(TOP_SRAM_CLOCK_LEAD) \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/6_cts.log flow/top/cts.tcl > /dev/null
+	@cat $(TOP_REPORTS)/6_cts/6_cts_figures.rpt
+	$(TOP_ENV) STAGE=6_cts_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/6_cts_func.odb ODB_OUT=$@ \
+	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/6_cts HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/6_cts_shift.log flow/top/shift.tcl > /dev/null
+	@cat $(TOP_REPORTS)/6_cts/6_cts_shift_figures.rpt
+
+# Routing
+# Detailed routing starts only from a global route without overflow and
+# with setup no worse than the floor (ps).
+TOP_ROUTE_SETUP_FLOOR ?= -20
+
+$(TOP)/7_route.sha: $(TOP)/6_cts.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/top/clock_taps.tcl flow/top/route.tcl $(TOP_FUNC_SDC) FORCE
+	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ROUTE_SETUP_FLOOR))
+
+$(TOP)/7_route.odb: $(TOP)/7_route.sha
+	$(TOP_ENV) STAGE=7_route CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/6_cts.odb ODB_OUT=$@ \
+	GLOBAL_ODB_OUT=$(TOP)/7_groute.odb SPEF_OUT=$(TOP)/7_route.spef SDC=$(TOP_FUNC_SDC) \
+	REPORTS=$(TOP_REPORTS)/7_route HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_SETUP_FLOOR) \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/7_route.log flow/top/route.tcl > /dev/null
+	@cat $(TOP_REPORTS)/7_route/7_route_global_figures.rpt $(TOP_REPORTS)/7_route/7_route_figures.rpt
+
+# Post-route ECO
+# One round a mode, each on the database and parasitics of the round before.
+$(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/top/clock_taps.tcl flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS))
+
+$(TOP)/8_eco.odb: $(TOP)/8_eco.sha
+	$(TOP_ENV) STAGE=8_eco_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/7_route.odb \
+	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb SPEF_OUT=$(TOP)/8_eco_func.spef \
+	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl > /dev/null
+	$(TOP_ENV) STAGE=8_eco_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_func.odb \
+	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
+	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
+
+# Antennas, fill and final views
+# The GDS takes in the partition's own, which its flow writes.
+PORT_GDS ?= $(PORT)/9_final.gds
+
+$(TOP)/9_final.sha: $(TOP)/8_eco.odb $(PORT_GDS) $(TOP_OPEN_TCL) flow/common/report.tcl \
+		flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/finish.tcl $(TOP_FUNC_SDC) FORCE
+	$(call stamp,$(TOP_CORNERS))
+
+$(TOP)/9_final.odb $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.gds &: $(TOP)/9_final.sha
+	$(TOP_ENV) STAGE=9_final CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco.odb ODB_OUT=$(TOP)/9_final.odb \
+	DEF_OUT=$(TOP)/9_final.def NETLIST_OUT=$(TOP)/9_final.v SPEF_OUT=$(TOP)/9_final.spef \
+	GDS_OUT=$(TOP)/9_final.gds PORT_GDS=$(PORT_GDS) SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/9_final \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/9_final.log flow/top/finish.tcl > /dev/null
+	@cat $(TOP_REPORTS)/9_final/9_final_figures.rpt
+
+$(TOP)/9_final.png: $(TOP)/9_final.def flow/common/image.py
+	$(PYTHON_EXE) flow/common/image.py $(TOP)/9_final.def $@ $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(TOP_FLAVOURS),$(KIT_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef $(CURDIR)/$(ABSTRACT)/qfm_port.lef \
+	2> $(TOP_LOGS)/9_final_image.log
+
+# Full sign-off of the top
+# The levels check needs the partition's own passing run in build/signoff/qfm_port.
+signoff-top: $(TOP)/9_final.gds
+	$(SIGNOFF) run signoff/qfm_top.toml --out build/signoff/qfm_top
 
 # Early sign-off
 # CI can point it at the synthesized netlist with TOP_EARLY_INPUT.

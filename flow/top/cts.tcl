@@ -1,0 +1,259 @@
+# Clock trees of the top
+
+source flow/top/open.tcl
+source flow/top/clock_taps.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock gates
+# The wrappers instantiate ICGx1 in RVT, whose delay scales from SS to FF
+# unlike the LVT tree buffers, and which takes over 100 ps to drive a tree
+# root at SS. Every gate becomes an ICGx4 of the main flavour.
+foreach inst [$block getInsts] {
+    if {[regexp {^ICGx\d+_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$main_flavour]
+    }
+}
+
+# Macro clock pins off the tree
+# The tree builder would put the SRAMs and partitions on a macro tree of
+# their own and pad the registers against the partitions' abstract. Both
+# kinds are hung on the built tree instead, where their timing wants them.
+set core_net [[[$block findInst u_core_clock_mux.u_mux] findITerm Y] getNet]
+set sram_clock_pins {}
+set port_clock_pins {}
+foreach iterm [$core_net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master in $macro_names} {
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    } elseif {$master eq "qfm_port"} {
+        lappend port_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM and [llength $port_clock_pins] partition clock pins taken off [$core_net getName]"
+
+# Trunk
+# A chain of BUFx16f runs from the mux under the north pins to the centre
+# of the top's registers, one every trunk_step, and ends in the roots of
+# the register tree and of the SRAMs' tree. The builder skips a net that one of its own buffer cells
+# drives, so it leaves the trunk alone, and the roots are BUFx24, which is
+# not among them, so that the builder works below them.
+set clock_buffers [lmap size {8 12f 16f} {string cat BUFx$size _ASAP7_75t_ $main_flavour}]
+set trunk_cell [lindex $clock_buffers end]
+set root_cell BUFx24_ASAP7_75t_$main_flavour
+set trunk_step 100.0
+proc centre {pins} {
+    set xs [lmap pin $pins {lindex [pin_location $pin] 0}]
+    set ys [lmap pin $pins {lindex [pin_location $pin] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set register_loads [lmap iterm [$core_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    sta_pin $iterm
+}]
+set register_centre [centre $register_loads]
+lassign [pin_location [get_pins u_core_clock_mux.u_mux/Y]] mux_x mux_y
+lassign $register_centre centre_x centre_y
+set core_name [$core_net getName]
+
+set register_root [insert_buffer -buffer_cell $root_cell -net [get_nets $core_name] -load_pins $register_loads \
+    -location $register_centre -buffer_name core_register_root -net_name core_register_clock]
+set register_roots [get_pins [get_full_name $register_root]/A]
+set register_root_inst [$block findInst [get_full_name $register_root]]
+
+set sram_net [odb::dbNet_create $block core_sram_clock]
+$sram_net setSigType CLOCK
+foreach iterm $sram_clock_pins {
+    $iterm connect $sram_net
+}
+set sram_root [odb::dbInst_create $block [$db findMaster $root_cell] core_sram_root]
+[$sram_root findITerm A] connect $core_net
+[$sram_root findITerm Y] connect $sram_net
+lassign [centre [lmap iterm $sram_clock_pins {sta_pin $iterm}]] sram_x sram_y
+$sram_root setLocation [expr {round($sram_x * [$block getDbUnitsPerMicron])}] [expr {round($sram_y * [$block getDbUnitsPerMicron])}]
+$sram_root setPlacementStatus PLACED
+set sram_roots [get_pins core_sram_root/A]
+
+set trunk_length [expr {abs($centre_x - $mux_x) + abs($centre_y - $mux_y)}]
+set trunk_count [expr {int(ceil($trunk_length / $trunk_step))}]
+set trunk_loads [concat $register_roots $sram_roots]
+for {set index [expr {$trunk_count - 1}]} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / $trunk_count}]
+    set location [list [expr {$mux_x + $share * ($centre_x - $mux_x)}] [expr {$mux_y + $share * ($centre_y - $mux_y)}]]
+    set buffer [insert_buffer -buffer_cell $trunk_cell -net [get_nets $core_name] -load_pins $trunk_loads \
+        -location $location -buffer_name core_trunk_$index -net_name core_trunk_$index]
+    set trunk_loads [get_pins [get_full_name $buffer]/A]
+}
+
+# Trees
+# The builder's own balance of the gated branches pads the whole register
+# tree by some 150 ps ahead of the plain flops, which the insertion limit
+# cannot carry, so it is turned off, and the root is padded by hand below.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -no_insertion_delay -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Partition branch
+# A BUFx24 at the middle of the partition column takes the clock from the
+# end of the trunk and drives one BUFx12 between each pair of core_clk
+# pins, north and south.
+set dbu [$block getDbUnitsPerMicron]
+proc place_buffer {name master input location} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+set trunk_end [[sta::sta_to_db_pin [lindex $register_roots 0]] getNet]
+set port_clock_pins [lsort -command {apply {{a b} {
+    expr {[lindex [iterm_location $a] 1] < [lindex [iterm_location $b] 1] ? -1 : 1}
+}}} $port_clock_pins]
+set port_centre [centre [lmap iterm $port_clock_pins {sta_pin $iterm}]]
+set port_net [place_buffer core_port_root $root_cell $trunk_end $port_centre]
+foreach pair {{0 1} {2 3}} side {south north} {
+    set pins [lmap index $pair {lindex $port_clock_pins $index}]
+    set pair_net [place_buffer core_port_$side BUFx12_ASAP7_75t_$main_flavour $port_net \
+        [centre [lmap iterm $pins {sta_pin $iterm}]]]
+    foreach iterm $pins {
+        $iterm connect $pair_net
+    }
+}
+set port_roots [get_pins core_port_root/A]
+estimate_parasitics -placement
+
+# Partitions against the registers
+# The partitions' own core_clk trees take about port_latency, so the top's
+# registers must see the clock that much after the partitions' pins. The
+# pins' arrival is taken at their drivers, because the abstract adds its
+# own tree to the pin, and the registers' at the flops that no clock gate
+# drives. The lighter side is padded at its root, one buffer at a time.
+set plain_flops {}
+foreach load [tree_loads $register_root_inst 0] {
+    if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+        lappend plain_flops [sta_pin $load]
+    }
+}
+set port_latency $::env(PORT_CORE_LATENCY)
+set pad_cell BUFx12_ASAP7_75t_$main_flavour
+set pad_step 20.0
+
+for {set round 0} {$round < 24} {incr round} {
+    set register_latency [mean_arrival $plain_flops]
+    set port_arrival [mean_arrival [get_pins {core_port_south/Y core_port_north/Y}]]
+    set gap [expr {$register_latency - $port_arrival - $port_latency}]
+    puts [format "cts: registers %.1f ps, partition pins %.1f ps, gap to plan %.1f ps" \
+        $register_latency $port_arrival $gap]
+    if {abs($gap) < $pad_step} {
+        break
+    }
+    set roots [expr {$gap < 0 ? $register_roots : $port_roots}]
+    set side [expr {$gap < 0 ? "register" : "port"}]
+    set location [pin_location [lindex $roots 0]]
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [lindex $roots 0]] \
+        -load_pins $roots -location $location -buffer_name core_${side}_pad_$round
+    estimate_parasitics -placement
+}
+
+# Clock gates up the tree
+# A gated branch is deeper than the plain flops' tree by the gate and the
+# levels below it, so each gate's clock pin moves to the tree net that
+# brings its flops level with the plain flops. The best few nets by the
+# wire estimate are tried and the measured best is kept. Each move loads
+# the upper tree, so a second pass settles the gates moved first.
+proc gated_flops {gate} {
+    return [lmap load [tree_loads $gate] {
+        if {![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
+        sta_pin $load
+    }]
+}
+set gates {}
+foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        lappend gates $gate
+    }
+}
+foreach gate [concat $gates $gates] {
+    set plain_latency [mean_arrival $plain_flops]
+    set clock_input [$gate findITerm CLK]
+    set flops [gated_flops $gate]
+    set depth [expr {[mean_arrival $flops] - [arrival [sta_pin $clock_input]]}]
+    set candidates [ranked_tree_nets $plain_flops [expr {$plain_latency - $depth}] [iterm_location $clock_input] 3 200.0]
+    lappend candidates [$clock_input getNet]
+    set best ""
+    set best_miss 1e9
+    foreach net $candidates {
+        $clock_input disconnect
+        $clock_input connect $net
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_arrival $flops] - [mean_arrival $plain_flops])}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best $net
+        }
+    }
+    $clock_input disconnect
+    $clock_input connect $best
+    estimate_parasitics -placement
+    puts [format "cts: %s from %s, gated flops %.1f ps, plain flops %.1f ps" [$gate getName] [$best getName] \
+        [mean_arrival $flops] [mean_arrival $plain_flops]]
+}
+
+# SRAMs against their input flops
+# The SRAMs' tree is padded at its root until the SRAM clock pins lead the
+# registers by about sram_lead. Their input flops then meet the SRAM's 50 ps
+# hold without a buffer each, and the read path keeps about 700 ps.
+set sram_lead $::env(SRAM_CLOCK_LEAD)
+set sram_pins [lmap iterm $sram_clock_pins {sta_pin $iterm}]
+set register_latency [mean_arrival [top_register_clock_pins core_clk]]
+for {set round 0} {$round < 24} {incr round} {
+    set sram_latency [mean_arrival $sram_pins]
+    set gap [expr {$register_latency - $sram_lead - $sram_latency}]
+    puts [format "cts: registers %.1f ps, SRAM pins %.1f ps, gap to plan %.1f ps" \
+        $register_latency $sram_latency $gap]
+    if {$gap < $pad_step} {
+        break
+    }
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [lindex $sram_roots 0]] \
+        -load_pins $sram_roots -location [pin_location [lindex $sram_roots 0]] -buffer_name core_sram_pad_$round
+    estimate_parasitics -placement
+}
+
+# Constraints against the built trees
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Hold cells
+# The kit's delay cells (HB*xp67) are barred with the other weak cells, but
+# they give more hold delay for their area than BUFx2, so repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Repair at SS and FF
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(ODB_OUT)
+
+# Reports
+ideal_unregistered_clocks
+source flow/common/report.tcl
+report_clock_plan $reports/$::env(STAGE)_clock_plan.rpt

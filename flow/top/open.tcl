@@ -1,0 +1,79 @@
+# Session setup for the top's stages after placement
+
+source flow/common/kit.tcl
+
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set reports $::env(REPORTS)
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Liberty
+# One corner unless CORNERS names more. The views of a block are written one
+# corner a session, because a second corner leaks its clock-to-output into the first.
+suppress_message STA 1212
+set corners SS
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+set extra_libs {}
+if {[info exists ::env(EXTRA_LIBS)]} {
+    set extra_libs $::env(EXTRA_LIBS)
+}
+# Each corner reads its own view of the partition and the SRAMs' one
+# typical view, since the kit has no other.
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set corner_libs [string map [list _SS.lib _$corner.lib] $extra_libs]
+        foreach lib [concat $libs($corner) $corner_libs $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    set corner_libs [string map [list _SS.lib _$corners.lib] $extra_libs]
+    foreach lib [concat $libs($corners) $corner_libs $macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# Design
+if {[info exists ::env(ODB_IN)]} {
+    read_db $::env(ODB_IN)
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    if {[info exists ::env(EXTRA_LEFS)]} {
+        foreach lef $::env(EXTRA_LEFS) {
+            read_lef $lef
+        }
+    }
+    read_verilog $::env(NETLIST)
+    link_design $design
+}
+
+# Cells kept out
+set_dont_use $place_dont_use
+
+# Wire parasitics
+# Clock nets are estimated on M5, which the tree uses, instead of the
+# platform's 51 ohm/um average.
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Routing layers
+# A netlist has no tracks yet, so the floorplan stage sets them after make_tracks.
+set top_layer M7
+if {[info exists ::env(ODB_IN)]} {
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+# Constraints
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    read_sdc $::env(SDC)
+}
