@@ -78,7 +78,7 @@ First review
      - serious
      - SRAM clock pins hung on the register tree about 40 ps early, and SRAM-input buffers reported
        apart.
-     - hold-buffer report of the first routed top (not run yet)
+     - hold-buffer split of run ``top-first-cts`` (SRAM inputs 212 um2; the top is still at 13.5%, listed)
    * - 10
      - With two loaded banks, round-robin granted on even cycles only and served 0.5 against 0.595.
      - serious
@@ -95,13 +95,13 @@ First review
      - serious
      - Each mux's ``test_clk`` comes from a branch matched to the core trunk, and each rx tree is built
        to its core tree's insertion.
-     - shift-mode timing and the skew script (not run yet)
+     - shift-mode timing of run ``top-first-cts`` (the partition pins' branches still differ by up to 108 ps, absorbed by hold repair; open)
    * - 13
      - The top's 245 ps share of insertion cannot cover the 437 um trunk and branch.
      - minor
      - An M7 trunk, each partition's ``core_clk`` pin at its end nearest the column's middle, and a split
        of about 280 ps at the top and 315 ps inside.
-     - insertion-delay script at both levels (not run yet)
+     - runs ``port-first-gds`` (270 ps inside the partition) and ``top-first-cts`` (340 ps to the partition pins, so the 595 ps is still missed; listed)
 
 Second review
 -------------
@@ -156,7 +156,7 @@ These cases were found by reading the plan and the requirements.
        that the top's OCV puts between the two branches.
      - serious
      - The partition's ``shift`` constraints give the two pins separate early and late source latencies.
-     - partition ``shift`` hold at sign-off (not run yet)
+     - partition ``shift`` hold at sign-off, run ``port-first-gds`` (one endpoint, ``rec_pop``, still misses; listed)
 
 Protocol models
 ---------------
