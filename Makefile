@@ -165,6 +165,8 @@ $(PORT)/7_route.odb: $(PORT)/7_route.sha
 
 # Post-route ECO
 # One round a mode, each on the database and parasitics of the round before.
+# The console goes to a file of its own, because the router's errors reach it
+# at once and the round reads them back.
 $(PORT)/8_eco.sha: $(PORT)/7_route.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/port/eco.tcl $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) FORCE
 	$(call stamp,$(PORT_HOLD_MARGIN) $(PORT_CORNERS))
@@ -173,11 +175,13 @@ $(PORT)/8_eco.odb: $(PORT)/8_eco.sha
 	$(PORT_ENV) STAGE=8_eco_func CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/7_route.odb \
 	SPEF_IN=$(PORT)/7_route.spef ODB_OUT=$(PORT)/8_eco_func.odb SPEF_OUT=$(PORT)/8_eco_func.spef \
 	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
-	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_func.log flow/port/eco.tcl > /dev/null
+	CONSOLE_LOG=$(PORT_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_func.log flow/port/eco.tcl \
+	> $(PORT_LOGS)/8_eco_func.out
 	$(PORT_ENV) STAGE=8_eco_shift CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco_func.odb \
 	SPEF_IN=$(PORT)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(PORT)/8_eco.spef \
 	SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
-	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_shift.log flow/port/eco.tcl > /dev/null
+	CONSOLE_LOG=$(PORT_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_shift.log flow/port/eco.tcl \
+	> $(PORT_LOGS)/8_eco_shift.out
 	@cat $(PORT_REPORTS)/8_eco/8_eco_func_figures.rpt $(PORT_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
 # Antennas, fill and final views

@@ -9,6 +9,28 @@ set_propagated_clock [all_clocks]
 # they give more hold delay for their area than BUFx2, so repair may use them.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
+# Record pop path left alone
+# In shift the input delay of rec_pop refers to a register of the rx_clk
+# tree, so this path pays the 40 ps of test_clk source latency and would take
+# about 45 ps of delay at FF. That is some 80 ps at SS, more than the 68 ps of
+# functional setup that its 750 ps budget leaves, so repair keeps off it.
+set pop_nets {}
+set net [[[ord::get_db_block] findBTerm rec_pop] getNet]
+while {$net ne "NULL"} {
+    lappend pop_nets [$net getName]
+    set output NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set output [[$iterm getInst] findITerm Y]
+        }
+    }
+    if {$output eq "NULL"} {
+        break
+    }
+    set net [$output getNet]
+}
+set_dont_touch [get_nets $pop_nets]
+
 # Repair at SS and FF
 # Only hold is repaired here. Setup of the other mode was closed before,
 # and the resizer keeps setup slack while it buffers.
