@@ -8,7 +8,7 @@ threads. Slack is in ps, setup at SS and hold at FF, with the SDC's derates and 
 partition's timing comes from its abstract and the SRAMs have typical views only, so the figures
 are estimates.
 
-.. image:: top-first-gds.png
+.. image:: top-first-cts.png
    :width: 200px
 
 Clock tree
@@ -109,3 +109,78 @@ divides by the number of registers on each propagated clock, and the rx clocks r
 the top. The top's stage scripts now report those clocks as ideal clocks, but that fix has not been
 run. Detailed routing, the post-route ECO, antennas, fill, the GDS and the full sign-off were not
 run, and no figure here comes from extracted parasitics of the top.
+
+Second iteration
+----------------
+
+The partition branch took its clock at the end of the trunk, 186 ps down, and its root drove 146 um
+of unbuffered wire from there, so the pins came at 340 ps and the registers were padded to about
+600 ps to follow them. ``flow/top/cts.tcl`` now takes the branch from the first trunk buffer, at the
+mux, and runs it west and down the channel east of the partitions in BUFx24 stages at most 100 um
+apart (two stages and the root), with a BUFx24 instead of a BUFx12 between each pair of pins. The
+settings stayed at 258 ps (``TOP_PORT_CORE_LATENCY``) and 40 ps (``TOP_SRAM_CLOCK_LEAD``). The
+stage ran by hand on ``5_place.odb`` with the rule's environment and copies of the current abstract
+(``build/top_cts2``), in func only. The log, then the rising arrivals at SS along the new branch::
+
+    cts: registers 468.4 ps, partition pins 324.1 ps, gap to plan -113.7 ps
+    cts: registers 584.8 ps, partition pins 324.1 ps, gap to plan 2.8 ps
+    core_port_branch_1 163.0, core_port_branch_2 217.6, core_port_root 274.5,
+    core_port_south/north 321.9, u_port*/core_clk 331.5
+
+The pins came 16 ps earlier, not the 50 to 60 ps we expected. Each BUFx24 stage over about 90 um
+of M5-estimated wire takes 55 to 60 ps at SS, so the branch runs at about 0.6 ps/um, much like the
+old branch and the trunk. The shortest route from the mux to the farthest pin (``u_port3``) is
+389 um, so no buffering of this route brings the pins much below 300 ps. With the branch off the trunk
+end, the unpadded registers came 20 ps earlier (468 against 489 ps), but the pad loop sets the
+registers 258 ps after the pins, so it added one more pad. The registers' insertion and spread
+barely changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, after ``cts.tcl``
+     - first run
+     - second iteration
+   * - top register insertion, SS, min / mean / max
+     - 580.2 / 615.0 / 736.3
+     - 583.2 / 618.0 / 739.3
+   * - skew among top registers, SS
+     - 156.1
+     - 156.1
+   * - partition ``core_clk`` pins, SS
+     - 347.6
+     - 331.5
+   * - core_clk hold WNS (failing endpoints)
+     - -79.1 (91)
+     - -86.0 (11)
+   * - hold buffers
+     - 6,170 (629.7 um2, 13.2%)
+     - 6,367 (649.8 um2, 13.6%)
+   * - core_clk setup WNS
+     - -0.7
+     - -0.7
+
+``tests/signoff/clock_tree.tcl`` ran on both func databases (SCOPE ``qfm_top``, func, SS,
+placement parasitics, the copied abstract). It reported the top's share up to 736.3 and 739.3 ps at
+``u_bank3.data_q[124]``. It failed ``skew/func/SS/top`` at 388.7 and 407.8 ps. In that scope the
+partition pins count as sinks, so that figure includes the planned 258 ps step and does not measure
+skew among the top's flops.
+
+``flow/top/shift.tcl`` then ran on the new func database and passed hold in ``shift`` (+4.9 ps,
+none failing, as before). The registers went from 635.7 to 791.7 ps, mean 674.2, against 645 to 801,
+mean 684, in the first run. The partition pins came at 449 ps, and hold buffers rose to 663.0 um2
+(13.7%). The rx muxes still miss: ``u_port3``'s ``rx_clk`` pin comes 79 ps behind its ``core_clk``
+pin (588.2 against 509.6 ps)::
+
+    shift: u_rx_clock_mux3.u_mux/B1 on core_port_root_clock, core_clk pin 509.6 ps, rx_clk pin 588.2 ps
+
+Still open. The 595 ps insertion limit, the 80 ps skew limit among top flops and the 10% hold-buffer
+budget are all still missed. With the partition pins at about 300 ps at best and the registers
+258 ps behind them, the registers' mean stays near 580 ps. The max then depends on the spread
+among the registers. In the first run the bank data flops behind their ``ICGx4`` reached 650 ps,
+and 736 ps in bank 3, and 29 plain flops were past 640 ps. The latest flop is again in bank 3 at
+739.3 ps. To meet 595 ps, that spread must come down, or the plan must put less than 258 ps between
+the pins and the top's registers, which costs block skew. The SRAM pins spread from 518 to 679 ps.
+They are still on a tree of their own, not hung on the register tree as the architecture says. We
+did not run the flat clock check or the hold-buffer split on the new database, and we did not look
+at the abstract's input hold arcs. ``build/qfm_top`` was not rebuilt.

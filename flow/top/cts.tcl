@@ -87,6 +87,7 @@ for {set index [expr {$trunk_count - 1}]} {$index >= 0} {incr index -1} {
         -location $location -buffer_name core_trunk_$index -net_name core_trunk_$index]
     set trunk_loads [get_pins [get_full_name $buffer]/A]
 }
+set trunk_head [$block findInst [get_full_name $buffer]]
 
 # Trees
 # The builder's own balance of the gated branches pads the whole register
@@ -100,9 +101,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Partition branch
-# A BUFx24 at the middle of the partition column takes the clock from the
-# end of the trunk and drives one BUFx12 between each pair of core_clk
-# pins, north and south.
+# The branch leaves the trunk at its first buffer and runs west, then down
+# the channel east of the partitions, in BUFx24 stages. Taken from the end of
+# the trunk, it drove 146 um unbuffered and reached the pins 16 ps later.
+# A BUFx24 at the middle of the column drives one BUFx24 between each pair
+# of core_clk pins, north and south.
 set dbu [$block getDbUnitsPerMicron]
 proc place_buffer {name master input location} {
     set block [ord::get_db_block]
@@ -116,15 +119,29 @@ proc place_buffer {name master input location} {
     $buffer setPlacementStatus PLACED
     return $output
 }
-set trunk_end [[sta::sta_to_db_pin [lindex $register_roots 0]] getNet]
 set port_clock_pins [lsort -command {apply {{a b} {
     expr {[lindex [iterm_location $a] 1] < [lindex [iterm_location $b] 1] ? -1 : 1}
 }}} $port_clock_pins]
 set port_centre [centre [lmap iterm $port_clock_pins {sta_pin $iterm}]]
-set port_net [place_buffer core_port_root $root_cell $trunk_end $port_centre]
+lassign [iterm_location [$trunk_head findITerm Y]] tap_x tap_y
+lassign $port_centre port_x port_y
+set branch_west [expr {abs($tap_x - $port_x)}]
+set branch_length [expr {$branch_west + abs($tap_y - $port_y)}]
+set branch_count [expr {int(ceil($branch_length / $trunk_step))}]
+set branch_net [output_net $trunk_head]
+for {set index 1} {$index < $branch_count} {incr index} {
+    set run [expr {$branch_length * $index / $branch_count}]
+    if {$run <= $branch_west} {
+        set location [list [expr {$tap_x + ($port_x < $tap_x ? -$run : $run)}] $tap_y]
+    } else {
+        set location [list $port_x [expr {$tap_y + ($port_y < $tap_y ? -1 : 1) * ($run - $branch_west)}]]
+    }
+    set branch_net [place_buffer core_port_branch_$index $root_cell $branch_net $location]
+}
+set port_net [place_buffer core_port_root $root_cell $branch_net $port_centre]
 foreach pair {{0 1} {2 3}} side {south north} {
     set pins [lmap index $pair {lindex $port_clock_pins $index}]
-    set pair_net [place_buffer core_port_$side BUFx12_ASAP7_75t_$main_flavour $port_net \
+    set pair_net [place_buffer core_port_$side $root_cell $port_net \
         [centre [lmap iterm $pins {sta_pin $iterm}]]]
     foreach iterm $pins {
         $iterm connect $pair_net
