@@ -16,24 +16,26 @@ table flush with the south edge, and the event FIFO above bank 3.
 
 The design is **not signed off**. RTL, testbench, reference model and protocol models are in place,
 and the function checks of the sign-off command pass at both levels (bench, coverage, mutants). The
-partition has been routed to GDS once and through one full `signoff run`, which failed on the items in
-`signoff/pending`. The top is placed on the partition's abstract, and its clock tree and routing are
-open. RTL freeze has not been declared.
+partition has been routed to GDS twice; its second full `signoff run` passes every check but shift
+hold at one input (`rec_pop`), the gate simulation of the test-mode capture, and the record (see
+`signoff/pending`). The top's clock tree is built but misses its insertion, skew and hold-buffer
+targets, and its routing and sign-off are open. RTL freeze has not been declared.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +32 ps (sign-off, routed); top +14.2 ps (placed, ideal clocks) | `port-first-gds`, `top-place-timing` |
-| rx clock, setup at SS | 402.83 MHz | partition met (sign-off, routed) | `port-first-gds` |
-| hold at FF, both modes | >= 0 | partition func +3 ps, shift -40 ps at `rec_pop` | `port-first-gds` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +56.7 ps (sign-off, routed); top -0.7 ps (after its tree) | `port-second-gds`, `top-first-cts` |
+| rx clock, setup at SS | 402.83 MHz | partition +435 ps (routed) | `port-second-gds` |
+| hold, both modes at SS, TT and FF | >= 0 | partition func met, shift -34.1 ps at `rec_pop` (FF); top -86 ps (FF, after its tree) | `port-second-gds`, `top-first-cts` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 planned | 13,270 logic cells at synthesis | `port-synth-cid` |
+| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,379 placed | `port-second-gds` |
 | cells, top of its own | 16,000 planned | 21,532 logic cells at synthesis | `top-place` |
-| SLVT share | <= 35% of cells | partition 2.1% (routed), top 1.6% (placed) | `port-first-gds`, `top-place` |
-| core_clk insertion in a partition | <= 350 ps | 270 ps at most, 258 ps mean (routed, SS) | `port-first-gds` |
-| core_clk insertion through the hierarchy | <= 595 ps | not measured, the top has no clock tree yet | |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | partition 32 ps (core), 41 ps (rx); block not measured | `port-first-gds` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 6.4%; top not measured | `port-first-gds` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.520% (VDD); top not measured | `port-first-gds` |
+| SLVT share | <= 35% of cells | partition 3.7% (routed), top 2.1% (after its tree) | `port-second-gds`, `top-first-cts` |
+| core_clk insertion in a partition | <= 350 ps | 240 ps at most (routed, SS) | `port-second-gds` |
+| core_clk insertion through the hierarchy | <= 595 ps | top registers up to 739 ps, partition pins at 332 ps | `top-first-cts` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | partition 47 ps (sign-off); top registers 156 ps | `port-second-gds`, `top-first-cts` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.0%, top 13.6% | `port-second-gds`, `top-first-cts` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.192%; top not measured | `port-second-gds` |
+| DRC, LVS | no class beyond a stock block's | partition clean (stock markers only), LVS passes | `port-second-gds` |
 
 ## Running it
 
