@@ -61,3 +61,21 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - -
      - 4,765
+   * - `port-first-gds <port-first-gds.rst>`_
+     - ``qfm_port``
+     - GDS (ECO stopped)
+     - +32 (core)
+     - 0
+     - -40 (shift, FF)
+     - 0
+     - 60 (V1.S.3)
+     - 2,765
+   * - `port-second-gds <port-second-gds.rst>`_
+     - ``qfm_port``
+     - GDS and full sign-off
+     - +56.7 (core)
+     - 0
+     - -34.1 (shift, FF)
+     - 0
+     - 0 beyond stock
+     - 2,721
