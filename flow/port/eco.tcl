@@ -27,10 +27,10 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Record pop path left alone in shift
-# Its shift hold needs about 45 ps more at FF, some 80 ps at SS, and the
-# functional budget of rec_pop leaves less setup than that.
+# Its shift hold needs about 40 ps more at FF, 80 to 86 ps at SS, and the
+# functional budget of rec_pop leaves little more setup than that.
+set pop_nets {}
 if {[string match *shift $::env(STAGE)]} {
-    set pop_nets {}
     set net [[$block findBTerm rec_pop] getNet]
     while {$net ne "NULL"} {
         lappend pop_nets [$net getName]
@@ -78,6 +78,9 @@ if {$round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[llength $pop_nets]} {
+        unset_dont_touch [get_nets $pop_nets]
+    }
 
     # Legal placement
     # Cells that the repair left alone are locked, so that only new and
