@@ -35,7 +35,19 @@ bench's own counts. On the register port, ``reg_rdata`` must not change while ``
 after a read.
 
 In test mode the tap drivers and the event checker follow ``test_clk`` instead of ``rx_clkN`` and
-``core_clk``, and the model is used as in functional mode.
+``core_clk``, and the model is used as in functional mode. Every domain then runs at the ``test_clk``
+rate, so the test-mode capture in ``test=resets`` sends one frame per port every eight cycles. Sent
+back to back, four ports would offer two records a cycle, and the port FIFOs would drop records that
+the bench expects. An earlier version sent them back to back, and with random initial state (seeds 2
+and 3) it then missed 6 and 1 words on the RTL as well as on the netlists.
+
+The bench drives the reset, ``test_mode`` and ``scan_en`` pins from a module process that copies the
+run's variables. Verilator 5.046 computed the term ``rst_core_n & test_mode`` of the partition's reset
+bypass (an ``AO21x1`` in the netlist) once at start-up and never again when those pins were written
+only from class methods. Its Dfg pass merges the term of the four partitions into one variable. Gate
+simulation of ``test=resets`` therefore lost every test-mode word on both partition netlists while the
+RTL passed. A 30-line bench with four such terms driven from a class task shows the same with
+Verilator alone, and builds with ``-fno-dfg`` do not.
 
 Running it
 ----------

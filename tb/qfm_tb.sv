@@ -69,6 +69,24 @@ module qfm_tb;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
 
+  // Reset and mode pins follow the run's variables from a module process. Verilator 5.046 keeps
+  // logic fed only by variables written in class methods at its settle value when Dfg shares it.
+  logic rst_core_pin = 0;
+  logic rst_cfg_pin = 0;
+  logic rst_rx_pin[4] = '{0, 0, 0, 0};
+  logic test_mode_pin = 0;
+  logic scan_en_pin = 0;
+
+  initial forever begin
+    rst_core_pin = rst_core_n;
+    rst_cfg_pin = rst_cfg_n;
+    rst_rx_pin = rst_rx_n;
+    test_mode_pin = test_mode;
+    scan_en_pin = scan_en;
+    @(rst_core_n or rst_cfg_n or rst_rx_n[0] or rst_rx_n[1] or rst_rx_n[2] or rst_rx_n[3] or test_mode
+      or scan_en);
+  end
+
   qfm_top dut (
     .core_clk   (core_clk),
     .rx_clk0    (rx_clk[0]),
@@ -77,12 +95,12 @@ module qfm_tb;
     .rx_clk3    (rx_clk[3]),
     .cfg_clk    (cfg_clk),
     .test_clk   (test_clk),
-    .rst_core_n (rst_core_n),
-    .rst_rx0_n  (rst_rx_n[0]),
-    .rst_rx1_n  (rst_rx_n[1]),
-    .rst_rx2_n  (rst_rx_n[2]),
-    .rst_rx3_n  (rst_rx_n[3]),
-    .rst_cfg_n  (rst_cfg_n),
+    .rst_core_n (rst_core_pin),
+    .rst_rx0_n  (rst_rx_pin[0]),
+    .rst_rx1_n  (rst_rx_pin[1]),
+    .rst_rx2_n  (rst_rx_pin[2]),
+    .rst_rx3_n  (rst_rx_pin[3]),
+    .rst_cfg_n  (rst_cfg_pin),
     .rx0_tdata  (rx_tdata[0]),
     .rx0_tkeep  (rx_tkeep[0]),
     .rx0_tvalid (rx_tvalid[0]),
@@ -114,8 +132,8 @@ module qfm_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
+    .test_mode  (test_mode_pin),
+    .scan_en    (scan_en_pin),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -2255,7 +2273,9 @@ module qfm_tb;
         clear_port_counts(p);
       end
       core_reset_effects();
-      set_pace(0.0);
+      // Every domain runs on test_clk here, so four back-to-back ports would offer the table two
+      // records a cycle and overflow the port FIFOs. One frame per port every eight cycles fits one bank.
+      set_pace(8 * test_period);
       #(20.0);
       test_mode = 1;
       repeat (8)
