@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+# Layout runs repeat exactly only at one thread count, so it is pinned here.
+THREADS ?= 8
 export TMPDIR := /tmp
 export THREADS
 
