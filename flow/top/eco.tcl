@@ -1,16 +1,31 @@
 # Post-route repair of the top, one mode a run
 
+# Constraints after parasitics
+# The SDC is read only once the routed parasitics are in, so that
+# at_mean_arrival picks its reference pins from the routed trees, as
+# sign-off does.
+set mode_sdc $::env(SDC)
+unset ::env(SDC)
 set ::clock_tree_built 1
 source flow/top/open.tcl
 source flow/common/parasitics.tcl
 source flow/top/clock_taps.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Parasitics of the routed database
 # The stage before extracted them after it saved its database, so the
 # database read here still has the router's patches.
 read_routed $::env(SPEF_IN)
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# Reference pins of the port budgets
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "eco reference: [string map {, " at "} $key]"
+}
+
+# Hold cells
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -37,26 +52,38 @@ if {$round} {
     }
 
     # Repair
+    # New nets have no extracted parasitics (EST-0027), so slew and
+    # capacitance are repaired with a margin.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+
+    # Legal placement
+    # Cells that the repair left alone are locked, so that only new and
+    # resized cells move and few routed nets are disturbed.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+            && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     global_connect
 
-    # Nets to route again
-    # A net whose pins changed or whose cells moved or were resized loses
-    # its wires, so that the router lays it afresh.
+    # Cells and nets that changed
     set changed [dict create]
+    set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set place [list [$inst getLocation] [[$inst getMaster] getName]]
         if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set changed [$net getName] $net
-                }
-            }
+            lappend moved $inst
         }
     }
     foreach net [$block getNets] {
@@ -68,17 +95,82 @@ if {$round} {
             dict set changed $name $net
         }
     }
+
+    # Neighbours of changed cells
+    # The router rips up wires around a new or moved cell, and a neighbour's
+    # pin whose net kept its wires gets no access point (DRT-1231). Every net
+    # on a cell within half a micron of a changed one is routed again.
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {$micron / 2}]
+    set bin [expr {4 * $micron}]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+    }
+    foreach inst $moved {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set y0 [expr {[$box yMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        set y1 [expr {[$box yMax] + $reach}]
+        for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+                if {![dict exists $bins $i,$j]} {
+                    continue
+                }
+                foreach other [dict get $bins $i,$j] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+                        continue
+                    }
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set changed [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [dict size $changed] nets to route again"
+    puts "eco: [llength $moved] cells changed, [dict size $changed] nets to route again"
 
     # Incremental routing
+    # Should a pin still have no access point, its net loses its wires and
+    # the route starts again.
     global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
-    detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1
+    set attempts 0
+    while {[catch {detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1} message]} {
+        puts "eco: detailed_route stopped with $message"
+        set log [open $::env(CONSOLE_LOG)]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {![llength $pins] || [incr attempts] > 3} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [file dirname $pin]]
+            }
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [file tail $pin]]
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: route attempt [expr {$attempts + 1}] after DRT-1231 on [expr {[llength $pins] / 2}] pins"
+    }
     if {![design_is_routed]} {
         error "unrouted nets after the ECO route"
     }

@@ -135,19 +135,21 @@ TOP_HOLD_MARGIN ?= 5
 TOP_CORNERS := SS FF
 TOP_PORT_CORE_LATENCY ?= 258
 TOP_SRAM_CLOCK_LEAD ?= 40
+# The leaf trim tries this many single changes on the register tree.
+TOP_TRIM_ATTEMPTS ?= 80
 
 # Clock trees
 # The trees are built and repaired in func. The shift run then takes the rx
 # and cfg muxes' test_clk from the core tree, buffers scan_en and repairs hold.
 $(TOP)/6_cts.sha: $(TOP)/5_place.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/top/clock_taps.tcl \
 		flow/top/cts.tcl flow/top/shift.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
-	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_PORT_CORE_LATENCY) $(TOP_SRAM_CLOCK_LEAD))
+	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_PORT_CORE_LATENCY) $(TOP_SRAM_CLOCK_LEAD) $(TOP_TRIM_ATTEMPTS))
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sha
 	$(TOP_ENV) STAGE=6_cts CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/5_place.odb ODB_OUT=$(TOP)/6_cts_func.odb \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/6_cts HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	PORT_CORE_LATENCY=$(TOP_PORT_CORE_LATENCY) SRAM_CLOCK_LEAD=$(TOP_SRAM_CLOCK_LEAD) \
-	$(OPENROAD_RUN) -log $(TOP_LOGS)/6_cts.log flow/top/cts.tcl > /dev/null
+	TRIM_ATTEMPTS=$(TOP_TRIM_ATTEMPTS) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_cts.log flow/top/cts.tcl > /dev/null
 	@cat $(TOP_REPORTS)/6_cts/6_cts_figures.rpt
 	$(TOP_ENV) STAGE=6_cts_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/6_cts_func.odb ODB_OUT=$@ \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/6_cts HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
@@ -172,6 +174,8 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 
 # Post-route ECO
 # One round a mode, each on the database and parasitics of the round before.
+# The console goes to a file of its own, which the round reads back for the
+# router's errors.
 $(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS))
@@ -180,11 +184,13 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sha
 	$(TOP_ENV) STAGE=8_eco_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/7_route.odb \
 	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb SPEF_OUT=$(TOP)/8_eco_func.spef \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	$(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl > /dev/null
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl \
+	> $(TOP_LOGS)/8_eco_func.out
 	$(TOP_ENV) STAGE=8_eco_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_func.odb \
 	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	$(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl > /dev/null
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl \
+	> $(TOP_LOGS)/8_eco_shift.out
 	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
 # Antennas, fill and final views
