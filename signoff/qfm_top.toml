@@ -34,6 +34,31 @@ lef = "build/qfm_port/abstract/qfm_port.lef"
 gds = "build/qfm_port/9_final.gds"
 lib = { slow = "build/qfm_port/abstract/qfm_port_SS.lib", typical = "build/qfm_port/abstract/qfm_port_TT.lib", fast = "build/qfm_port/abstract/qfm_port_FF.lib" }
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester's resets reach the registers directly, and they change only between shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+reason = "each raw reset goes to its own domain's reset synchronizer, at the top or inside a partition"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg_bridge.request_level", "u_regs.ack_level"]
+reason = "the register interface's request and acknowledgment levels, each seen through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+modes = ["func"]
+from = ["u_cfg_bridge.request_write", "u_cfg_bridge.request_address", "u_cfg_bridge.request_data", "u_regs.read_data"]
+reason = "held request and read data, stable while the level that qualifies them is high and read only behind its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
