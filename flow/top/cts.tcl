@@ -90,13 +90,13 @@ for {set index [expr {$trunk_count - 1}]} {$index >= 0} {incr index -1} {
 set trunk_head [$block findInst [get_full_name $buffer]]
 
 # Trees
-# The builder's own balance of the gated branches pads the whole register
-# tree by some 150 ps ahead of the plain flops, which the insertion limit
-# cannot carry, so it is turned off, and the root is padded by hand below.
+# The builder balances each gated branch against the plain flops from the
+# insertion delay of the gate's own subtree, now that every gate is a strong
+# LVT cell, so the gates stay where it puts them.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -no_insertion_delay -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+    -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -152,80 +152,119 @@ estimate_parasitics -placement
 
 # Partitions against the registers
 # The partitions' own core_clk trees take about port_latency, so the top's
-# registers must see the clock that much after the partitions' pins. The
+# registers should see the clock that much after the partitions' pins. The
 # pins' arrival is taken at their drivers, because the abstract adds its
-# own tree to the pin, and the registers' at the flops that no clock gate
-# drives. The lighter side is padded at its root, one buffer at a time.
-set plain_flops {}
-foreach load [tree_loads $register_root_inst 0] {
-    if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-        lappend plain_flops [sta_pin $load]
-    }
-}
+# own tree to the pin. Only the partition branch is padded, since a pad on
+# the register root would push the top's latest flops past the insertion
+# limit. Registers that come early are left so, within the block's skew.
+set top_flops [top_register_clock_pins core_clk]
 set port_latency $::env(PORT_CORE_LATENCY)
 set pad_cell BUFx12_ASAP7_75t_$main_flavour
 set pad_step 20.0
 
 for {set round 0} {$round < 24} {incr round} {
-    set register_latency [mean_arrival $plain_flops]
+    set register_latency [mean_arrival $top_flops]
     set port_arrival [mean_arrival [get_pins {core_port_south/Y core_port_north/Y}]]
     set gap [expr {$register_latency - $port_arrival - $port_latency}]
     puts [format "cts: registers %.1f ps, partition pins %.1f ps, gap to plan %.1f ps" \
         $register_latency $port_arrival $gap]
-    if {abs($gap) < $pad_step} {
+    if {$gap < $pad_step} {
         break
     }
-    set roots [expr {$gap < 0 ? $register_roots : $port_roots}]
-    set side [expr {$gap < 0 ? "register" : "port"}]
-    set location [pin_location [lindex $roots 0]]
-    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [lindex $roots 0]] \
-        -load_pins $roots -location $location -buffer_name core_${side}_pad_$round
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [lindex $port_roots 0]] \
+        -load_pins $port_roots -location [pin_location [lindex $port_roots 0]] -buffer_name core_port_pad_$round
     estimate_parasitics -placement
 }
 
-# Clock gates up the tree
-# A gated branch is deeper than the plain flops' tree by the gate and the
-# levels below it, so each gate's clock pin moves to the tree net that
-# brings its flops level with the plain flops. The best few nets by the
-# wire estimate are tried and the measured best is kept. Each move loads
-# the upper tree, so a second pass settles the gates moved first.
-proc gated_flops {gate} {
-    return [lmap load [tree_loads $gate] {
-        if {![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
-        sta_pin $load
-    }]
-}
-set gates {}
-foreach gate [$block getInsts] {
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-        lappend gates $gate
-    }
-}
-foreach gate [concat $gates $gates] {
-    set plain_latency [mean_arrival $plain_flops]
-    set clock_input [$gate findITerm CLK]
-    set flops [gated_flops $gate]
-    set depth [expr {[mean_arrival $flops] - [arrival [sta_pin $clock_input]]}]
-    set candidates [ranked_tree_nets $plain_flops [expr {$plain_latency - $depth}] [iterm_location $clock_input] 3 200.0]
-    lappend candidates [$clock_input getNet]
-    set best ""
-    set best_miss 1e9
-    foreach net $candidates {
-        $clock_input disconnect
-        $clock_input connect $net
-        estimate_parasitics -placement
-        set miss [expr {abs([mean_arrival $flops] - [mean_arrival $plain_flops])}]
-        if {$miss < $best_miss} {
-            set best_miss $miss
-            set best $net
+# Leaf trim
+# The builder leaves a few leaf branches well off the rest, mostly where a
+# cluster reaches flops far down an SRAM column. The leaf holding the latest
+# flop takes its clock one level further up the tree, never above a clock
+# gate, and the leaf holding the earliest gets a pad buffer ahead of it. A
+# change stands only if the spread of all the top's flops shrinks, because
+# each one also loads the tree above it.
+proc flop_spread {flops} {
+    set latest -1e9
+    set earliest 1e9
+    foreach pin $flops {
+        set time [arrival $pin]
+        if {$time > $latest} {
+            set latest $time
+            set late_pin $pin
+        }
+        if {$time < $earliest} {
+            set earliest $time
+            set early_pin $pin
         }
     }
-    $clock_input disconnect
-    $clock_input connect $best
-    estimate_parasitics -placement
-    puts [format "cts: %s from %s, gated flops %.1f ps, plain flops %.1f ps" [$gate getName] [$best getName] \
-        [mean_arrival $flops] [mean_arrival $plain_flops]]
+    return [list $earliest $latest $early_pin $late_pin]
 }
+set trim_pad BUFx4f_ASAP7_75t_$main_flavour
+set tried [dict create]
+set trim_moves 0
+set trim_pads 0
+for {set attempt 0} {$attempt < $::env(TRIM_ATTEMPTS)} {incr attempt} {
+    lassign [flop_spread $top_flops] earliest latest early_pin late_pin
+    set before [expr {$latest - $earliest}]
+    set late_net [[sta::sta_to_db_pin $late_pin] getNet]
+    set early_net [[sta::sta_to_db_pin $early_pin] getNet]
+    if {![dict exists $tried late,[$late_net getName]]} {
+        dict set tried late,[$late_net getName] 1
+        set driver [[$late_net getFirstOutput] getInst]
+        set input [input_iterm $driver]
+        set parent [$input getNet]
+        set above [[$parent getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]] || ![string match BUF* [[$above getMaster] getName]]} {
+            continue
+        }
+        $input disconnect
+        $input connect [[input_iterm $above] getNet]
+        estimate_parasitics -placement
+        lassign [flop_spread $top_flops] earliest latest
+        if {$latest - $earliest < $before} {
+            incr trim_moves
+            set tried [dict create]
+        } else {
+            $input disconnect
+            $input connect $parent
+            estimate_parasitics -placement
+        }
+    } elseif {![dict exists $tried early,[$early_net getName]]} {
+        dict set tried early,[$early_net getName] 1
+        set driver [[$early_net getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input [input_iterm $driver]
+        set parent [$input getNet]
+        set pad [odb::dbInst_create $block [$db findMaster $trim_pad] core_trim_pad_$trim_pads]
+        set padded [odb::dbNet_create $block core_trim_pad_${trim_pads}_clock]
+        $padded setSigType CLOCK
+        [$pad findITerm A] connect $parent
+        [$pad findITerm Y] connect $padded
+        $pad setLocation {*}[$driver getLocation]
+        $pad setPlacementStatus PLACED
+        $input disconnect
+        $input connect $padded
+        estimate_parasitics -placement
+        lassign [flop_spread $top_flops] earliest latest
+        if {$latest - $earliest < $before} {
+            incr trim_pads
+            set tried [dict create]
+        } else {
+            $input disconnect
+            $input connect $parent
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $padded
+            estimate_parasitics -placement
+        }
+    } else {
+        break
+    }
+}
+lassign [flop_spread $top_flops] earliest latest
+puts [format "cts: %d leaf drivers moved up, %d padded, top flops %.1f to %.1f ps, mean %.1f ps" \
+    $trim_moves $trim_pads $earliest $latest [mean_arrival $top_flops]]
 
 # SRAMs against their input flops
 # The SRAMs' tree is padded at its root until the SRAM clock pins lead the
