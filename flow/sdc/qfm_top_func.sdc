@@ -44,8 +44,15 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Tap streams
+# The rx registers all sit inside the partitions, which are blocks here, so
+# at_mean_arrival finds none and would count the budget from the ideal edge.
+# It counts from the partition's rx_clk pin instead, which is still earlier
+# than its registers by the partition's own tree, so hold stays pessimistic.
 foreach port {0 1 2 3} {
     set outside [at_mean_arrival rx_clk$port]
+    if {"-reference_pin" ni $outside} {
+        lappend outside -reference_pin [get_pins u_port$port/rx_clk]
+    }
     set_input_delay {*}$outside -max 1000 [get_ports rx${port}_t*]
     set_input_delay {*}$outside -min 0 [get_ports rx${port}_t*]
 }

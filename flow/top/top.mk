@@ -127,13 +127,13 @@ gds-top: $(TOP)/9_final.gds
 image-route-top: $(TOP)/9_final.png
 
 # Clock tree and repair settings
-# The routed partition's core_clk tree takes 258 ps on average at SS from
-# its pin to its registers (237.5 to 269.6), so the top's registers are
+# The routed partition's core_clk tree takes 231 ps on average at SS from
+# its pin to its registers (214 to 239), so the top's registers should be
 # clocked that much after the partition pins. SRAM clock pins lead their
 # input flops by 40 ps.
 TOP_HOLD_MARGIN ?= 5
 TOP_CORNERS := SS FF
-TOP_PORT_CORE_LATENCY ?= 258
+TOP_PORT_CORE_LATENCY ?= 231
 TOP_SRAM_CLOCK_LEAD ?= 40
 # The leaf trim tries this many single changes on the register tree.
 TOP_TRIM_ATTEMPTS ?= 80
