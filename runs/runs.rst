@@ -79,3 +79,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 beyond stock
      - 2,721
+   * - `top-balanced-cts <top-balanced-cts.rst>`_
+     - ``qfm_top``
+     - clock tree
+     - +2.0 (core, after the tree)
+     - 0
+     - -16.4 (core, FF)
+     - -
+     - -
+     - 4,866
