@@ -155,8 +155,9 @@ These cases were found by reading the plan and the requirements.
      - The partition's ``shift`` constraints put one ``test_clk`` on both clock pins, hiding the 28 ps
        that the top's OCV puts between the two branches.
      - serious
-     - The partition's ``shift`` constraints give the two pins separate early and late source latencies.
-     - partition ``shift`` hold at sign-off, run ``port-first-gds`` (one endpoint, ``rec_pop``, still misses; listed)
+     - The partition's ``shift`` constraints put 0 to 80 ps of source latency on ``rx_clk`` against 40 ps
+       on ``core_clk``, and time the core-side ports from a register behind ``core_clk``.
+     - partition ``shift`` hold at sign-off, run ``port-third-gds``
 
 Protocol models
 ---------------

@@ -442,8 +442,11 @@ budget. The read path keeps about 700 ps (218 ps clock to output of 1,000), so i
 In ``shift`` every domain runs on ``test_clk``, and functional paths between domains are timed as one
 clock, because the scan flop's hold arc is unconditional. The ``test_clk`` input of each rx and cfg mux
 comes from a branch matched to the core trunk, and each partition's rx tree is built to the insertion of
-its core tree. The partition's ``shift`` constraints give its two clock pins separate early and late
-latencies that cover the top's OCV between the two branches.
+its core tree. The partition's ``shift`` constraints give ``rx_clk`` 0 to 80 ps of source latency and
+``core_clk`` a fixed 40 ps, which covers the top's OCV between the two branches with either pin first.
+The core-side ports (``rec_*``, ``cfg_*``, ``stat_*``) are launched and captured by the top's
+``core_clk`` registers, so they are timed from a register behind the partition's ``core_clk`` pin and
+carry none of that spread.
 
 Test
 ----

@@ -24,6 +24,14 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The second name of test_clk in shift, declared on the core_clk pin so that the two branches can
+# differ in latency; it carries the limits of test_clk.
+[[timing.clock]]
+name = "test_core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.3]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "other"

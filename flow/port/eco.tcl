@@ -26,28 +26,6 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 # Hold cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# Record pop path left alone in shift
-# Its shift hold needs about 40 ps more at FF, 80 to 86 ps at SS, and the
-# functional budget of rec_pop leaves little more setup than that.
-set pop_nets {}
-if {[string match *shift $::env(STAGE)]} {
-    set net [[$block findBTerm rec_pop] getNet]
-    while {$net ne "NULL"} {
-        lappend pop_nets [$net getName]
-        set output NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set output [[$iterm getInst] findITerm Y]
-            }
-        }
-        if {$output eq "NULL"} {
-            break
-        }
-        set net [$output getNet]
-    }
-    set_dont_touch [get_nets $pop_nets]
-}
-
 # Misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -78,9 +56,6 @@ if {$round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
-    if {[llength $pop_nets]} {
-        unset_dont_touch [get_nets $pop_nets]
-    }
 
     # Legal placement
     # Cells that the repair left alone are locked, so that only new and

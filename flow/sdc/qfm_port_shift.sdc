@@ -1,20 +1,23 @@
 # qfm_port, scan shift mode (ps, fF)
 
-# test_clk
-# The top's clock muxes put test_clk on both clock pins. Paths between the
-# two pins are timed as one clock, because the scan flop's hold arc does not
-# depend on SE.
-create_clock -name test_clk -period 10000 [get_ports {rx_clk core_clk}]
+# test_clk and test_core_clk
+# The top's clock muxes put test_clk on both clock pins, through two
+# branches. It is declared once on each pin, so that the two can differ in
+# latency. Paths between the pins are timed, because the scan flop's hold arc
+# does not depend on SE.
+create_clock -name test_clk -period 10000 [get_ports rx_clk]
+create_clock -name test_core_clk -period 10000 [get_ports core_clk]
 
-# The mismatch between the top's rx and core branches (28 ps of OCV and 12 ps
-# of tree mismatch) goes on the rx_clk pin as 0 to 80 ps against a fixed 40 ps
-# on core_clk, so hold is closed for either pin arriving up to 40 ps first.
-# Paths within one pin's tree get it back as reconvergence credit.
-set_clock_latency -source -early -clock test_clk 0 [get_ports rx_clk]
-set_clock_latency -source -late -clock test_clk 80 [get_ports rx_clk]
-set_clock_latency -source -clock test_clk 40 [get_ports core_clk]
-set_clock_uncertainty -setup 300 [get_clocks test_clk]
-set_clock_uncertainty -hold 10 [get_clocks test_clk]
+# The rx branch takes 0 to 80 ps of source latency against a fixed 40 ps on
+# the core branch. That covers the top's 28 ps of OCV between the branches
+# and 12 ps of mismatch with either pin arriving first, while the core-side
+# ports, which the top's core_clk registers launch and capture on the core
+# branch, carry none of it.
+set_clock_latency -source -early 0 [get_clocks test_clk]
+set_clock_latency -source -late 80 [get_clocks test_clk]
+set_clock_latency -source 40 [get_clocks test_core_clk]
+set_clock_uncertainty -setup 300 [get_clocks {test_clk test_core_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {test_clk test_core_clk}]
 
 # Test controls
 # test_mode is held high for the whole test, so the reset synchronizers are
@@ -37,78 +40,37 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set test_outside [at_mean_arrival test_clk]
-
-# The core-side ports are launched and captured by the top's core_clk
-# registers, which share the core_clk pin's branch, so they count from the
-# register behind that pin nearest the mean and carry none of the rx spread.
-proc clock_root {pin} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} { error "clock_root: [get_full_name $pin] has no net" }
-        set ports [get_ports -quiet -of_objects $net]
-        if {[llength $ports]} { return [get_full_name [lindex $ports 0]] }
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} { error "clock_root: [get_full_name $net] has [llength $driver] drivers" }
-        set pin ""
-        foreach name {A CLK} {
-            set pin [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/$name]
-            if {$pin ne ""} break
-        }
-        if {$pin eq ""} { error "clock_root: no clock input on [get_full_name $driver]" }
-    }
-    error "clock_root: no port within 64 stages"
-}
-
-proc at_mean_arrival_behind {clock port} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {![dict size $means]} { return [list -clock $name] }
-    set ranked {}
-    dict for {pin corners} $pins {
-        if {[clock_root $pin] ne $port} continue
-        lappend ranked [list $pin $corners]
-    }
-    if {![llength $ranked]} { error "at_mean_arrival_behind: no $clock register behind $port" }
-    set mean {}
-    foreach entry $ranked {
-        dict for {corner time} [lindex $entry 1] { dict lappend mean $corner $time }
-    }
-    set best {}
-    foreach entry $ranked {
-        set off 0
-        dict for {corner time} [lindex $entry 1] {
-            set values [dict get $mean $corner]
-            set off [expr {max($off, abs($time - [tcl::mathop::+ {*}$values] / [llength $values]))}]
-        }
-        lappend best [list $off [get_full_name [lindex $entry 0]] [lindex $entry 0]]
-    }
-    return [list -clock $name -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0 2]]
-}
-set test_rx_side [at_mean_arrival_behind test_clk rx_clk]
-set test_core_side [at_mean_arrival_behind test_clk core_clk]
+set core_outside [at_mean_arrival test_core_clk]
 
 # Scan ports
-set_input_delay {*}$test_outside -max 2000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$test_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$test_outside -max 2000 [get_ports scan_out*]
-set_output_delay {*}$test_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 2 run on rx_clk and chain 3 on core_clk.
+set_input_delay {*}$test_outside -max 2000 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$test_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[3]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$test_outside -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$test_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[3]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[3]}]
 
 # Functional ports
-# Capture cycles use the functional budgets, now against test_clk.
-set_input_delay {*}$test_rx_side -max 1600 [get_ports {rx_tdata* rx_tkeep* rx_tvalid rx_tlast rx_tuser}]
-set_input_delay {*}$test_rx_side -min 0 [get_ports {rx_tdata* rx_tkeep* rx_tvalid rx_tlast rx_tuser}]
-set_input_delay {*}$test_core_side -max 750 [get_ports rec_pop]
-set_input_delay {*}$test_core_side -min 0 [get_ports rec_pop]
-set_input_delay {*}$test_core_side -max 500 [get_ports cfg_*]
-set_input_delay {*}$test_core_side -min 0 [get_ports cfg_*]
-set_output_delay {*}$test_core_side -max 650 [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$test_core_side -min 0 [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$test_core_side -max 500 [get_ports stat_*]
-set_output_delay {*}$test_core_side -min 0 [get_ports stat_*]
+# Capture cycles use the functional budgets, now against the test clocks.
+set_input_delay {*}$test_outside -max 1600 [get_ports {rx_tdata* rx_tkeep* rx_tvalid rx_tlast rx_tuser}]
+set_input_delay {*}$test_outside -min 0 [get_ports {rx_tdata* rx_tkeep* rx_tvalid rx_tlast rx_tuser}]
+set_input_delay {*}$core_outside -max 750 [get_ports rec_pop]
+set_input_delay {*}$core_outside -min 0 [get_ports rec_pop]
+set_input_delay {*}$core_outside -max 500 [get_ports cfg_*]
+set_input_delay {*}$core_outside -min 0 [get_ports cfg_*]
+set_output_delay {*}$core_outside -max 650 [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {rec_valid rec_data*}]
+set_output_delay {*}$core_outside -max 500 [get_ports stat_*]
+set_output_delay {*}$core_outside -min 0 [get_ports stat_*]
 
 # Raw resets
 # With the synchronizers bypassed the resets reach register inputs directly,
 # and the tester changes them only between shifts, so they keep the one core
 # cycle bound of functional mode and no hold check.
-set_input_delay {*}$test_outside 0 [get_ports {rst_rx_n rst_core_n}]
+set_input_delay {*}$test_outside 0 [get_ports rst_rx_n]
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_rx_n rst_core_n}]
 set_false_path -hold -from [get_ports {rst_rx_n rst_core_n}]
