@@ -25,7 +25,8 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # The second name of test_clk in shift, declared on the core_clk pin so that the two branches can
-# differ in latency; it carries the limits of test_clk.
+# differ in latency. It carries the limits of test_clk, and the crossings between the two names are
+# the functional ones, listed for both modes below.
 [[timing.clock]]
 name = "test_core_clk"
 modes = ["shift"]
@@ -41,7 +42,7 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester's res
 
 [[crossing]]
 scheme = "synchroniser"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["u_rec_fifo.read_gray", "u_rec_fifo.read_phase", "u_rec_fifo.u_write_state_sync.data_in", "u_config.request", "u_config.answer", "u_stats.request", "u_stats.answer"]
 reason = "record FIFO Gray pointers and phases, and the toggles of the configuration and counter handshakes"
 
@@ -53,13 +54,13 @@ reason = "each raw reset goes to its own domain's reset synchronizer and, for th
 
 [[crossing]]
 scheme = "qualified"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["u_rec_fifo.entries"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["u_stats.snapshot", "u_config.held"]
 reason = "held data, loaded on the synchronized toggle of its handshake"
 
