@@ -147,7 +147,10 @@ if {$round} {
     # the route starts again.
     global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
     set attempts 0
-    while {[catch {detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1} message]} {
+    # Twelve M4 spacing markers where the stacked SRAMs abut cannot be
+    # repaired by the router, which would otherwise search them for all its
+    # iterations, so the round stops after 16.
+    while {[catch {detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
         puts "eco: detailed_route stopped with $message"
         set log [open $::env(CONSOLE_LOG)]
         set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
