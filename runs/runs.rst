@@ -88,3 +88,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - -
      - -
      - 4,866
+   * - `port-third-gds <port-third-gds.rst>`_
+     - ``qfm_port``
+     - GDS and full sign-off (SIGNOFF PASS)
+     - +50.1 (core)
+     - 0
+     - +4.2 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 2,750
