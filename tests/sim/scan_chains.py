@@ -232,7 +232,7 @@ def reaches_port(module, net, port):
         if net == port:
             return True
         drivers = module.drivers.get(net, [])
-        if len(drivers) != 1 or not drivers[0][0].startswith("BUF"):
+        if len(drivers) != 1 or not drivers[0][0].startswith(("BUF", "HB")):
             return False
         master, name, pin, pins = drivers[0]
         net = pins["A"][0]
@@ -269,7 +269,7 @@ def trace(modules, module_name, out_bit, memo):
             flops.append(name)
             inversions += 1
             net = pin_net(module, master, name, pins, "SI", modules)
-        elif master.startswith("BUF") and pin == "Y":
+        elif master.startswith(("BUF", "HB")) and pin == "Y":
             net = pins["A"][0]
         elif master.startswith("INV") and pin == "Y":
             inversions += 1
