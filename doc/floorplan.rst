@@ -18,9 +18,11 @@ channels of 11.88 um (44 rows, under the 12 um limit), the column is
 
     4 x 92.88 + 3 x 11.88 = 407.16 um,
 
-which is a whole number of 0.27 um rows (1,508). The SRAM side needs less: four 84 um SRAMs, a 10.8 um
-gap and the 33.6 um event FIFO SRAM make 380.4 um, which leaves 26.8 um above the FIFO SRAM for the
-clock and reset logic under the north pins.
+which is a whole number of 0.27 um rows (1,508). The SRAM side needs less: four 84 um SRAMs one
+1.08 um halo apart, a 10.8 um gap and the 33.6 um event FIFO SRAM make 383.6 um, which leaves 23.5 um
+above the FIFO SRAM for the clock and reset logic under the north pins. The SRAMs of a column are not
+stacked flush, because the ``read_data[0]`` pin at the foot of each one then breaks M4 spacing against
+the SRAM below it (12 router markers in the top's first route).
 
 The width is the sum of the columns, west to east:
 
@@ -82,9 +84,9 @@ the two bank pairs. A margin of 2.16 um on every side gives the die.
    * - partition
      - 47.520 x 92.880 um, four in a column, 11.856 to 11.904 um apart after pin alignment
    * - table SRAM column
-     - 16.72 x 336.0 um, four, flush with the core's south edge
+     - 16.72 x 339.24 um, four SRAMs 1.08 um apart, flush with the core's south edge
    * - event FIFO SRAM
-     - 8.36 x 33.6 um, 10.8 um above bank 3, east edges flush
+     - 8.36 x 33.6 um, 10.8 um above bank 3's column, east edges flush
    * - macro area
      - 40,407 um2, 39.6% of the core
    * - top cell area

@@ -85,7 +85,10 @@ foreach inst [$block getInsts] {
 set port_channel [expr {floor(12.0 / $row_height) * $row_height}]
 set column_height [expr {4 * $port_height + 3 * $port_channel}]
 set core_height [snap $column_height $row_height]
-set stack_height [expr {4 * $ram_height}]
+# The SRAMs of a column stand one halo apart. Stacked flush, the read_data[0]
+# pin at the foot of each one broke M4 spacing against the SRAM below it.
+set ram_gap 1.08
+set stack_height [expr {4 * $ram_height + 3 * $ram_gap}]
 set fifo_gap 10.8
 if {$stack_height + $fifo_gap + $fifo_height > $core_height} {
     error "floorplan: SRAM stack and event FIFO ($stack_height + $fifo_gap + $fifo_height um) exceed the core height $core_height um"
@@ -177,7 +180,7 @@ dict for {bank ways} $table_rams {
     set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
     dict for {way inst} $ways {
         place_macro -macro_name [$inst getName] \
-            -location [list [dict get $bank_x $bank] [expr {$core_ly + $way * $ram_height}]] \
+            -location [list [dict get $bank_x $bank] [expr {$core_ly + $way * ($ram_height + $ram_gap)}]] \
             -orientation $orientation
         $inst setPlacementStatus FIRM
     }
