@@ -2,10 +2,14 @@ include = "signoff/qfm_port.limits.toml"
 design = "designs/qfm_port.json"
 patience = 2
 
+# build names the layout folder, so that a second build can be judged beside the first
+[vars]
+build = "build/qfm_port"
+
 [files]
-synth = "build/qfm_port/1_synth.v"
-odb = "build/qfm_port/9_final.odb"
-gds = "build/qfm_port/9_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/9_final.odb"
+gds = "$build/9_final.gds"
 
 [[mode]]
 name = "func"
