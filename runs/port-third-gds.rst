@@ -30,9 +30,13 @@ of ``test_core_clk``. ``signoff/qfm_port.toml`` gives ``test_core_clk`` the limi
 the crossings between the two names are the functional ones, so the synchronizer and qualified entries
 now cover ``shift`` too. The guard that kept repair off ``rec_pop`` in shift is removed.
 
-The layout of this run was built with the first fix (pin latencies), and sign-off read the final SDC
-from the committed files. The two give the same 40 ps window between the pins, and the final one is
-looser only on the core-side ports. A rebuild from the committed files is recorded separately once run.
+The layout of this run was built with the first fix (pin latencies) and the ``rec_pop`` guard, and
+sign-off read the final SDC. The two give the same 40 ps window between the pins, and the final one is
+looser only on the core-side ports. The partition was then rebuilt from the committed files, from the
+floorplan on, with four threads (``build/port_next``), and ``signoff run signoff/qfm_port.toml -D
+build=build/port_next`` gave SIGNOFF PASS as well, its ``record`` check included. That rebuild is the
+partition that ``make`` now gives. The top of this session was built on the abstract of the first
+layout.
 
 Gate simulation
 ---------------
@@ -54,38 +58,63 @@ Results
    * - figure (sign-off, extracted)
      - ``port-second-gds``
      - ``port-third-gds``
+     - rebuild
    * - setup, func, SS / TT / FF
      - +56.7 ps at SS
      - +50.1 / +111.5 / +135.9 ps
+     - +61.2 / +108.8 / +133.7 ps
    * - hold, func and shift, FF
      - func +0.5, shift -34.1 ps (``rec_pop``)
      - +4.2 ps in both
+     - +3.9 ps in both
    * - clock skew, port skew
      - 47 ps, -
      - 27.0 ps, 14.2 ps
+     - 28.3 ps, 14.3 ps
    * - mean register latency, func, SS
      - -
      - core 212.5 ps, rx 230.6 ps
+     - core 213.3 ps, rx 231.8 ps
    * - IR drop, VDD
      - 0.192%
      - 0.191% (1.34 mV)
+     - 0.191%
    * - DRC, router violations
      - 0 beyond stock
      - 0 beyond stock (14,170 stock markers in 13 rules), 0
+     - 0 beyond stock (14,133 stock markers), 0
    * - gatesim, rtl, equiv, crossings, lvs
      - gatesim fails
+     - pass
      - pass
    * - cells placed, cell area
      - 16,379, 2,721 um2
      - 16,666, 2,750 um2
+     - 16,684, 2,752 um2
    * - mutants, control mutants
      - 27/30, 16/20
      - 28/30, 18/20
+     - 28/30, 18/20
 
 The flow's stage reports agree: setup +50.1 ps (core) and +231.8 ps (rx), hold +5.8 and +4.2 ps, and
-2,172 hold buffers of 220.6 um2 in ``9_final``. The shift hold repair after the tree added 1,074 of
+2,172 hold buffers of 220.6 um2 in ``9_final`` (2,189 and 222.2 um2 in the rebuild). The shift hold repair after the tree added 1,074 of
 them (104.4 to 214.0 um2). Detailed routing took 19 minutes, the func ECO 25 minutes and the shift ECO
 16 minutes with eight threads.
+
+Own checks
+----------
+
+``tests/signoff/hold_buffers.tcl`` on the signed-off layout at FF, with sign-off's extracted
+parasitics, missed the partition's 8% budget by a hair::
+
+    PASS  area/qfm_port/func  186.1 um2 = 6.77% of 2750.2 um2 of cells (limit 8%), macro 0.0 um2 (0), boundary 92.8 um2 (910), shift 0.0 um2 (0), other 93.2 um2 (924)
+    FAIL  area/qfm_port/shift  220.6 um2 = 8.02% of 2750.2 um2 of cells (limit 8%), macro 0.0 um2 (0), boundary 94.3 um2 (924), shift 42.2 um2 (413), other 84.1 um2 (835)
+
+The rebuild has 222.2 um2 (8.07%) by the stage report and was not split. The 413 buffers of the shift
+class close the 40 ps window between the two test clock branches. The scan shift simulation
+(``tests/sim/scan_shift.sh``) on the final netlist of the signed-off layout passed on all four chains
+(3,042 flops, 96 bits each) once its chain tracer learned that the kit's ``HB`` delay cells are
+buffers. Before that it stopped at the first hold cell of each chain.
 
 Sign-off ran ``drc`` on 36 of the die's 50 windows, as it does by default. The surviving mutants are
 listed in the verification plan.

@@ -35,29 +35,43 @@ gds = "build/qfm_port/9_final.gds"
 lib = { slow = "build/qfm_port/abstract/qfm_port_SS.lib", typical = "build/qfm_port/abstract/qfm_port_TT.lib", fast = "build/qfm_port/abstract/qfm_port_FF.lib" }
 
 # Clock-domain crossings
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
-reason = "in test mode the reset synchronizers are bypassed, so the tester's resets reach the registers directly, and they change only between shifts"
-
+# The tester holds every reset high in shift, so resets cross only in func.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
-reason = "each raw reset goes to its own domain's reset synchronizer, at the top or inside a partition"
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
+reason = "each raw reset clears its own domain's reset synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+to = ["u_port0", "u_port1", "u_port2", "u_port3"]
+reason = "the raw resets enter the partitions, where each domain's reset synchronizer takes them, and the partition's own sign-off checks that crossing"
 
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
-from = ["u_cfg_bridge.request_level", "u_regs.ack_level"]
+from = ["request_level", "ack_level"]
 reason = "the register interface's request and acknowledgment levels, each seen through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 modes = ["func"]
-from = ["u_cfg_bridge.request_write", "u_cfg_bridge.request_address", "u_cfg_bridge.request_data", "u_regs.read_data"]
+from = ["request_write", "request_address", "request_data", "read_data"]
 reason = "held request and read data, stable while the level that qualifies them is high and read only behind its synchronizer"
+
+# Register interface bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-aligned and 16 bits wide at most, so address bits 1:0 and data bits 31:16 are not held"
+
+[[allow]]
+what = "unread_input"
+names = ["tod[0]", "tod[1]", "tod[2]", "tod[3]", "tod[4]", "tod[5]", "tod[30]", "tod[31]", "tod[32]", "tod[33]", "tod[34]", "tod[35]", "tod[36]", "tod[37]", "tod[38]", "tod[39]", "tod[40]", "tod[41]", "tod[42]", "tod[43]", "tod[44]", "tod[45]", "tod[46]", "tod[47]"]
+reason = "flow stamps take tod bits 29:6 and the age tick one of bits 26:12, so the rest of the chip's time-of-day bus is not read"
 
 [[inserted]]
 hold = { scan_en = 0 }
