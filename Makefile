@@ -247,5 +247,6 @@ signoff:
 	test $$failed -eq 0
 
 # Landing checks
-CI_FUNCTION ?= lock,design,bench,mutants
+# Coverage joined them at RTL freeze.
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 include tests/ci.mk
