@@ -78,7 +78,7 @@ First review
      - serious
      - SRAM clock pins hung on the register tree about 40 ps early, and SRAM-input buffers reported
        apart.
-     - hold-buffer split of run ``top-first-cts`` (SRAM inputs 212 um2; the top is still at 13.5%, listed)
+     - hold-buffer split of run ``top-first-gds`` (SRAM inputs 302.1 um2 of 411.1; the top at 8.96% against 10%)
    * - 10
      - With two loaded banks, round-robin granted on even cycles only and served 0.5 against 0.595.
      - serious
@@ -95,13 +95,13 @@ First review
      - serious
      - Each mux's ``test_clk`` comes from a branch matched to the core trunk, and each rx tree is built
        to its core tree's insertion.
-     - shift-mode timing of run ``top-first-cts`` (the partition pins' branches still differ by up to 108 ps, absorbed by hold repair; open)
+     - flat shift timing and shift skew of run ``top-first-gds`` (``u_port0`` spreads 111.5 ps and misses hold by 38.6 ps at FF; listed)
    * - 13
      - The top's 245 ps share of insertion cannot cover the 437 um trunk and branch.
      - minor
      - An M7 trunk, each partition's ``core_clk`` pin at its end nearest the column's middle, and a split
        of about 280 ps at the top and 315 ps inside.
-     - runs ``port-first-gds`` (270 ps inside the partition) and ``top-first-cts`` (340 ps to the partition pins, so the 595 ps is still missed; listed)
+     - run ``top-first-gds`` (240.6 ps inside a partition and 373 ps to the farthest partition pin, so 613.7 ps against 595; listed)
 
 Second review
 -------------

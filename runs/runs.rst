@@ -97,3 +97,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 beyond stock
      - 2,750
+   * - `top-first-gds <top-first-gds.rst>`_
+     - ``qfm_top``
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - -12.4 (core crossing bound)
+     - -99.9
+     - +4.6 (shift, FF)
+     - 0
+     - 12 (M4 spacing at SRAM abutments)
+     - 4,586

@@ -14,28 +14,35 @@ table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model and protocol models are in place,
-and the function checks of the sign-off command pass at both levels (bench, coverage, mutants). The
-partition has been routed to GDS twice; its second full `signoff run` passes every check but shift
-hold at one input (`rec_pop`), the gate simulation of the test-mode capture, and the record (see
-`signoff/pending`). The top's clock tree is built but misses its insertion, skew and hold-buffer
-targets, and its routing and sign-off are open. RTL freeze has not been declared.
+The design is **not signed off**. The partition (`qfm_port`) gives SIGNOFF PASS (run `port-third-gds`),
+and so does its rebuild from the committed files. The top (`qfm_top`) has been taken through routing,
+both ECO rounds and GDS once, on the partition's abstract, and its first full `signoff run` fails on
+setup (-12.4 ps on the register crossing's read path), slew at the scan and test-mode nets and at
+clock pins, IR drop at the event FIFO SRAM, the SRAM abutments, and the scan outputs in shift, as
+listed in `signoff/pending`. The project's own checks add the partition's hold buffers (8.02% against
+8%), shift hold inside the partitions in flat timing, and the clock insertion and skew through the
+hierarchy. RTL freeze is declared at commit `bbcd6e4`
+(the last change under `rtl/`), with the outlines below, and CI runs coverage from then on.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +56.7 ps (sign-off, routed); top -0.7 ps (after its tree) | `port-second-gds`, `top-first-cts` |
-| rx clock, setup at SS | 402.83 MHz | partition +435 ps (routed) | `port-second-gds` |
-| hold, both modes at SS, TT and FF | >= 0 | partition func met, shift -34.1 ps at `rec_pop` (FF); top -86 ps (FF, after its tree) | `port-second-gds`, `top-first-cts` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +50.1 ps; top -12.4 ps (26 endpoints) | `port-third-gds`, `top-first-gds` |
+| rx clock, setup at SS | 402.83 MHz | partition met (+231.8 ps in the stage report) | `port-third-gds` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top met | `port-third-gds`, `top-first-gds` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,379 placed | `port-second-gds` |
-| cells, top of its own | 16,000 planned | 21,532 logic cells at synthesis | `top-place` |
-| SLVT share | <= 35% of cells | partition 3.7% (routed), top 2.1% (after its tree) | `port-second-gds`, `top-first-cts` |
-| core_clk insertion in a partition | <= 350 ps | 240 ps at most (routed, SS) | `port-second-gds` |
-| core_clk insertion through the hierarchy | <= 595 ps | top registers up to 739 ps, partition pins at 332 ps | `top-first-cts` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | partition 47 ps (sign-off); top registers 156 ps | `port-second-gds`, `top-first-cts` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.0%, top 13.6% | `port-second-gds`, `top-first-cts` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.192%; top not measured | `port-second-gds` |
-| DRC, LVS | no class beyond a stock block's | partition clean (stock markers only), LVS passes | `port-second-gds` |
+| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,666 placed | `port-third-gds` |
+| cells, top of its own | 16,000 planned | 21,532 logic cells at synthesis, 30,889 placed | `top-first-gds` |
+| SLVT share | <= 35% of cells | partition 3.6%, top 2.4%, block 3.2% | `port-third-gds`, `top-first-gds` |
+| core_clk insertion in a partition | <= 350 ps | 240.6 ps at most (flat, SS) | `top-first-gds` |
+| core_clk insertion through the hierarchy | <= 595 ps | 613.7 ps at a partition register (func, SS); the top's own sinks 583.9 ps at most | `top-first-gds` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 167.3 ps, top 137.5 ps, each partition 25 to 30 ps (func, SS); 111.5 ps in `u_port0` in shift | `port-third-gds`, `top-first-gds` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.02%, top 8.96% | `port-third-gds`, `top-first-gds` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 3.26% at the event FIFO SRAM | `port-third-gds`, `top-first-gds` |
+| DRC, LVS | no class beyond a stock block's | both pass; the top's router left 12 M4 spacing markers where stacked SRAMs abut | `port-third-gds`, `top-first-gds` |
+
+The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
+(run `top-first-gds`). The next top run stands the stacked SRAMs 1.08 um apart, which makes the top
+3.24 um taller in its SRAM columns only and leaves its outline unchanged.
 
 ## Running it
 
@@ -51,6 +58,7 @@ the floorplan and scan targets, shows each of the project's own checks failing o
 | `make model` | the Murphi models of the crossings and the pipeline (installs `rumur`) |
 | `make sim-four-state`, `make sim-scan` | the four-state reset check and the scan shift check |
 | `make signoff-own` | flat timing, clock insertion and skew, hold-buffer area, SLVT share |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks (hours) |
 
 ## Tools
 
