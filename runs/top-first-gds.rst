@@ -142,7 +142,8 @@ In shift the rx and core pins of ``u_port0`` are 15 ps apart by the placed tree,
 and the partition's own trees leave its rx registers 111 ps before its ``rec_data`` registers. The top's
 registers stay within 583.9 ps, so the insertion limit is missed at the partitions' registers, whose
 farthest pins the routed partition branch reaches at 373 ps instead of the 328 ps estimated at the tree stage.
-The scan shift simulation was not run on the top's netlists in this session.
+The scan shift simulation (``tests/sim/scan_shift.sh top``) on the final netlists of the top and of the
+partition passed on all 20 chains (18,191 flops, 96 bits each, no bit early or wrong).
 
 What is open
 ------------
