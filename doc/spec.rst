@@ -153,8 +153,11 @@ Register crossing
 ~~~~~~~~~~~~~~~~~
 
 ``qfm_cfg_bridge`` holds the request's address, write flag and data in ``cfg_clk`` and raises a request
-level. ``qfm_regs`` sees it through a synchronizer, carries out the access in one core cycle, holds the
-read data and raises an acknowledgment level, which falls when the request level falls. The bridge raises
+level. ``qfm_regs`` sees it through a synchronizer and carries out the access in two core cycles: the
+first does the write and decodes the address into one read select a register, and the second takes the
+read data from the selects, so that the crossing's bound covers only the decode and the read mux is a
+path of ``core_clk``. It then holds the read data and raises an acknowledgment level, which falls when
+the request level falls. The bridge raises
 ``reg_ack`` when it sees the acknowledgment while the same request is held. It keeps its request level up
 until it has seen the acknowledgment, drops it once ``reg_req`` has fallen, and takes a new request only
 once it sees the acknowledgment low, so a late acknowledgment can never complete the next request.

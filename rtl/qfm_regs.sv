@@ -1,8 +1,9 @@
 // Register file in the core domain and the core side of the register crossing.
-// A request level from the cfg bridge is synchronized, the access is done in one cycle while the
-// bridge holds address and data, and the acknowledgment level stays high with the read data held
-// until the request level falls. A core reset clears the acknowledgment, so a request still held
-// by the bridge is carried out again after the reset.
+// A request level from the cfg bridge is synchronized, and the access takes two cycles while the
+// bridge holds address and data: the first does the write and decodes the address into one read
+// select a register, the second takes the read data from the selects. The acknowledgment level
+// then stays high with the read data held until the request level falls. A core reset clears the
+// acknowledgment, so a request still held by the bridge is carried out again after the reset.
 module qfm_regs (
   input  logic         clk,
   input  logic         reset_n,
@@ -33,6 +34,8 @@ module qfm_regs (
 
   logic        request_seen;
   logic        access;
+  logic        selected;
+  logic [24:0] read_select;
   logic [3:0]  cid_length_clamped;
   logic [4:0]  age_tick_clamped;
   logic [31:0] read_value;
@@ -47,41 +50,57 @@ module qfm_regs (
     .data_out (request_seen)
   );
 
-  assign access = request_seen && !ack_level;
+  assign access = request_seen && !selected;
 
-  // Acknowledgment
+  // Access cycles and acknowledgment
+  // The access cycle sets selected, the next one raises the acknowledgment with the read data,
+  // and both fall in the cycle after the request level is seen low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      selected <= 1'b0;
       ack_level <= 1'b0;
     end else begin
-      ack_level <= request_seen;
+      selected <= request_seen;
+      ack_level <= request_seen && selected;
+    end
+  end
+
+  // Read select
+  // The address crosses from the cfg domain into these selects only, so the crossing's bound
+  // covers the decode, and the read mux below is a path of the core clock. Bits 0 to 8 select the
+  // registers at addresses 0 to 8, bits 9 to 24 the port counters at 0x040 to 0x04F.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_select <= 25'd0;
+      if (request_address[13:4] == 10'h000 && request_address[3:0] <= 4'd8) begin
+        read_select[5'(request_address[3:0])] <= 1'b1;
+      end
+      if (request_address[13:4] == 10'h004) begin
+        read_select[9 + request_address[3:0]] <= 1'b1;
+      end
     end
   end
 
   // Read
   always_comb begin
     read_value = 32'd0;
-    case (request_address)
-      14'h000: read_value = BlockId;
-      14'h001: read_value = {24'd0, bank_behind, 3'd0, !clear_active};
-      14'h002: read_value = {16'd0, quic_port};
-      14'h003: read_value = {28'd0, cid_length};
-      14'h004: read_value = {27'd0, age_tick};
-      14'h005: read_value = {25'd0, expiry_age};
-      14'h006: read_value = records;
-      14'h007: read_value = event_drops;
-      14'h008: read_value = {29'd0, drop_epoch};
-      default: begin
-        if (request_address[13:4] == 10'h004) begin
-          read_value = port_counters[32*request_address[3:0] +: 32];
-        end
-      end
-    endcase
+    if (read_select[0]) read_value |= BlockId;
+    if (read_select[1]) read_value |= {24'd0, bank_behind, 3'd0, !clear_active};
+    if (read_select[2]) read_value |= {16'd0, quic_port};
+    if (read_select[3]) read_value |= {28'd0, cid_length};
+    if (read_select[4]) read_value |= {27'd0, age_tick};
+    if (read_select[5]) read_value |= {25'd0, expiry_age};
+    if (read_select[6]) read_value |= records;
+    if (read_select[7]) read_value |= event_drops;
+    if (read_select[8]) read_value |= {29'd0, drop_epoch};
+    for (int counter = 0; counter < 16; counter++) begin
+      if (read_select[9 + counter]) read_value |= port_counters[32*counter +: 32];
+    end
   end
 
   // The held read data has no reset, so a read done just before a core reset is still returned.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (request_seen && selected && !ack_level) begin
       read_data <= read_value;
     end
   end
