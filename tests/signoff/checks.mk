@@ -9,7 +9,7 @@ STA_RUN = $(STA) -no_init -no_splash -exit
 OWN_ENV = CHECKS_DIR=$(CHECKS) THREADS=$(THREADS) PORT_RUN=$(PORT_RUN) TOP_RUN=$(TOP_RUN)
 
 .PHONY: signoff-own signoff-flat signoff-clocks signoff-hold signoff-cells \
-	faults-signoff fault-flat-timing fault-clock-tree fault-hold-buffers fault-cells
+	faults-signoff fault-flat-timing fault-stitch fault-clock-tree fault-hold-buffers fault-cells
 
 # Checks
 # Each reads the sign-off run folders of both levels and logs to build/checks.
@@ -47,7 +47,7 @@ define expect_failure
 	@grep -E '$(3)' $(2) || { echo "$@: the check failed, but not on the fault, see $(2)"; exit 1; }
 endef
 
-faults-signoff: fault-flat-timing fault-clock-tree fault-hold-buffers fault-cells
+faults-signoff: fault-flat-timing fault-stitch fault-clock-tree fault-hold-buffers fault-cells
 
 fault-flat-timing:
 	@mkdir -p $(FAULTS)
@@ -55,6 +55,15 @@ fault-flat-timing:
 	$(OPENROAD) -no_init -no_splash -exit tests/faults/slow_path.tcl > $(FAULTS)/slow_path.log
 	$(call expect_failure,$(OWN_ENV) PORT_RUN=$(FAULTS)/slow_path SESSION=fault MODE=func CORNER=SS \
 	$(STA_RUN) tests/signoff/flat_timing.tcl,$(FAULTS)/flat_timing.log,^FAIL  setup/func/SS .*u_rec_fifo.pop)
+
+# The partition's parasitics without one net on a port: joining them to the
+# top's must stop on that pin.
+fault-stitch:
+	@mkdir -p $(FAULTS)
+	python3 tests/faults/drop_port_net.py $(PORT_RUN)/parasitics/SS.spef $(FAULTS)/dropped_port_net.spef
+	$(call expect_failure,python3 tests/signoff/stitch_spef.py $(TOP_RUN)/parasitics/SS.spef \
+	$(FAULTS)/dropped_port_net.spef $(FAULTS)/stitched_top.spef $(FAULTS)/stitched_port.spef \
+	u_port0 u_port1 u_port2 u_port3,$(FAULTS)/stitch.log,has no net on this port)
 
 fault-clock-tree:
 	@mkdir -p $(FAULTS)

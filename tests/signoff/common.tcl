@@ -276,10 +276,28 @@ proc load_design {scope corner} {
             read_verilog $port_run/layout/final.v
             read_verilog $top_run/layout/final.v
             link_design qfm_top
-            foreach instance $::partition_instances {
-                read_parasitics $port_run/parasitics/$corner.spef $instance
+            # Read level by level, a net across a partition pin would get
+            # neither level's wire (668 drivers without parasitics in run
+            # top-second-gds), so both sides of each such net are joined
+            # into the top's file first.
+            need_file $port_run/parasitics/$corner.spef
+            need_file $top_run/parasitics/$corner.spef
+            set tag $corner
+            if {[info exists ::env(SESSION)]} {
+                set tag $::env(SESSION)_$corner
             }
-            read_parasitics $top_run/parasitics/$corner.spef
+            set stitched [file join $::checks_dir spef $tag]
+            file mkdir $stitched
+            if {[catch {exec python3 tests/signoff/stitch_spef.py $top_run/parasitics/$corner.spef \
+                    $port_run/parasitics/$corner.spef $stitched/top.spef $stitched/port.spef \
+                    {*}$::partition_instances} message]} {
+                stop inputs "joining the parasitics failed: $message"
+            }
+            info_line parasitics $message
+            foreach instance $::partition_instances {
+                read_parasitics $stitched/port.spef $instance
+            }
+            read_parasitics $stitched/top.spef
         }
         qfm_port {
             need_file $port_run/layout/final.v
