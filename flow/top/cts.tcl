@@ -104,6 +104,10 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} {
             continue
         }
+        # The builder's dummy loads stay with the first half.
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+            continue
+        }
         if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
             set loads {}
             break
@@ -237,8 +241,13 @@ for {set round 0} {$round < 24} {incr round} {
 # cluster reaches flops far down an SRAM column. The leaf holding the latest
 # flop takes its clock one level further up the tree, never above a clock
 # gate, and the leaf holding the earliest gets a pad buffer ahead of it. A
-# change stands only if the spread of all the top's flops shrinks, because
-# each one also loads the tree above it.
+# move up stands only if the spread of all the top's flops shrinks, and a
+# pad only if the flop that was earliest comes at least 2 ps later while no
+# flop comes earlier than it was and none later than the latest, because
+# each one also loads the tree above it. Several banks' data registers tie
+# for the earliest, so a pad cannot be asked to move the earliest of all. In run top-second-gds, where a pad
+# also had to shrink the spread, the loop changed nothing and the top's
+# flops spread over 90 ps at this stage (112 ps at sign-off).
 proc flop_spread {flops} {
     set latest -1e9
     set earliest 1e9
@@ -287,32 +296,43 @@ for {set attempt 0} {$attempt < $::env(TRIM_ATTEMPTS)} {incr attempt} {
         }
     } elseif {![dict exists $tried early,[$early_net getName]]} {
         dict set tried early,[$early_net getName] 1
+        # The pad goes ahead of the leaf driver, or ahead of a buffer further
+        # up, since neighbouring leaves of one branch come early together
+        # and a pad on one leaf alone makes its siblings earlier still.
         set driver [[$early_net getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        set input [input_iterm $driver]
-        set parent [$input getNet]
-        set pad [odb::dbInst_create $block [$db findMaster $trim_pad] core_trim_pad_$trim_pads]
-        set padded [odb::dbNet_create $block core_trim_pad_${trim_pads}_clock]
-        $padded setSigType CLOCK
-        [$pad findITerm A] connect $parent
-        [$pad findITerm Y] connect $padded
-        $pad setLocation {*}[$driver getLocation]
-        $pad setPlacementStatus PLACED
-        $input disconnect
-        $input connect $padded
-        estimate_parasitics -placement
-        lassign [flop_spread $top_flops] earliest latest
-        if {$latest - $earliest < $before} {
-            incr trim_pads
-            set tried [dict create]
-        } else {
+        for {set level 0} {$level < 4} {incr level} {
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set input [input_iterm $driver]
+            set parent [$input getNet]
+            set pad [odb::dbInst_create $block [$db findMaster $trim_pad] core_trim_pad_$trim_pads]
+            set padded [odb::dbNet_create $block core_trim_pad_${trim_pads}_clock]
+            $padded setSigType CLOCK
+            [$pad findITerm A] connect $parent
+            [$pad findITerm Y] connect $padded
+            $pad setLocation {*}[$driver getLocation]
+            $pad setPlacementStatus PLACED
+            $input disconnect
+            $input connect $padded
+            estimate_parasitics -placement
+            lassign [flop_spread $top_flops] new_earliest new_latest
+            if {[arrival $early_pin] > $earliest + 2.0 && $new_earliest >= $earliest - 0.5
+                && $new_latest <= $latest + 0.5} {
+                incr trim_pads
+                set tried [dict create]
+                break
+            }
             $input disconnect
             $input connect $parent
             odb::dbInst_destroy $pad
             odb::dbNet_destroy $padded
             estimate_parasitics -placement
+            set above [$parent getFirstOutput]
+            if {$above eq "NULL"} {
+                break
+            }
+            set driver [$above getInst]
         }
     } else {
         break

@@ -53,9 +53,11 @@ if {$round} {
 
     # Repair
     # New nets have no extracted parasitics (EST-0027), so slew and
-    # capacitance are repaired with a margin.
+    # capacitance are repaired with a margin. At 10% two buffer outputs
+    # still came 2% over the slew limit after the route (run
+    # top-second-gds), so the margin is 20%.
     global_route -start_incremental
-    repair_design_test_free -slew_margin 10 -cap_margin 10
+    repair_design_test_free -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold -hold_margin $::env(HOLD_MARGIN)
 
     # Legal placement

@@ -104,12 +104,18 @@ for {set port 0} {$port < 4} {incr port} {
         $length [expr {max($count - 1, 0)}]]
 }
 
+# The pads bring each rx pin at least rx_lag_min after its core pin here.
+# Routed, in run top-second-gds, the rx pins of u_port0 and u_port1 came 19
+# and 15 ps before their core pins at FF, some 14 ps earlier than at SS and
+# than this stage's figures, and flat hold in shift missed by 3.8 ps on 11
+# paths from the record FIFO's entries to rec_data inside u_port0.
+set rx_lag_min 10.0
 for {set port 0} {$port < 4} {incr port} {
     set mux u_rx_clock_mux$port.u_mux
     set core_pin [get_pins u_port$port/core_clk]
     set rx_pin [get_pins u_port$port/rx_clk]
     for {set pad 0} {$pad < 8} {incr pad} {
-        if {[arrival $core_pin] - [arrival $rx_pin] < $match_window} {
+        if {[arrival $rx_pin] - [arrival $core_pin] >= $rx_lag_min} {
             break
         }
         set input [get_pins $mux/B1]
