@@ -64,6 +64,40 @@ if {$routed} {
 write_timing_model -library_name qfm_port_$corner -cell_name qfm_port \
     $abstract_dir/qfm_port_$corner.lib
 
+# Input slew limit
+# The view's setup and hold values are scalars, taken with an ideal input
+# slew, and its pins have no slew limit, so the top saw no limit on the
+# wires into a partition: in run top-second-gds 46 inputs reached more than
+# 320 ps, up to 751 ps at u_port3/scan_in[2], which only flat timing showed.
+# Each signal input gets a limit of 200 ps, which the top's repair and
+# sign-off's slew check then hold, and which leaves the partition's own wire
+# to its first cell inside the kit's 320 ps.
+set input_slew_limit 200
+set channel [open $abstract_dir/qfm_port_$corner.lib]
+set view [read $channel]
+close $channel
+set limited 0
+set pattern {(\n( *)pin\("([^"]+)"\) \{\n *direction : input;\n)}
+set edited {}
+set start 0
+foreach {match whole indent name} [regexp -all -inline -indices $pattern $view] {
+    set pin [string range $view {*}$name]
+    append edited [string range $view $start [lindex $whole 1]]
+    set start [expr {[lindex $whole 1] + 1}]
+    if {$pin ni {VDD VSS}} {
+        append edited "[string range $view {*}$indent]  max_transition : $input_slew_limit;\n"
+        incr limited
+    }
+}
+append edited [string range $view $start end]
+if {$limited == 0} {
+    error "abstract: no input pin found for the slew limit"
+}
+set channel [open $abstract_dir/qfm_port_$corner.lib w]
+puts -nonewline $channel $edited
+close $channel
+puts "abstract: slew limit of $input_slew_limit ps on $limited inputs"
+
 # Layout view
 # Layers that the partition uses are blocked whole, so the top routes over
 # it on M7 only and its M5 and M6 straps stop at the halo.
