@@ -11,6 +11,9 @@ TOP_RTL := $(TOP_OWN_RTL) $(filter-out $(TOP_OWN_RTL),$(PORT_RTL))
 TOP_FUNC_SDC := flow/sdc/qfm_top_func.sdc
 TOP_SHIFT_SDC := flow/sdc/qfm_top_shift.sdc
 TOP_OPEN_TCL := flow/common/kit.tcl flow/top/open.tcl
+# The partition's views, which every stage that times the top reads
+TOP_VIEWS = $(ABSTRACT)/qfm_port.lef $(ABSTRACT)/qfm_port_SS.lib $(ABSTRACT)/qfm_port_TT.lib \
+	$(ABSTRACT)/qfm_port_FF.lib
 
 # Synthesis settings
 # The partition is a black box here, read from its RTL for its ports.
@@ -104,7 +107,7 @@ $(TOP)/4_scan.odb: $(TOP)/4_scan.sha
 	$(OPENROAD_RUN) -log $(TOP_LOGS)/4_scan.log flow/scan/swap.tcl > /dev/null
 
 # Placement
-$(TOP)/5_place.sha: $(TOP)/4_scan.odb $(COMMON_TCL) flow/common/report.tcl flow/top/place.tcl \
+$(TOP)/5_place.sha: $(TOP)/4_scan.odb $(TOP_VIEWS) $(COMMON_TCL) flow/common/report.tcl flow/top/place.tcl \
 		flow/scan/stitch.tcl $(TOP_FUNC_SDC) FORCE
 	$(call stamp,$(TOP_DENSITY) $(TOP_SCAN_CHAINS) $(SYNC_FIRST_STAGE))
 
@@ -143,7 +146,7 @@ TOP_TRIM_ATTEMPTS ?= 80
 # Clock trees
 # The trees are built and repaired in func. The shift run then takes the rx
 # and cfg muxes' test_clk from the core tree, buffers scan_en and repairs hold.
-$(TOP)/6_cts.sha: $(TOP)/5_place.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/top/clock_taps.tcl \
+$(TOP)/6_cts.sha: $(TOP)/5_place.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/top/clock_taps.tcl \
 		flow/top/cts.tcl flow/top/shift.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_PORT_CORE_LATENCY) $(TOP_SRAM_CLOCK_LEAD) $(TOP_TRIM_ATTEMPTS))
 
@@ -166,7 +169,7 @@ TOP_ROUTE_SETUP_FLOOR ?= -20
 TOP_ROUTE_SETUP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 10
 
-$(TOP)/7_route.sha: $(TOP)/6_cts.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+$(TOP)/7_route.sha: $(TOP)/6_cts.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/route.tcl $(TOP_FUNC_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ROUTE_SETUP_FLOOR) $(TOP_ROUTE_SETUP_MARGIN))
 
@@ -182,7 +185,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 # One round a mode, each on the database and parasitics of the round before.
 # The console goes to a file of its own, which the round reads back for the
 # router's errors.
-$(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+$(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
@@ -203,7 +206,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sha
 # The GDS takes in the partition's own, which its flow writes.
 PORT_GDS ?= $(PORT)/9_final.gds
 
-$(TOP)/9_final.sha: $(TOP)/8_eco.odb $(PORT_GDS) $(TOP_OPEN_TCL) flow/common/report.tcl \
+$(TOP)/9_final.sha: $(TOP)/8_eco.odb $(TOP_VIEWS) $(PORT_GDS) $(TOP_OPEN_TCL) flow/common/report.tcl \
 		flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/finish.tcl $(TOP_FUNC_SDC) FORCE
 	$(call stamp,$(TOP_CORNERS))
 
