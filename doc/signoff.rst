@@ -54,8 +54,19 @@ ICG views carry a ``when`` condition on the clock arc that makes OpenSTA drop th
 analysis holds the gate open, so the scripts read copies of the sequential Liberty files without it,
 as sign-off does.
 
-Flat timing reads the partition's final netlist once, links the top, and reads the partition's SPEF
-for each of ``u_port0`` to ``u_port3`` with ``read_spef -path``. The top's SDC sees each partition as
+Flat timing reads the partition's final netlist once and links the top. Its parasitics come through
+``stitch_spef.py``, because read level by level a net that crosses a partition pin gets neither
+level's wire in OpenSTA: on the sign-off runs of ``top-second-gds`` 668 drivers were left without
+parasitics and 1,945 in part, among them every partition output (``u_port2/rec_data[32]`` lost
+16 fF). The script writes the partition's SPEF without its port nets, which is read for each of
+``u_port0`` to ``u_port3`` with ``read_spef -path``, and the top's SPEF with the partition's side of
+each boundary net joined to it at the pin, under the copy's instance name. Coupling capacitance on a
+joined net is written as capacitance to ground on its own node, as OpenSTA counts it without crosstalk
+analysis. It stops on a line it cannot read, on a partition net with two ports and on a pin that has
+no partition net. With the join, the hold path from ``u_port2/rec_data[32]`` to
+``op_fingerprint[22]`` at FF reads +49.2 ps flat and +49.3 ps at the top through the partition's
+view, where it read -22.2 ps before. The drivers left without parasitics are the tree builder's
+dummy loads and unread input ports. The top's SDC sees each partition as
 a block, so in ``func`` the script adds the partition's own crossing bounds under each copy's name
 (synchronizer first stages, record FIFO entries, the configuration copy, the counter snapshot and the
 raw resets), with ``rx_clkN`` in place of the partition's ``rx_clk``. The ``shift`` SDC needs nothing
@@ -116,6 +127,9 @@ Each check is shown to fail on a bad copy of a level, built from the sign-off ru
    * - ``fault-flat-timing``
      - ``slow_path.tcl``: 600 buffers ahead of the D input of ``u_rec_fifo.pop`` in the partition
      - ``setup/func/SS`` at that register
+   * - ``fault-stitch``
+     - ``drop_port_net.py``: the partition's SPEF without its first net on a port
+     - ``stitch_spef.py`` stops on the pin that has no partition net
    * - ``fault-clock-tree``
      - ``late_branch.tcl``: 8 buffers ahead of the clock pin of the same register
      - ``skew/func/SS/core_clk`` in the partition
@@ -126,4 +140,4 @@ Each check is shown to fail on a bad copy of a level, built from the sign-off ru
      - ``slvt_swap.tcl``: every RVT cell of the partition swapped for its SLVT twin
      - ``slvt/qfm_port``
 
-``make faults-signoff`` runs all four.
+``make faults-signoff`` runs all five.
