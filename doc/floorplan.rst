@@ -317,6 +317,15 @@ into the first. The partition has no clock tree yet, so its arcs assume ideal cl
 figure that passes through a partition is an estimate until the abstract is written from the routed
 partition.
 
+The views' setup and hold values are scalars, taken at an ideal input slew, and ``write_timing_model``
+gives the pins no slew limit. The top then neither repaired nor checked the wires into a partition:
+in run ``top-second-gds`` 46 partition inputs reached more than 320 ps, up to 751 ps at
+``u_port3/scan_in[2]``, where the long configuration and scan nets cross the die, and only flat timing
+showed it (func setup -83.8 ps at SS from ``scan_in[15]`` into ``u_port3``). The script therefore adds
+a ``max_transition`` of 200 ps to every signal input of each view, which the top's ``repair_design``
+and sign-off's slew check hold, and which leaves the partition's own wire to its first cell inside
+the kit's 320 ps.
+
 Placement
 ---------
 
