@@ -121,7 +121,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]
 set request_level [get_cells {request_level$*}]
 set request_sync [get_cells {u_regs.u_request_sync.first_stage$*}]
 set request_held [get_cells {request_write$* request_address*$* request_data*$*}]
-set request_takers [get_cells {quic_port*$* cid_length*$* age_tick*$* expiry_age*$* read_select*$*}]
+set request_takers [get_cells {quic_port*$* cid_length*$* age_tick*$* expiry_age*$* u_regs.read_select*$*}]
 set_max_delay 1000 -ignore_clock_latency -from $request_level -to $request_sync
 set_false_path -hold -from $request_level -to $request_sync
 set_max_delay 1000 -ignore_clock_latency -from $request_held -to $request_takers
