@@ -56,8 +56,13 @@ if {$round} {
     # capacitance are repaired with a margin. At 10% two buffer outputs
     # still came 2% over the slew limit after the route (run
     # top-second-gds), so the margin is 20%.
+    # The delay cells are barred again while slew is repaired: allowed, the
+    # repair took HB1xp67 as repeaters on 33 long configuration nets, with
+    # up to 496 ps of slew and setup -165 ps into u_port3.
     global_route -start_incremental
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_design_test_free -slew_margin 20 -cap_margin 20
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold -hold_margin $::env(HOLD_MARGIN)
 
     # Legal placement
