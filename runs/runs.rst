@@ -115,3 +115,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,537
+   * - `top-third-gds <top-third-gds.rst>`_
+     - ``qfm_top``
+     - GDS and full sign-off (SIGNOFF FAIL: setup open; clocks, electrical and levels on stale records)
+     - -79.8 (14 endpoints behind ``ev_tready``); +276.7 (crossing bound)
+     - -868.5
+     - +1.5 (func and shift, FF)
+     - 0
+     - 0 (router)
+     - 4,612
