@@ -148,8 +148,9 @@ The verdict was ``SIGNOFF FAIL qfm_top (not signed off): 25 passed; failed: cloc
 open: slack``. The run took 51 minutes with ``-j 13``. Clocks and electrical failed only because their
 rows still stood in ``signoff/pending`` while nothing under them failed, and the rows are now removed.
 ``levels`` failed because the partition's sign-off report was written before the register-read change
-in ``rtl/qfm_regs.sv``, a top file that the partition's configuration lists too; the partition was
-signed off again after this run::
+in ``rtl/qfm_regs.sv``, a top file that the partition's configuration lists too. The partition was
+signed off again after this run with ``--record`` (``SIGNOFF PASS qfm_port: 26 passed``, setup
++61.2 ps, hold +3.9 ps, the same figures as before)::
 
     fail setup/func/SS: -0.079786 ns (at least 0), ev_tready to u_events.read_pointer[5]$_SDFFE_PN0P_/D; 14 of 15673 endpoints miss, by 0.8682 ns in all
     fail qfm_port: build/signoff/qfm_port/report.json says PASS, but changed since: rtl/qfm_regs.sv
