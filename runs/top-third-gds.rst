@@ -189,7 +189,10 @@ Own checks
 
 ``make -k signoff-own`` read this run and the partition's rebuild (``build/signoff/qfm_port``, before
 its new sign-off), with both levels' parasitics joined at the partition pins (``stitch_spef.py``,
-1,988 pins). ``make faults-signoff`` ran afterwards on a copy of the partition's run folder.
+1,988 pins). ``make faults-signoff`` ran afterwards on a copy of the partition's run folder, and each
+of its five checks failed on its bad input, on the fault's own item (flat setup -12,481 ps at
+``u_rec_fifo.pop``, partition skew 148.8 ps, top hold buffers 18.59%, partition SLVT 74.7%, and the
+parasitic join stopping on a partition pin without its net).
 
 .. list-table::
    :header-rows: 1

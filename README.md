@@ -37,7 +37,7 @@ since, at commit `dda6af1` (the two-cycle register read, for the crossing's setu
 | hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps (rebuild +3.9 ps); top +1.5 ps; flat +1.5 ps in func, -4.9 ps in shift at one endpoint in `u_port3` | `port-third-gds`, `top-third-gds` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
 | cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,666 placed | `port-third-gds` |
-| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 31,114 placed | `top-third-gds` |
+| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 31,114 in the final layout | `top-third-gds` |
 | SLVT share | <= 35% of cells | partition 3.6%, top 2.5%, block 3.3% | `port-third-gds`, `top-third-gds` |
 | core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-third-gds` |
 | core_clk insertion through the hierarchy | <= 595 ps | 573.1 ps in func, 600.8 ps in shift (SS) | `top-third-gds` |
