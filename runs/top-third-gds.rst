@@ -35,7 +35,8 @@ Each change answers a miss of run ``top-second-gds``.
    * - 2 buffer outputs 2% over the slew limit after the ECO route
      - the ECO's ``repair_design`` margins are 20% (were 10%)
 
-Two faults of this session were caught before the run that counts and are not in its figures. The
+Two faults of the flow were caught before the stages that this record counts, and are not in its
+figures. The
 stages from placement on did not list the partition's views among their inputs, so after the views
 changed make went on from the old placement; they now do. The func SDC named the new selects
 ``read_select*$*``, which matched nothing, since synthesis names them ``u_regs.read_select``; the
