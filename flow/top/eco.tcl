@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source flow/top/open.tcl
 source flow/common/parasitics.tcl
 source flow/top/clock_taps.tcl
+source flow/top/hold_mend.tcl
 set block [ord::get_db_block]
 
 # Parasitics of the routed database
@@ -26,6 +27,18 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 
 # Hold cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Func setup slack for the shift round
+# The func round lists every pin with less than slack_limit ps of setup slack
+# once it is routed; the shift round reads that list, keeps its hold repair
+# off the nets with less than SHIFT_GUARD ps, and mends what is left at the
+# load pins within the func slack listed there.
+set slack_limit 300.0
+if {[info exists ::env(FUNC_SLACK_IN)]} {
+    set func_slacks [read_setup_slack $::env(FUNC_SLACK_IN)]
+} else {
+    set func_slacks session
+}
 
 # Misses
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -63,7 +76,15 @@ if {$round} {
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_design_test_free -slew_margin 20 -cap_margin 20
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    set guarded {}
+    if {$func_slacks ne "session"} {
+        set guarded [guard_setup_nets $func_slacks $::env(SHIFT_GUARD)]
+    }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -hold -hold_margin $::env(HOLD_MARGIN)
+    release_nets $guarded
+    # Hold misses that repair_timing left (RSZ-0064), or could not reach in
+    # shift for the guard, get a delay cell at the load pin.
+    mend_hold_at_loads $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $func_slacks $slack_limit
 
     # Legal placement
     # Cells that the repair left alone are locked, so that only new and
@@ -197,3 +218,8 @@ set parasitics extracted
 ideal_unregistered_clocks
 source flow/common/report.tcl
 set_propagated_clock [all_clocks]
+
+# Func setup slack at every pin, for the shift round
+if {[info exists ::env(FUNC_SLACK_OUT)]} {
+    write_setup_slack $::env(FUNC_SLACK_OUT) $slack_limit
+}

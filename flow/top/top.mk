@@ -168,6 +168,10 @@ TOP_ROUTE_SETUP_FLOOR ?= -20
 # Setup margins (ps) of the repair at global route and in the ECO rounds
 TOP_ROUTE_SETUP_MARGIN ?= 20
 TOP_ECO_SETUP_MARGIN ?= 10
+# Func setup slack (ps) under which the shift round may not put a hold buffer
+# on a net: the largest delay cell, HB4xp67, took 105.5 ps at SS at the
+# ev_tready input (run top-third-gds), and the ECO's setup margin comes on top.
+TOP_SHIFT_GUARD ?= 120
 
 $(TOP)/7_route.sha: $(TOP)/6_cts.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/route.tcl $(TOP_FUNC_SDC) FORCE
@@ -186,19 +190,21 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 # The console goes to a file of its own, which the round reads back for the
 # router's errors.
 $(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
-		flow/top/clock_taps.tcl flow/top/eco.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
-	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
+		flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/hold_mend.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN) $(TOP_SHIFT_GUARD))
 
 $(TOP)/8_eco.odb: $(TOP)/8_eco.sha
 	$(TOP_ENV) STAGE=8_eco_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/7_route.odb \
 	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb SPEF_OUT=$(TOP)/8_eco_func.spef \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CONSOLE_LOG=$(TOP_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_OUT=$(TOP)/8_eco_func.slack \
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_func.out
 	$(TOP_ENV) STAGE=8_eco_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_func.odb \
 	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) CONSOLE_LOG=$(TOP_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_func.slack SHIFT_GUARD=$(TOP_SHIFT_GUARD) \
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_shift.out
 	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
