@@ -186,14 +186,18 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	@cat $(TOP_REPORTS)/7_route/7_route_global_figures.rpt $(TOP_REPORTS)/7_route/7_route_figures.rpt
 
 # Post-route ECO
-# One round a mode, each on the database and parasitics of the round before.
-# The console goes to a file of its own, which the round reads back for the
-# router's errors.
-$(TOP)/8_eco.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+# One repair round a mode, each on the database and parasitics of the round
+# before, then one touch-up round a mode that only mends the hold misses
+# left after their routes, with delay cells at the load pins, to
+# TOP_TOUCH_MARGIN (ps). The console goes to a file of its own, which each
+# round reads back for the router's errors.
+TOP_TOUCH_MARGIN ?= 10
+
+$(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/hold_mend.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN) $(TOP_SHIFT_GUARD))
 
-$(TOP)/8_eco.odb: $(TOP)/8_eco.sha
+$(TOP)/8_eco_shift.odb: $(TOP)/8_eco_rounds.sha
 	$(TOP_ENV) STAGE=8_eco_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/7_route.odb \
 	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb SPEF_OUT=$(TOP)/8_eco_func.spef \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
@@ -201,12 +205,32 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sha
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_func.out
 	$(TOP_ENV) STAGE=8_eco_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_func.odb \
-	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
+	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco_shift.spef \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_func.slack SHIFT_GUARD=$(TOP_SHIFT_GUARD) \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_shift.out
 	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
+
+$(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
+
+$(TOP)/8_eco.odb: $(TOP)/8_eco.sha
+	$(TOP_ENV) STAGE=8_eco_touch_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_shift.odb \
+	SPEF_IN=$(TOP)/8_eco_shift.spef ODB_OUT=$(TOP)/8_eco_touch_func.odb SPEF_OUT=$(TOP)/8_eco_touch_func.spef \
+	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_OUT=$(TOP)/8_eco_touch_func.slack \
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_func.log \
+	flow/top/eco_touch.tcl > $(TOP_LOGS)/8_eco_touch_func.out
+	$(TOP_ENV) STAGE=8_eco_touch_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_touch_func.odb \
+	SPEF_IN=$(TOP)/8_eco_touch_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
+	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) \
+	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_touch_func.slack \
+	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_shift.log \
+	flow/top/eco_touch.tcl > $(TOP_LOGS)/8_eco_touch_shift.out
+	@cat $(TOP_REPORTS)/8_eco/8_eco_touch_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_touch_shift_figures.rpt
 
 # Antennas, fill and final views
 # The GDS takes in the partition's own, which its flow writes.

@@ -1,0 +1,56 @@
+# Touch-up round of the top's post-route repair, one mode a run
+#
+# The routes of the two repair rounds (flow/top/eco.tcl) move wires that
+# the rounds did not touch, and in run top-fourth-eco they left hold at
+# -12.8 ps at one table SRAM input in both modes and at -5.2 and -1.7 ps at
+# two configuration copies in shift, where each round had met its 5 ps
+# margin before its route. A touch-up round only mends the hold misses of
+# its mode with delay cells at their load pins (flow/top/hold_mend.tcl),
+# within the func setup slack there, to a margin that allows for the next
+# route, so that few cells change and few wires move.
+
+set mode_sdc $::env(SDC)
+unset ::env(SDC)
+set ::clock_tree_built 1
+source flow/top/open.tcl
+source flow/common/parasitics.tcl
+source flow/top/clock_taps.tcl
+source flow/top/hold_mend.tcl
+source flow/top/eco_route.tcl
+set block [ord::get_db_block]
+
+read_routed $::env(SPEF_IN)
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+set slack_limit 300.0
+if {[info exists ::env(FUNC_SLACK_IN)]} {
+    set func_slacks [read_setup_slack $::env(FUNC_SLACK_IN)]
+} else {
+    set func_slacks session
+}
+
+set margin $::env(TOUCH_MARGIN)
+set misses [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+puts [format "eco touch: %d endpoints under %.1f ps of hold slack, worst %.1f ps" $misses $margin \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+if {$misses} {
+    eco_snapshot
+    global_route -start_incremental
+    mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
+    eco_legalize_and_route $reports $::env(ODB_OUT) $::env(SPEF_OUT)
+} else {
+    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+    file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+}
+
+# Reports
+set parasitics extracted
+ideal_unregistered_clocks
+source flow/common/report.tcl
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(FUNC_SLACK_OUT)]} {
+    write_setup_slack $::env(FUNC_SLACK_OUT) $slack_limit
+}
