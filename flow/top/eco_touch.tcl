@@ -6,8 +6,9 @@
 # two configuration copies in shift, where each round had met its 5 ps
 # margin before its route. A touch-up round only mends the hold misses of
 # its mode with delay cells at their load pins (flow/top/hold_mend.tcl),
-# within the func setup slack there, to a margin that allows for the next
-# route, so that few cells change and few wires move.
+# within the func setup slack there, so that few cells change and few wires
+# move; a mended pin mostly ends well above the margin, since the smallest
+# cell gives 7 to 15 ps at FF.
 
 set mode_sdc $::env(SDC)
 unset ::env(SDC)

@@ -189,9 +189,11 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 # One repair round a mode, each on the database and parasitics of the round
 # before, then one touch-up round a mode that only mends the hold misses
 # left after their routes, with delay cells at the load pins, to
-# TOP_TOUCH_MARGIN (ps). The console goes to a file of its own, which each
-# round reads back for the router's errors.
-TOP_TOUCH_MARGIN ?= 10
+# TOP_TOUCH_MARGIN (ps), the repair rounds' own margin: at 10 ps the func
+# touch-up round found 606 endpoints to mend, enough cells to move many
+# more wires. The console goes to a file of its own, which each round reads
+# back for the router's errors.
+TOP_TOUCH_MARGIN ?= 5
 
 $(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/hold_mend.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
