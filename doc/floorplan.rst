@@ -376,3 +376,48 @@ used 7% of the routing resources (M3 12%, M6 10%).
 ``scan_en`` (6,007 loads) and the ``core_clk`` root (3,335 loads) are still single nets after this
 stage. ``repair_design`` skips ``scan_en`` because it is constant in the functional mode, so its
 buffer tree has to come from a repair under the shift constraints.
+
+Post-route repair
+-----------------
+
+The routed top is repaired in four rounds, each in one mode with SS and FF loaded and on the
+extracted parasitics of the round before (``flow/top/eco.tcl``, then ``flow/top/eco_touch.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - mode
+     - what it changes
+   * - repair
+     - func
+     - ``repair_design`` at 20% slew and capacitance margins with the delay cells barred, then
+       ``repair_timing`` for setup (10 ps margin) and hold (5 ps); hold misses left over get delay cells
+       at their load pins
+   * - repair
+     - shift
+     - the same, with the nets that have less than 120 ps of func setup slack kept from hold repair
+   * - touch-up
+     - func
+     - delay cells at the load pins of hold misses under 5 ps only
+   * - touch-up
+     - shift
+     - the same
+
+Each round locks the cells it left alone, legalizes the rest, and routes again every net whose pins
+changed and every net on a cell within half a micron of a changed one.
+
+Neither mode's session sees the other's constraints, and a hold buffer that one mode needs can cost
+the other its setup. In run ``top-third-gds`` the shift round put an ``HB4xp67`` (105.5 ps at SS) at
+the ``ev_tready`` input for an 11.5 ps hold miss at the event FIFO SRAM's ``ren_in``, and 14 func
+endpoints behind that input missed setup by up to 79.8 ps. The func round therefore writes the setup
+slack of every pin under 300 ps once it is routed (``8_eco_func.slack``), and the shift round reads
+it: nets whose driver has less than 120 ps, the largest delay cell's delay plus the setup margin, are
+``dont_touch`` while ``repair_timing`` runs, and a hold miss left behind them gets a delay cell at its
+own load pin (``flow/top/hold_mend.tcl``), the smallest of ``BUFx2``, ``HB1xp67`` to ``HB4xp67`` that
+meets the margin. A cell goes in only while the func setup slack listed for that pin keeps the 10 ps
+margin; the cell's delay at SS is read from the change of the session's own setup slack at the pin.
+
+The routes of the repair rounds move wires that the rounds did not touch, among them SRAM input and
+clock leaf wires, and hold at a few endpoints then falls by up to 18 ps below what the round left.
+The touch-up rounds mend only those endpoints, so that few cells change and few wires move.

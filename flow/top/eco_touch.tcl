@@ -40,6 +40,13 @@ if {$misses} {
     eco_snapshot
     global_route -start_incremental
     mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
+    # Where the RVT BUFx2 costs more func setup than the pin has, as at the
+    # event FIFO SRAM's ren_in (31.4 ps at SS, shift hold 3.1 ps), the faster
+    # BUFx2 flavours are tried in a second pass. Without it the shift round
+    # left ren_in alone and its route took func hold there to -2.2 ps (run
+    # top-fourth-eco). The pass changes nothing where the first left no miss.
+    set ::hold_mend_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
+    mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
     eco_legalize_and_route $reports $::env(ODB_OUT) $::env(SPEF_OUT)
 } else {
     file copy -force $::env(ODB_IN) $::env(ODB_OUT)
