@@ -19,9 +19,13 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 # Stage stamps
 # A stamp holds the hashes of a stage's inputs and settings and is rewritten
 # only when they change, so a stage reruns on new content, never on a new date.
+# The thread count is a setting of every stage: the partition's stages from
+# the tree on, run once on four threads, gave another layout than on eight
+# (setup +61.2 against +61.9 ps, 222.2 against 220.9 um2 of hold buffers,
+# run top-fourth-eco), and the stamps did not show it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; echo 'threads $(THREADS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
