@@ -124,3 +124,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,612
+   * - `top-fourth-eco <top-fourth-eco.rst>`_
+     - ``qfm_top``
+     - post-route repair again from the third pass's route, GDS and full sign-off (SIGNOFF PASS, 29 checks; own checks open)
+     - +14.5 (core); +249.7 (crossing bound); flat -35.7 at one endpoint
+     - 0
+     - +3.3 (shift, FF); +5.0 (func, FF)
+     - 0
+     - 0 (router)
+     - 4,612

@@ -7,44 +7,43 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/top-third-gds.png" alt="routed top level" width="240">
+<img src="runs/top-fourth-eco.png" alt="routed top level" width="240">
 
-The routed top (run `top-third-gds`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `top-fourth-eco`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. The partition (`qfm_port`) gives SIGNOFF PASS (run `port-third-gds`),
-and so does its rebuild from the committed files, which the top uses. The top (`qfm_top`) has been taken
-to GDS three times. Its third full `signoff run` (run `top-third-gds`) passes 25 checks, among them DRC,
-LVS, IR drop, routing, the crossings, clock-pin slew and electrical (both open after the second pass),
-and stays open on setup: -79.8 ps on 14 endpoints behind the `ev_tready` input, where the shift ECO
-round put a hold buffer that func setup cannot carry. The register crossing that bound the second pass
-now meets its 1.0 ns bound by 276.7 ps, after an RTL change that reads the registers in two core
-cycles. Clocks and electrical failed only on their stale pending rows, and `levels` on the partition's
-sign-off report, which predates that RTL change; the partition was signed off again afterwards. Every
-open item is listed in `signoff/pending`. The project's own checks add flat hold in shift inside
-`u_port3` (-4.9 ps at one endpoint), skew (114.1 ps against 100 and 80, and 98.2 and 128.3 ps in the
-shift domains of `u_port2` and `u_port3`), insertion in shift (600.8 ps against 595) and the partition's
-hold buffers (8.07% against 8%). RTL freeze was declared at commit `bbcd6e4`; one change has been made
-since, at commit `dda6af1` (the two-cycle register read, for the crossing's setup miss in run
-`top-second-gds`, with the report in its message). CI runs coverage.
+The design is **not signed off**. The partition (`qfm_port`) gives SIGNOFF PASS (run `port-third-gds`, and
+its layout under `build/qfm_port`, signed off again after the register-read change). The top (`qfm_top`)
+went through its post-route repair a fourth time (run `top-fourth-eco`): setup +14.5 ps at SS, hold
++5.0 ps in func and +3.3 ps in shift at FF. Its first sign-off run failed only on the stale pending
+row of the setup miss that it had closed, and the second gave `SIGNOFF PASS qfm_top: 29 passed`. The
+project's own checks stay open on flat timing (setup -35.7 ps at one endpoint into `u_port2`'s `rec_pop`, which the partition's view does not show, and hold -4.9 ps in shift at one
+endpoint in `u_port3`), skew (113.8 ps against 100 and 80, and 98.2 and 128.3 ps in the shift domains
+of `u_port2` and `u_port3`), insertion in shift (600.3 ps against 595) and the partition's hold
+buffers (8.07% against 8%); every open item is listed in `signoff/pending`. The partition that these
+runs use had its stages from the tree on run on four threads; a clean rebuild on the pinned eight gives
+another partition (setup +61.9 ps, also SIGNOFF PASS), the stage stamps now hold the thread count, and
+a clean `make signoff` of both levels has not yet run to the end. RTL freeze was declared at commit
+`bbcd6e4`; one change has been made since, at commit `dda6af1` (the two-cycle register read, for the
+crossing's setup miss in run `top-second-gds`, with the report in its message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +50.1 ps (rebuild +61.2 ps); top -79.8 ps on 14 endpoints behind `ev_tready`, the crossing +276.7 ps | `port-third-gds`, `top-third-gds` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +50.1 ps (rebuild +61.2 ps); top +14.5 ps, the crossing +249.7 ps in the final views; flat -35.7 ps at one endpoint into `u_port2` | `port-third-gds`, `top-fourth-eco` |
 | rx clock, setup at SS | 402.83 MHz | partition met (+231.8 ps in the stage report) | `port-third-gds` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps (rebuild +3.9 ps); top +1.5 ps; flat +1.5 ps in func, -4.9 ps in shift at one endpoint in `u_port3` | `port-third-gds`, `top-third-gds` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps (rebuild +3.9 ps); top +5.0 ps in func, +3.3 ps in shift; flat +3.9 ps in func, -4.9 ps in shift at one endpoint in `u_port3` | `port-third-gds`, `top-fourth-eco` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
 | cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,666 placed | `port-third-gds` |
-| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 31,114 in the final layout | `top-third-gds` |
-| SLVT share | <= 35% of cells | partition 3.6%, top 2.5%, block 3.3% | `port-third-gds`, `top-third-gds` |
-| core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-third-gds` |
-| core_clk insertion through the hierarchy | <= 595 ps | 573.1 ps in func, 600.8 ps in shift (SS) | `top-third-gds` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block and top 114.1 ps, each partition 25.5 ps in its core domain and 27.8 ps in its rx domain (func, SS); in shift 42.1 to 79.1 ps in `u_port0` and `u_port1`, 98.2 and 128.3 ps in `u_port2` and `u_port3` | `top-third-gds` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.02% (rebuild 8.07%), top 8.36% (268.7 um2 of 385.7 on SRAM inputs) | `port-third-gds`, `top-third-gds` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (VSS; 1.02% on VDD) | `port-third-gds`, `top-third-gds` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `port-third-gds`, `top-third-gds` |
+| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 31,125 in the final layout | `top-fourth-eco` |
+| SLVT share | <= 35% of cells | partition 3.6%, top 2.5%, block 3.3% | `port-third-gds`, `top-fourth-eco` |
+| core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-fourth-eco` |
+| core_clk insertion through the hierarchy | <= 595 ps | 572.6 ps in func, 600.3 ps in shift (SS) | `top-fourth-eco` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block and top 113.8 ps, each partition 25.5 ps in its core domain and 27.8 ps in its rx domain (func, SS); in shift 42.1 to 79.2 ps in `u_port0` and `u_port1`, 98.2 and 128.3 ps in `u_port2` and `u_port3` | `top-fourth-eco` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.02% (rebuild 8.07%), top 8.37% (268.7 um2 of 386.2 on SRAM inputs) | `port-third-gds`, `top-fourth-eco` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% | `port-third-gds`, `top-fourth-eco` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `port-third-gds`, `top-fourth-eco` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
