@@ -116,6 +116,11 @@ Attempts of this run that the figures above do not count, in order:
   changes nothing in the func touch-up round, which left no miss after its first pass, so the shift
   round alone ran again, with the same command as the flow's, on the func round's outputs.
 
+When the touch-up rounds became a stage of their own (commit ``fbfc78d``), the repair rounds' stamp
+and outputs, made by the same scripts and settings under commit ``ebd00a0``, were renamed to the new
+stage's names (``8_eco_rounds.sha``, ``8_eco_shift.odb``, ``8_eco_shift.spef``) rather than made again;
+make then found the stamp unchanged.
+
 By the stage logs' times the func repair round took 32 minutes, the shift repair round 30, each
 touch-up round 24 to 25 and the final views 3.
 
