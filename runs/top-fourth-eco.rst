@@ -254,8 +254,8 @@ What is open
   leaves. One probe was run after the sign-off: ``flow/top/shift.tcl`` with the trunk's nets
   (``core_trunk_*``) added to the tap candidates, on this pass's tree database, kept the same taps
   (``core_port_root_clock`` for both southern muxes, rx pins 417.1 and 478.1 ps against core pins at
-  344.3 ps), so an earlier net alone does not help: the wire of 118 and 178 um from the tap to those
-  muxes is most of the lag. The probe's script was not committed.
+  344.3 ps), so an earlier net alone did not help; the wire of 118 and 178 um from the tap to those
+  muxes is the likely cause, which was not measured. The probe's script was not committed.
 - Partition hold buffers (8.07%): the trim stage was not run.
 - A clean ``make signoff`` of both levels at the pinned thread count has not run to the end; the
   partition of these runs is not the one it would build.
