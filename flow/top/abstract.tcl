@@ -61,42 +61,107 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
+
+# Views at two input slews
+# The view's setup and hold values are scalars, taken at one slew on every
+# input. An ideal slew gives the largest hold value and the smallest setup
+# value, and in run top-fourth-eco the top met setup into u_port2/rec_pop by
+# 14.5 ps on the view while flat timing missed it by 35.7 ps, because the
+# top's wire reached the pin at 109 ps and the partition's first buffer then
+# took 86 ps. So a second view is written with every data input at the slew
+# limit below, and its setup and recovery values replace those of the first.
 write_timing_model -library_name qfm_port_$corner -cell_name qfm_port \
     $abstract_dir/qfm_port_$corner.lib
+set input_slew_limit 80
+set clock_inputs {core_clk rx_clk}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_inputs} {
+        lappend data_inputs $port
+    }
+}
+set_input_transition $input_slew_limit $data_inputs
+set slow_view $reports/qfm_port_${corner}_slow_inputs.lib
+write_timing_model -library_name qfm_port_$corner -cell_name qfm_port $slow_view
 
-# Input slew limit
-# The view's setup and hold values are scalars, taken with an ideal input
-# slew, and its pins have no slew limit, so the top saw no limit on the
-# wires into a partition: in run top-second-gds 46 inputs reached more than
-# 320 ps, up to 751 ps at u_port3/scan_in[2], which only flat timing showed.
-# Each signal input gets a limit of 200 ps, which the top's repair and
-# sign-off's slew check then hold, and which leaves the partition's own wire
-# to its first cell inside the kit's 320 ps.
-set input_slew_limit 200
+# Late checks from the slow view
+proc check_values {view} {
+    set values [dict create]
+    set pin_pattern {\n *pin\("([^"]+)"\) \{}
+    set starts [regexp -all -inline -indices $pin_pattern $view]
+    set check_pattern {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : ((?:setup|recovery)_\w+);\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);}
+    foreach {whole name} $starts {
+        set pin [string range $view {*}$name]
+        set from [lindex $whole 1]
+        set body [string range $view $from end]
+        set following [regexp -inline -indices -start 1 $pin_pattern $body]
+        if {[llength $following]} {
+            set body [string range $body 0 [lindex $following 0 0]]
+        }
+        foreach {match related type rise fall} [regexp -all -inline $check_pattern $body] {
+            dict set values $pin,$related,$type [list $rise $fall]
+        }
+    }
+    return $values
+}
+set channel [open $slow_view]
+set slow [check_values [read $channel]]
+close $channel
 set channel [open $abstract_dir/qfm_port_$corner.lib]
 set view [read $channel]
 close $channel
-set limited 0
-set pattern {(\n( *)pin\("([^"]+)"\) \{\n *direction : input;\n)}
+set ideal [check_values $view]
+if {[lsort [dict keys $slow]] ne [lsort [dict keys $ideal]]} {
+    error "abstract: the two views have different setup and recovery checks"
+}
+if {![dict size $ideal]} {
+    error "abstract: no setup or recovery check found in the view"
+}
+
+# Input slew limit
+# The view's pins have no slew limit of their own, so the top would see none
+# on the wires into a partition (in run top-second-gds 46 inputs reached
+# more than 320 ps). Each data input gets the slew at which its setup was
+# taken, which the top's repair and sign-off's slew check then hold. The
+# clock inputs keep 200 ps, because their slew is the tree's.
+set pin_pattern {(\n( *)pin\("([^"]+)"\) \{\n *direction : input;\n)}
+set check_pattern {(timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : ((?:setup|recovery)_\w+);\s*rise_constraint\(scalar\) \{\s*values\(")([^"]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([^"]+)("\);)}
 set edited {}
 set start 0
-foreach {match whole indent name} [regexp -all -inline -indices $pattern $view] {
-    set pin [string range $view {*}$name]
-    append edited [string range $view $start [lindex $whole 1]]
-    set start [expr {[lindex $whole 1] + 1}]
-    if {$pin ni {VDD VSS}} {
-        append edited "[string range $view {*}$indent]  max_transition : $input_slew_limit;\n"
-        incr limited
+set pin {}
+set limited 0
+set replaced 0
+set marks [regexp -all -inline -indices "$pin_pattern|$check_pattern" $view]
+foreach {whole pin_whole indent name head related type rise middle fall tail} $marks {
+    if {[lindex $pin_whole 0] >= 0} {
+        set pin [string range $view {*}$name]
+        append edited [string range $view $start [lindex $pin_whole 1]]
+        set start [expr {[lindex $pin_whole 1] + 1}]
+        if {$pin ni {VDD VSS}} {
+            set limit [expr {$pin in $clock_inputs ? 200 : $input_slew_limit}]
+            append edited "[string range $view {*}$indent]  max_transition : $limit;\n"
+            incr limited
+        }
+        continue
     }
+    set key $pin,[string range $view {*}$related],[string range $view {*}$type]
+    lassign [dict get $slow $key] slow_rise slow_fall
+    append edited [string range $view $start [lindex $head 1]]
+    append edited $slow_rise [string range $view {*}$middle] $slow_fall [string range $view {*}$tail]
+    set start [expr {[lindex $tail 1] + 1}]
+    incr replaced
 }
 append edited [string range $view $start end]
 if {$limited == 0} {
     error "abstract: no input pin found for the slew limit"
 }
+if {$replaced != [dict size $ideal]} {
+    error "abstract: $replaced of [dict size $ideal] setup and recovery checks replaced"
+}
 set channel [open $abstract_dir/qfm_port_$corner.lib w]
 puts -nonewline $channel $edited
 close $channel
-puts "abstract: slew limit of $input_slew_limit ps on $limited inputs"
+puts "abstract: $replaced setup and recovery checks at $input_slew_limit ps, slew limits on $limited inputs"
 
 # Layout view
 # Layers that the partition uses are blocked whole, so the top routes over

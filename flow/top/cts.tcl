@@ -16,6 +16,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock muxes
+# The wrappers' AO22x2 is RVT too. In run top-fourth-eco the core mux took
+# 49 ps at SS, and u_rx_clock_mux3 took 97 ps to drive its wire to the
+# partition's rx_clk pin, which put that pin 113 ps after the core pins in
+# shift. Each mux becomes the main flavour's AO22x2.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_R" && [string match *_clock_mux*.u_mux [$inst getName]]} {
+        $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_$main_flavour]
+    }
+}
+
 # Macro clock pins off the tree
 # The tree builder would put the SRAMs and partitions on a macro tree of
 # their own and pad the registers against the partitions' abstract. Both
@@ -210,6 +221,17 @@ foreach pair {{0 1} {2 3}} side {south north} {
 set port_roots [get_pins core_port_root/A]
 estimate_parasitics -placement
 
+# rx pin drivers
+# Each rx mux drives the wire to its partition's rx_clk pin through a
+# BUFx12f beside it, so that the mux sees one short load in both modes.
+set rx_driver_cell BUFx12f_ASAP7_75t_$main_flavour
+for {set port 0} {$port < 4} {incr port} {
+    set rx_pin [get_pins u_port$port/rx_clk]
+    insert_buffer -buffer_cell $rx_driver_cell -net [get_nets -of_objects $rx_pin] -load_pins $rx_pin \
+        -location [pin_location [get_pins u_rx_clock_mux$port.u_mux/Y]] -buffer_name u_rx_clock_mux$port.rx_driver
+}
+estimate_parasitics -placement
+
 # Partitions against the registers
 # The partitions' own core_clk trees take about port_latency, so the top's
 # registers should see the clock that much after the partitions' pins. The
@@ -341,6 +363,58 @@ for {set attempt 0} {$attempt < $::env(TRIM_ATTEMPTS)} {incr attempt} {
 lassign [flop_spread $top_flops] earliest latest
 puts [format "cts: %d leaf drivers moved up, %d padded, top flops %.1f to %.1f ps, mean %.1f ps" \
     $trim_moves $trim_pads $earliest $latest [mean_arrival $top_flops]]
+
+# Gated branches
+# The builder balances a clock gate's subtree against the free registers
+# only coarsely. Here every gated subtree came 15 to 36 ps ahead of the free
+# registers' mean, and routed, in run top-fourth-eco, the gated trees came a
+# further 11 (event queue) to 21 ps (bank data) earlier against them than
+# this stage's estimate, which put the banks' data registers 114 ps ahead of
+# the latest flop. Each gate takes pads ahead of its clock input until its
+# registers' mean comes gate_offset after the free registers' mean.
+set gate_offset $::env(GATE_OFFSET)
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set flops {}
+    foreach load [tree_loads $inst] {
+        if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            lappend flops [sta_pin $load]
+            dict set gated [get_full_name [sta_pin $load]] 1
+        }
+    }
+    if {[llength $flops]} {
+        lappend gates [list $inst $flops]
+    }
+}
+set free_flops {}
+foreach pin $top_flops {
+    if {![dict exists $gated [get_full_name $pin]]} {
+        lappend free_flops $pin
+    }
+}
+set gate_pads 0
+foreach entry $gates {
+    lassign $entry gate flops
+    set clock_pin [sta_pin [$gate findITerm CLK]]
+    for {set pad 0} {$pad < 6} {incr pad} {
+        set target [expr {[mean_arrival $free_flops] + $gate_offset}]
+        if {[mean_arrival $flops] >= $target - 5.0} {
+            break
+        }
+        insert_buffer -buffer_cell $trim_pad -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [pin_location $clock_pin] -buffer_name [$gate getName]_pad_$pad
+        estimate_parasitics -placement
+        incr gate_pads
+    }
+    puts [format "cts: %s with %d pads, its flops %.1f ps, free flops %.1f ps" [$gate getName] $pad \
+        [mean_arrival $flops] [mean_arrival $free_flops]]
+}
+lassign [flop_spread $top_flops] earliest latest
+puts [format "cts: %d gate pads, top flops %.1f to %.1f ps" $gate_pads $earliest $latest]
 
 # SRAMs against their input flops
 # Each SRAM clock pin is driven from an ungated register-tree net, so that

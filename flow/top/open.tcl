@@ -61,10 +61,12 @@ if {[info exists ::env(ODB_IN)]} {
 set_dont_use $place_dont_use
 
 # Wire parasitics
-# Clock nets are estimated on M5, which the tree uses, instead of the
-# platform's 51 ohm/um average.
+# Clock nets are estimated on M6 instead of the platform's 51 ohm/um
+# average. In run top-fourth-eco the routed tree reached the top's registers
+# 30 ps earlier on average than its M5 estimate (53 ps at the banks' data
+# registers), and 12 ps with M6.
 source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 
 # Routing layers
 # A netlist has no tracks yet, so the floorplan stage sets them after make_tracks.

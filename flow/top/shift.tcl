@@ -30,25 +30,72 @@ foreach load [tree_loads [$block findInst u_core_clock_mux.u_mux]] {
 }
 # The rx pins may differ from the core pins by 40 ps either way, which the
 # partition's shift constraints allow for. Each mux takes its test clock
-# through a buffer beside the driver of a net of the partition branch, so
-# that the wire to the mux loads no branch. It takes the latest
-# net that does not bring the rx pin in late. Every tap is placed before
-# any pad, because a tap also loads the branch that the core pins hang on,
-# and pad buffers then close what is left.
+# from a net of the partition branch through a chain of its own, so that
+# the wire to the mux loads no branch. Every tap is placed before any pad,
+# because a tap also loads the branch that the core pins hang on, and pad
+# buffers then close what is left.
 set tap_cell BUFx12f_ASAP7_75t_$main_flavour
-set repeater_step 90.0
+set repeater_step 120.0
 set pad_cell BUFx4f_ASAP7_75t_$main_flavour
-set match_window 12.0
-proc move_tap {tap net} {
-    set input [$tap findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
+set match_window 30.0
+
+# Tap chains
+# A chain starts at the net's load nearest the mux, where the net's wire
+# already runs, and has a repeater every repeater_step on the way to the
+# mux. Each candidate is timed with its repeaters in place, because an
+# unbuffered wire of 270 um to a southern mux read far slower than it is.
+proc build_tap {mux net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::tap_cell]
+    set load [$block findITerm $mux/B1]
+    lassign [iterm_location $load] end_x end_y
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [iterm_location $iterm] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $x $y]
+        }
     }
-    $input connect $net
-    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-    $tap setPlacementStatus PLACED
+    lassign $nearest length start_x start_y
+    set count [expr {max(1, int(ceil($length / $::repeater_step)))}]
+    $load disconnect
+    set chain {}
+    set input $net
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        set buffer [odb::dbInst_create $block $master ${mux}_test_tap_$index]
+        set output [odb::dbNet_create $block ${mux}_test_tap_${index}_clock]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        place_at $buffer [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]]
+        lappend chain $buffer
+        set input $output
+    }
+    $load connect $input
     estimate_parasitics -placement
+    return [list $chain $length]
 }
+proc remove_tap {mux chain} {
+    [[ord::get_db_block] findITerm $mux/B1] disconnect
+    foreach buffer $chain {
+        set output [output_net $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+proc place_at {inst location} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Each mux takes the latest branch net that keeps its rx pin within
+# match_window of the core pin, or else the earliest.
 for {set port 0} {$port < 4} {incr port} {
     set mux u_rx_clock_mux$port.u_mux
     set core_pin [get_pins u_port$port/core_clk]
@@ -56,24 +103,21 @@ for {set port 0} {$port < 4} {incr port} {
     set candidates {}
     dict for {name entry} [ungated_nets_above [list $core_pin]] {
         set net [lindex $entry 0]
-        if {[string match core_port_* [[[$net getFirstOutput] getInst] getName]]} {
+        if {[regexp {^core_(port|trunk)_} [[[$net getFirstOutput] getInst] getName]]} {
             lappend candidates $net
         }
     }
     if {![llength $candidates]} {
         error "shift: no partition branch net above u_port$port/core_clk"
     }
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] ${mux}_test_tap]
-    set tap_net [odb::dbNet_create $block ${mux}_test_tap_clock]
-    $tap_net setSigType CLOCK
-    [$tap findITerm Y] connect $tap_net
-    move_test_input $mux $tap_net
+    [$block findITerm $mux/B1] disconnect
 
     set best {}
     set earliest {}
     foreach net $candidates {
-        move_tap $tap $net
+        lassign [build_tap $mux $net] chain length
         set lag [expr {[arrival $rx_pin] - [arrival $core_pin]}]
+        remove_tap $mux $chain
         if {$lag <= $match_window && (![llength $best] || $lag > [lindex $best 0])} {
             set best [list $lag $net]
         }
@@ -84,24 +128,9 @@ for {set port 0} {$port < 4} {incr port} {
     if {![llength $best]} {
         set best $earliest
     }
-    move_tap $tap [lindex $best 1]
-
-    # Repeaters on the wire from the tap to the mux
-    lassign [iterm_location [$tap findITerm Y]] tap_x tap_y
-    lassign [pin_location [get_pins $mux/B1]] mux_x mux_y
-    set length [expr {abs($mux_x - $tap_x) + abs($mux_y - $tap_y)}]
-    set count [expr {int(ceil($length / $repeater_step))}]
-    set load [get_pins $mux/B1]
-    for {set index [expr {$count - 1}]} {$index > 0} {incr index -1} {
-        set share [expr {double($index) / $count}]
-        set location [list [expr {$tap_x + $share * ($mux_x - $tap_x)}] [expr {$tap_y + $share * ($mux_y - $tap_y)}]]
-        set repeater [insert_buffer -buffer_cell $tap_cell -net [get_nets -of_objects $load] -load_pins $load \
-            -location $location -buffer_name ${mux}_test_repeater_$index]
-        set load [get_pins [get_full_name $repeater]/A]
-    }
-    estimate_parasitics -placement
-    puts [format "shift: %s/B1 tapped from %s over %.0f um with %d repeaters" $mux [[lindex $best 1] getName] \
-        $length [expr {max($count - 1, 0)}]]
+    lassign [build_tap $mux [lindex $best 1]] chain length
+    puts [format "shift: %s/B1 tapped from %s over %.0f um with %d buffers, rx_clk pin %.1f ps after core_clk" \
+        $mux [[lindex $best 1] getName] $length [llength $chain] [expr {[arrival $rx_pin] - [arrival $core_pin]}]]
 }
 
 # The pads bring each rx pin at least rx_lag_min after its core pin here.
@@ -140,6 +169,46 @@ set net [nearest_tree_net $core_registers $target [pin_location [get_pins $mux/B
 move_test_input $mux $net
 puts [format "shift: %s/B1 on %s, cfg registers %.1f ps, core registers %.1f ps" $mux [$net getName] \
     [mean_arrival $cfg_registers] [mean_arrival $core_registers]]
+
+# Test clock input
+# The muxes now take their test clock from the core tree, and the port's
+# buffers from placement drive only the core mux, through a BUFx2 that
+# added 26 ps to every register in shift in run top-fourth-eco, and a chain
+# toward the rx muxes that drives nothing. The core mux goes on the port's
+# net, and every buffer left without a load is removed.
+set port_net [[$block findBTerm test_clk] getNet]
+set port_buffers {}
+set pending [list $port_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers $inst
+            lappend pending [output_net $inst]
+        }
+    }
+}
+set mux_input [$block findITerm u_core_clock_mux.u_mux/B1]
+$mux_input disconnect
+$mux_input connect $port_net
+set removed 0
+foreach inst [lreverse $port_buffers] {
+    set output [output_net $inst]
+    set loads 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+estimate_parasitics -placement
+puts "shift: u_core_clock_mux.u_mux/B1 on the test_clk port, $removed port buffers removed"
 
 # Test control trees
 repair_design_test_free
