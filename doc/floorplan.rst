@@ -317,14 +317,23 @@ into the first. The partition has no clock tree yet, so its arcs assume ideal cl
 figure that passes through a partition is an estimate until the abstract is written from the routed
 partition.
 
-The views' setup and hold values are scalars, taken at an ideal input slew, and ``write_timing_model``
+The views' setup and hold values are scalars, taken at one input slew, and ``write_timing_model``
 gives the pins no slew limit. The top then neither repaired nor checked the wires into a partition:
 in run ``top-second-gds`` 46 partition inputs reached more than 320 ps, up to 751 ps at
 ``u_port3/scan_in[2]``, where the long configuration and scan nets cross the die, and only flat timing
-showed it (func setup -83.8 ps at SS from ``scan_in[15]`` into ``u_port3``). The script therefore adds
-a ``max_transition`` of 200 ps to every signal input of each view, which the top's ``repair_design``
-and sign-off's slew check hold, and which leaves the partition's own wire to its first cell inside
-the kit's 320 ps.
+showed it (func setup -83.8 ps at SS from ``scan_in[15]`` into ``u_port3``). A limit of 200 ps on every
+signal input closed that, but in run ``top-fourth-eco`` the top still met setup into
+``u_port2/rec_pop`` by 14.5 ps on the view while flat timing missed it by 35.7 ps. The top's wire
+reached the pin at 109 ps, and the partition's first buffer then took 86 ps at SS against the 22 to 29
+ps it takes at an ideal slew.
+
+The script therefore writes each corner's view twice in its session. The first, at an ideal input slew,
+gives every value but the setup and recovery checks, since an ideal slew gives the largest hold value.
+The second has every data input at 80 ps, and its setup and recovery values replace those of the first
+(``rec_pop`` at SS, on the partition that run ``top-fourth-eco`` used: -93.9 ps at an ideal slew,
+-69.0 ps at 80 ps). Each data input then gets a
+``max_transition`` of 80 ps, which the top's ``repair_design`` and sign-off's slew check hold, and the
+clock inputs keep 200 ps, since their slew is the tree's.
 
 Placement
 ---------
@@ -376,6 +385,38 @@ used 7% of the routing resources (M3 12%, M6 10%).
 ``scan_en`` (6,007 loads) and the ``core_clk`` root (3,335 loads) are still single nets after this
 stage. ``repair_design`` skips ``scan_en`` because it is constant in the functional mode, so its
 buffer tree has to come from a repair under the shift constraints.
+
+Clock trees
+-----------
+
+``flow/top/cts.tcl`` takes the SRAM and partition clock pins off the ``core_clk`` net, swaps the clock
+gates and the clock muxes' ``AO22x2`` to LVT, and builds the trunk of ``BUFx16f`` from the mux to the
+centre of the top's registers. The tree builder works below the trunk. A branch of ``BUFx24`` then
+runs from the trunk's first buffer to the partitions' ``core_clk`` pins, and pads on it bring the pins
+``TOP_PORT_CORE_LATENCY`` (231 ps) ahead of the top's registers, the time that the routed partition's
+own tree takes. Each rx mux drives its partition's ``rx_clk`` pin through a ``BUFx12f`` beside it.
+
+The builder balances a clock gate's subtree against the free registers only coarsely, and the gated
+subtrees (the banks' data registers and the event queue) came 15 to 36 ps ahead of the free registers'
+mean. Routed, in run ``top-fourth-eco``, they came further ahead, and the banks' data registers set the
+top's skew of 113.8 ps. Each gate now takes pads on its clock input until its registers' mean reaches
+the free registers' mean plus ``TOP_GATE_OFFSET``. Each SRAM clock pin is then driven by a repeater
+chain from the register tree net that brings it about 40 ps ahead of its input flops, and once every
+chain and pad stands, the leads are taken again, because the chains' taps load the tree above the
+other SRAMs' flops.
+
+Clock wires are estimated on M6. On the routed database of run ``top-fourth-eco`` the top's registers
+came 30 ps earlier on average than the M5 estimate, which the stage used before, and 12 ps with M6. The
+banks' data registers still came 21 ps earlier against the free registers than either estimate shows.
+
+In ``shift`` (``flow/top/shift.tcl``), each rx mux takes ``test_clk`` from a net of the trunk or the
+partition branch through a chain of ``BUFx12f`` repeaters every 120 um, and each candidate net is timed
+with its chain in place. It takes the latest net that brings its ``rx_clk`` pin at most 30 ps after
+the partition's ``core_clk`` pin, and pads bring the pin at least 10 ps after it. The southern muxes
+had taken the branch's end before, whose chain and weak RVT mux put their rx pins 86 and 113 ps after
+the core pins in run ``top-fourth-eco``, routed at SS. The core mux then takes ``test_clk`` straight
+from its port, without the ``BUFx2`` that the placement gave the port (26 ps on every register in
+``shift``).
 
 Post-route repair
 -----------------

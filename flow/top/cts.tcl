@@ -364,58 +364,6 @@ lassign [flop_spread $top_flops] earliest latest
 puts [format "cts: %d leaf drivers moved up, %d padded, top flops %.1f to %.1f ps, mean %.1f ps" \
     $trim_moves $trim_pads $earliest $latest [mean_arrival $top_flops]]
 
-# Gated branches
-# The builder balances a clock gate's subtree against the free registers
-# only coarsely. Here every gated subtree came 15 to 36 ps ahead of the free
-# registers' mean, and routed, in run top-fourth-eco, the gated trees came a
-# further 11 (event queue) to 21 ps (bank data) earlier against them than
-# this stage's estimate, which put the banks' data registers 114 ps ahead of
-# the latest flop. Each gate takes pads ahead of its clock input until its
-# registers' mean comes gate_offset after the free registers' mean.
-set gate_offset $::env(GATE_OFFSET)
-set gates {}
-set gated [dict create]
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set flops {}
-    foreach load [tree_loads $inst] {
-        if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-            lappend flops [sta_pin $load]
-            dict set gated [get_full_name [sta_pin $load]] 1
-        }
-    }
-    if {[llength $flops]} {
-        lappend gates [list $inst $flops]
-    }
-}
-set free_flops {}
-foreach pin $top_flops {
-    if {![dict exists $gated [get_full_name $pin]]} {
-        lappend free_flops $pin
-    }
-}
-set gate_pads 0
-foreach entry $gates {
-    lassign $entry gate flops
-    set clock_pin [sta_pin [$gate findITerm CLK]]
-    for {set pad 0} {$pad < 6} {incr pad} {
-        set target [expr {[mean_arrival $free_flops] + $gate_offset}]
-        if {[mean_arrival $flops] >= $target - 5.0} {
-            break
-        }
-        insert_buffer -buffer_cell $trim_pad -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-            -location [pin_location $clock_pin] -buffer_name [$gate getName]_pad_$pad
-        estimate_parasitics -placement
-        incr gate_pads
-    }
-    puts [format "cts: %s with %d pads, its flops %.1f ps, free flops %.1f ps" [$gate getName] $pad \
-        [mean_arrival $flops] [mean_arrival $free_flops]]
-}
-lassign [flop_spread $top_flops] earliest latest
-puts [format "cts: %d gate pads, top flops %.1f to %.1f ps" $gate_pads $earliest $latest]
-
 # SRAMs against their input flops
 # Each SRAM clock pin is driven from an ungated register-tree net, so that
 # it leads the flops that drive the SRAM by about sram_lead. Those flops then
@@ -477,6 +425,7 @@ proc remove_chain {chain} {
     }
 }
 set sram_index 0
+set sram_chains {}
 foreach iterm $sram_clock_pins {
     set flop_pins [lmap flop [input_flops [$iterm getInst]] {sta_pin [$flop findITerm CLK]}]
     if {![llength $flop_pins]} {
@@ -526,7 +475,80 @@ foreach iterm $sram_clock_pins {
     }
     puts [format "cts: %s from %s through %d repeaters and %d pads at %.1f ps, input flops %.1f ps" \
         [iterm_name $iterm] [$source getName] [llength $chain] $pad [arrival [sta_pin $iterm]] [mean_arrival $flop_pins]]
+    lappend sram_chains [list $iterm $flop_pins $last $sram_index $pad]
     incr sram_index
+}
+
+# Gated branches
+# The builder balances a clock gate's subtree against the free registers
+# only coarsely. Here every gated subtree came 15 to 36 ps ahead of the free
+# registers' mean, and routed, in run top-fourth-eco, the gated trees came a
+# further 11 (event queue) to 21 ps (bank data) earlier against them than
+# this stage's estimate, which put the banks' data registers 114 ps ahead of
+# the latest flop. Each gate takes pads ahead of its clock input until its
+# registers' mean comes gate_offset after the free registers' mean. This
+# follows the SRAM chains, whose taps load the tree and moved the free
+# registers 15 ps later.
+set gate_offset $::env(GATE_OFFSET)
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set flops {}
+    foreach load [tree_loads $inst] {
+        if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            lappend flops [sta_pin $load]
+            dict set gated [get_full_name [sta_pin $load]] 1
+        }
+    }
+    if {[llength $flops]} {
+        lappend gates [list $inst $flops]
+    }
+}
+set free_flops {}
+foreach pin $top_flops {
+    if {![dict exists $gated [get_full_name $pin]]} {
+        lappend free_flops $pin
+    }
+}
+set gate_pads 0
+foreach entry $gates {
+    lassign $entry gate flops
+    set clock_pin [sta_pin [$gate findITerm CLK]]
+    for {set pad 0} {$pad < 6} {incr pad} {
+        set target [expr {[mean_arrival $free_flops] + $gate_offset}]
+        if {[mean_arrival $flops] >= $target - 5.0} {
+            break
+        }
+        insert_buffer -buffer_cell $trim_pad -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [pin_location $clock_pin] -buffer_name [$gate getName]_pad_$pad
+        estimate_parasitics -placement
+        incr gate_pads
+    }
+    puts [format "cts: %s with %d pads, its flops %.1f ps, free flops %.1f ps" [$gate getName] $pad \
+        [mean_arrival $flops] [mean_arrival $free_flops]]
+}
+lassign [flop_spread $top_flops] earliest latest
+puts [format "cts: %d gate pads, top flops %.1f to %.1f ps" $gate_pads $earliest $latest]
+
+# SRAM leads again
+# Each chain's taps load the tree above the flops of the SRAMs that come
+# after it, and the gate pads load it too. In the first tree of run
+# top-fifth-trees the SRAM pins then led their flops by 55 ps on average,
+# and were the earliest sinks of the top. Every lead is taken again once
+# all chains and pads stand, and pads close what has grown.
+foreach entry $sram_chains {
+    lassign $entry iterm flop_pins last index pad
+    while {$pad < 8 && [mean_arrival $flop_pins] - $sram_lead - [arrival [sta_pin $iterm]] > $sram_window} {
+        insert_buffer -buffer_cell $trim_pad -net [get_nets -of_objects $last] -load_pins $last \
+            -location [pin_location $last] -buffer_name core_sram_pad_${index}_$pad
+        estimate_parasitics -placement
+        incr pad
+    }
+    puts [format "cts: %s with %d pads at %.1f ps, input flops %.1f ps" \
+        [iterm_name $iterm] $pad [arrival [sta_pin $iterm]] [mean_arrival $flop_pins]]
 }
 
 # Constraints against the built trees

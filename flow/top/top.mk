@@ -142,9 +142,8 @@ TOP_PORT_CORE_LATENCY ?= 231
 TOP_SRAM_CLOCK_LEAD ?= 40
 # The leaf trim tries this many single changes on the register tree.
 TOP_TRIM_ATTEMPTS ?= 80
-# Gated subtrees are centred this far (ps) after the free registers, since
-# routing brought them earlier against those than the tree stage's estimate.
-TOP_GATE_OFFSET ?= 15
+# Gated subtrees are centred this far (ps) after the free registers.
+TOP_GATE_OFFSET ?= 0
 
 # Clock trees
 # The trees are built and repaired in func. The shift run then takes the rx
