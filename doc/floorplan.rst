@@ -402,8 +402,8 @@ mean. Routed, in run ``top-fourth-eco``, they came further ahead, and the banks'
 top's skew of 113.8 ps. Each gate now takes pads on its clock input until its registers' mean reaches
 the free registers' mean plus ``TOP_GATE_OFFSET``. Each SRAM clock pin is then driven by a repeater
 chain from the register tree net that brings it about 40 ps ahead of its input flops, and once every
-chain and pad stands, the leads are taken again, because the chains' taps load the tree above the
-other SRAMs' flops.
+chain and pad stands, the leads are taken again, because the gate pads and the chains' taps move the
+flops that the earlier chains were matched to.
 
 Clock wires are estimated on M6. On the routed database of run ``top-fourth-eco`` the top's registers
 came 30 ps earlier on average than the M5 estimate, which the stage used before, and 12 ps with M6. The

@@ -133,3 +133,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,612
+   * - `top-fifth-trees <top-fifth-trees.rst>`_
+     - ``qfm_top``
+     - placement to global route with the reworked views, trees and shift taps (not routed)
+     - +16.3 (core, global route)
+     - 0
+     - +4.8 (func, FF, global route)
+     - 0
+     - -
+     - 4,520

@@ -534,11 +534,12 @@ lassign [flop_spread $top_flops] earliest latest
 puts [format "cts: %d gate pads, top flops %.1f to %.1f ps" $gate_pads $earliest $latest]
 
 # SRAM leads again
-# Each chain's taps load the tree above the flops of the SRAMs that come
-# after it, and the gate pads load it too. In the first tree of run
-# top-fifth-trees the SRAM pins then led their flops by 55 ps on average,
-# and were the earliest sinks of the top. Every lead is taken again once
-# all chains and pads stand, and pads close what has grown.
+# The gate pads move flops that some SRAMs' chains were matched to, and
+# each chain's taps load the tree above the flops of the SRAMs after it.
+# With the pads placed after the chains and no second look, the SRAM pins
+# of run top-fifth-trees led their flops by 79 ps on average at the end of
+# the stage, and were the top's earliest sinks. Every lead is taken again
+# once all chains and pads stand, and pads close what has grown.
 foreach entry $sram_chains {
     lassign $entry iterm flop_pins last index pad
     while {$pad < 8 && [mean_arrival $flop_pins] - $sram_lead - [arrival [sta_pin $iterm]] > $sram_window} {
