@@ -131,6 +131,7 @@ $(PORT)/5_place.png: $(PORT)/5_place.odb flow/common/image.py
 cts-port: $(PORT)/6_cts.odb
 route-port: $(PORT)/7_route.odb
 eco-port: $(PORT)/8_eco.odb
+trim-port: $(PORT)/8_trim.odb
 finish-port: $(PORT)/9_final.odb
 gds-port: $(PORT)/9_final.gds
 
@@ -189,13 +190,51 @@ $(PORT)/8_eco.odb: $(PORT)/8_eco.sha
 	> $(PORT_LOGS)/8_eco_shift.out
 	@cat $(PORT_REPORTS)/8_eco/8_eco_func_figures.rpt $(PORT_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
+# Hold-buffer trim
+# Hold buffers that the routed partition can spare are taken out until they
+# are PORT_TRIM_TARGET percent of the cell area. A buffer goes only while
+# every path through it keeps the hold margin plus PORT_TRIM_MARGIN (ps) at
+# SS and FF in both modes, and while setup at SS stays at the stage's worst
+# slack or above. The trim margin covers flat timing, which reads hold
+# inside the partition 4 to 6 ps worse than the partition alone. The func
+# run lists what func can spare, the shift run takes from that list up to
+# the target and routes, and each mode is then checked on the extracted
+# result, at TT too. The target leaves 0.4 points of the 8% budget, about
+# a hundred delay cells, for hold repair that flat timing may still ask of
+# the partition.
+PORT_TRIM_MARGIN ?= 5
+PORT_TRIM_TARGET ?= 7.6
+PORT_TRIM_CHECK_CORNERS := SS TT FF
+
+$(PORT)/8_trim.sha: $(PORT)/8_eco.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+		flow/port/eco_route.tcl flow/port/trim.tcl flow/port/trim_check.tcl $(PORT_FUNC_SDC) $(PORT_SHIFT_SDC) FORCE
+	$(call stamp,$(PORT_HOLD_MARGIN) $(PORT_CORNERS) $(PORT_TRIM_MARGIN) $(PORT_TRIM_TARGET) $(PORT_TRIM_CHECK_CORNERS))
+
+$(PORT)/8_trim.odb: $(PORT)/8_trim.sha
+	$(PORT_ENV) STAGE=8_trim_choice CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco.odb SPEF_IN=$(PORT)/8_eco.spef \
+	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/8_trim HOLD_MARGIN=$(PORT_HOLD_MARGIN) TRIM_MARGIN=$(PORT_TRIM_MARGIN) \
+	TRIM_LIST_OUT=$(PORT)/8_trim_func.list $(OPENROAD_RUN) -log $(PORT_LOGS)/8_trim_choice.log flow/port/trim.tcl > /dev/null
+	$(PORT_ENV) STAGE=8_trim_route CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco.odb SPEF_IN=$(PORT)/8_eco.spef \
+	ODB_OUT=$@ SPEF_OUT=$(PORT)/8_trim.spef SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/8_trim \
+	HOLD_MARGIN=$(PORT_HOLD_MARGIN) TRIM_MARGIN=$(PORT_TRIM_MARGIN) TRIM_TARGET=$(PORT_TRIM_TARGET) \
+	TRIM_LIST_IN=$(PORT)/8_trim_func.list TRIM_LIST_OUT=$(PORT)/8_trim.list CONSOLE_LOG=$(PORT_LOGS)/8_trim_route.out \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_trim_route.log flow/port/trim.tcl > $(PORT_LOGS)/8_trim_route.out
+	$(PORT_ENV) STAGE=8_trim_func CORNERS="$(PORT_TRIM_CHECK_CORNERS)" ODB_IN=$@ SPEF_IN=$(PORT)/8_trim.spef \
+	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/8_trim HOLD_MARGIN=$(PORT_HOLD_MARGIN) TRIM_LIST_IN=$(PORT)/8_trim.list \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_trim_func.log flow/port/trim_check.tcl > /dev/null
+	$(PORT_ENV) STAGE=8_trim_shift CORNERS="$(PORT_TRIM_CHECK_CORNERS)" ODB_IN=$@ SPEF_IN=$(PORT)/8_trim.spef \
+	SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/8_trim HOLD_MARGIN=$(PORT_HOLD_MARGIN) TRIM_LIST_IN=$(PORT)/8_trim.list \
+	$(OPENROAD_RUN) -log $(PORT_LOGS)/8_trim_shift.log flow/port/trim_check.tcl > /dev/null
+	@cat $(PORT_REPORTS)/8_trim/8_trim_func_trim.rpt $(PORT_REPORTS)/8_trim/8_trim_shift_trim.rpt
+	@cat $(PORT_REPORTS)/8_trim/8_trim_func_figures.rpt $(PORT_REPORTS)/8_trim/8_trim_shift_figures.rpt
+
 # Antennas, fill and final views
-$(PORT)/9_final.sha: $(PORT)/8_eco.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+$(PORT)/9_final.sha: $(PORT)/8_trim.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/port/finish.tcl $(PORT_FUNC_SDC) FORCE
 	$(call stamp,$(PORT_CORNERS))
 
 $(PORT)/9_final.odb $(PORT)/9_final.def $(PORT)/9_final.v $(PORT)/9_final.gds &: $(PORT)/9_final.sha
-	$(PORT_ENV) STAGE=9_final CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco.odb ODB_OUT=$(PORT)/9_final.odb \
+	$(PORT_ENV) STAGE=9_final CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_trim.odb ODB_OUT=$(PORT)/9_final.odb \
 	DEF_OUT=$(PORT)/9_final.def NETLIST_OUT=$(PORT)/9_final.v SPEF_OUT=$(PORT)/9_final.spef \
 	GDS_OUT=$(PORT)/9_final.gds SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/9_final \
 	$(OPENROAD_RUN) -log $(PORT_LOGS)/9_final.log flow/port/finish.tcl > /dev/null
