@@ -74,6 +74,28 @@ proc iterm_name {iterm} {
     return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# Input net, output net and driver of a buffer as they are now. A buffer
+# taken out hands its loads to its input net, so a neighbour in its chain
+# has a new input net and driver after it.
+proc buffer_nets {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set driver ""
+    if {$in_net ne "NULL"} {
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [get_pins [iterm_name $iterm]]
+            }
+        }
+        foreach bterm [$in_net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver [get_ports [$bterm getName]]
+            }
+        }
+    }
+    return [list $in_net $out_net $driver]
+}
+
 # A buffer that drives a port or nothing, sits on a special net or has no
 # driver stays.
 set candidates [dict create]
@@ -82,29 +104,14 @@ foreach name $names {
     if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
     }
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net isSpecial] || [$out_net isSpecial]
+    lassign [buffer_nets $inst] in_net out_net driver
+    if {$in_net eq "NULL" || $out_net eq "NULL" || $driver eq "" || [$in_net isSpecial] || [$out_net isSpecial]
         || [llength [$out_net getBTerms]] || [llength [$out_net getITerms]] < 2} {
-        continue
-    }
-    set driver {}
-    foreach iterm [$in_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [get_pins [iterm_name $iterm]]
-        }
-    }
-    foreach bterm [$in_net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            set driver [get_ports [$bterm getName]]
-        }
-    }
-    if {$driver eq ""} {
         continue
     }
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
-    dict set candidates $name [list $inst $in_net $out_net $driver $area]
+    dict set candidates $name [list $inst $area]
 }
 puts "trim: [dict size $candidates] candidates of [llength $names] hold buffers"
 
@@ -166,9 +173,11 @@ proc worst_slack {pins min_max} {
 
 # The loads move to the buffer's input net, and the buffer stays in place,
 # unconnected, until the trim is over, so that a buffer put back finds its
-# output net and that net's wires as they were.
+# output net and that net's wires as they were. Returns the input net, the
+# driver and the loads.
 proc take_out {name} {
-    lassign [dict get $::candidates $name] inst in_net out_net
+    set inst [lindex [dict get $::candidates $name] 0]
+    lassign [buffer_nets $inst] in_net out_net driver
     set loads {}
     foreach iterm [$out_net getITerms] {
         if {[$iterm getInst] ne $inst} {
@@ -181,11 +190,13 @@ proc take_out {name} {
     }
     [$inst findITerm A] disconnect
     est::estimate_parasitic_net [get_nets -of_objects [get_pins [iterm_name [lindex $loads 0]]]]
-    return $loads
+    return [list $in_net $driver $loads]
 }
 
-proc put_back {name loads} {
-    lassign [dict get $::candidates $name] inst in_net out_net
+proc put_back {name taken} {
+    set inst [lindex [dict get $::candidates $name] 0]
+    lassign $taken in_net driver loads
+    set out_net [[$inst findITerm Y] getNet]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $out_net
@@ -273,7 +284,8 @@ while 1 {
             }
             continue
         }
-        lassign [dict get $candidates $name] inst in_net out_net driver area
+        lassign [dict get $candidates $name] inst area
+        lassign [buffer_nets $inst] in_net out_net
         lappend batch $name
         set batch_area [expr {$batch_area + $area}]
         dict set near $name 1
@@ -291,8 +303,8 @@ while 1 {
         dict set taken $name [take_out $name]
     }
     if {[sta::max_slew_violation_count] > $slew_misses || [sta::max_capacitance_violation_count] > $cap_misses} {
-        dict for {name loads} $taken {
-            put_back $name $loads
+        dict for {name record} $taken {
+            put_back $name $record
         }
         if {[llength $batch] == 1} {
             dict set rejected $name slew
@@ -302,16 +314,16 @@ while 1 {
         continue
     }
     set back {}
-    dict for {name loads} $taken {
+    dict for {name record} $taken {
+        lassign $record in_net driver loads
         set load_pins [lmap iterm $loads {get_pins [iterm_name $iterm]}]
-        set driver [lindex [dict get $candidates $name] 3]
         set hold [worst_slack $load_pins min]
         set setup [worst_slack [concat [list $driver] $load_pins] max]
         if {($hold ne "" && $hold < $hold_limit) || ($setup ne "" && $setup < $setup_floor)} {
             lappend back $name
         } else {
             dict set removed $name [list $loads $hold]
-            set removed_area [expr {$removed_area + [lindex [dict get $candidates $name] 4]}]
+            set removed_area [expr {$removed_area + [lindex [dict get $candidates $name] 1]}]
         }
     }
     foreach name $back {
@@ -338,16 +350,30 @@ puts [format "trim: %d hold buffers out (%.1f um2), %d put back for good, hold b
     [expr {100.0 * ($hold_area - $removed_area) / ($cell_area - $removed_area)}] [expr {$cell_area - $removed_area}]]
 
 # Buffers taken out, with their former loads and the hold slack left there
+# A load that is itself a buffer taken out later stands for that buffer's
+# own loads, since its pin goes with it.
+proc final_loads {name} {
+    set pins {}
+    foreach iterm [lindex [dict get $::removed $name] 0] {
+        set load [[$iterm getInst] getName]
+        if {[dict exists $::removed $load]} {
+            lappend pins {*}[final_loads $load]
+        } else {
+            lappend pins [iterm_name $iterm]
+        }
+    }
+    return $pins
+}
+
 set handle [open $::env(TRIM_LIST_OUT) w]
 dict for {name entry} $removed {
-    lassign $entry loads hold
-    lassign [dict get $candidates $name] inst in_net out_net driver area
+    lassign [dict get $candidates $name] inst area
     set slacks [dict create]
     if {[dict exists $earlier $name]} {
         set slacks [dict get $earlier $name]
     }
-    dict set slacks $mode $hold
-    puts $handle [list $name [[$inst getMaster] getName] [format %.5f $area] [lmap iterm $loads {iterm_name $iterm}] $slacks]
+    dict set slacks $mode [lindex $entry 1]
+    puts $handle [list $name [[$inst getMaster] getName] [format %.5f $area] [final_loads $name] $slacks]
 }
 close $handle
 
@@ -355,7 +381,8 @@ close $handle
 if {[info exists ::env(ODB_OUT)]} {
     if {[dict size $removed]} {
         dict for {name entry} $removed {
-            lassign [dict get $candidates $name] inst in_net out_net
+            set inst [lindex [dict get $candidates $name] 0]
+            set out_net [[$inst findITerm Y] getNet]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $out_net
         }
