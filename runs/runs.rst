@@ -133,3 +133,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,612
+   * - `port-hold-trim <port-hold-trim.rst>`_
+     - ``qfm_port``
+     - hold-buffer trim on the rebuild's post-route repair, GDS and full sign-off (SIGNOFF PASS, 27 checks)
+     - +61.0 (core)
+     - 0
+     - +3.9 (func and shift, FF)
+     - 0
+     - 0 beyond stock
+     - 2,738

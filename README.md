@@ -21,9 +21,11 @@ went through its post-route repair a fourth time (run `top-fourth-eco`): setup +
 row of the setup miss that it had closed, and the second gave `SIGNOFF PASS qfm_top: 29 passed`. The
 project's own checks stay open on flat timing (setup -35.7 ps at one endpoint into `u_port2`'s `rec_pop`, which the partition's view does not show, and hold -4.9 ps in shift at one
 endpoint in `u_port3`), skew (113.8 ps against 100 and 80, and 98.2 and 128.3 ps in the shift domains
-of `u_port2` and `u_port3`), insertion in shift (600.3 ps against 595) and the partition's hold
-buffers (8.07% against 8%); every open item is listed in `signoff/pending`. The partition that these
-runs use had its stages from the tree on run on four threads; a clean rebuild on the pinned eight gives
+of `u_port2` and `u_port3`) and insertion in shift (600.3 ps against 595); every open item is listed
+in `signoff/pending`. The partition's hold buffers, 8.07% of its cell area after its post-route
+repair, are 7.60% after the hold-buffer trim (run `port-hold-trim`, SIGNOFF PASS), and the top has
+not yet been run on the trimmed partition. The partition that these runs use had its stages from the
+tree on run on four threads; a clean rebuild on the pinned eight gives
 another partition (setup +61.9 ps, also SIGNOFF PASS), the stage stamps now hold the thread count, and
 a clean `make signoff` of both levels has not yet run to the end. RTL freeze was declared at commit
 `bbcd6e4`; one change has been made since, at commit `dda6af1` (the two-cycle register read, for the
@@ -41,7 +43,7 @@ crossing's setup miss in run `top-second-gds`, with the report in its message). 
 | core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-fourth-eco` |
 | core_clk insertion through the hierarchy | <= 595 ps | 572.6 ps in func, 600.3 ps in shift (SS) | `top-fourth-eco` |
 | skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block and top 113.8 ps, each partition 25.5 ps in its core domain and 27.8 ps in its rx domain (func, SS); in shift 42.1 to 79.2 ps in `u_port0` and `u_port1`, 98.2 and 128.3 ps in `u_port2` and `u_port3` | `top-fourth-eco` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.02% (rebuild 8.07%), top 8.37% (268.7 um2 of 386.2 on SRAM inputs) | `port-third-gds`, `top-fourth-eco` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% after the trim (8.07% before), top 8.37% (268.7 um2 of 386.2 on SRAM inputs) | `port-hold-trim`, `top-fourth-eco` |
 | static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% | `port-third-gds`, `top-fourth-eco` |
 | DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `port-third-gds`, `top-fourth-eco` |
 
