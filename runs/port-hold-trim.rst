@@ -104,3 +104,12 @@ The top was not built again. The partition's abstract in ``build/qfm_port/abstra
 untrimmed one, so flat timing, the block's clock and SLVT checks and the top's sign-off have not seen
 this layout. The trimmed paths keep at least 10.2 ps of hold alone, which covers the 4 to 6 ps that
 flat timing takes off inside a partition, but that is not measured here.
+
+Second layout
+-------------
+
+The stage also ran by hand, on four threads, on the partition that run ``clean-make-signoff`` built on
+eight (the layout that ``make signoff`` gives). It took 126 buffers (12.9 um2) out, to 7.60% of
+2,737.9 um2, and its own check of the extracted result read hold +4.2 ps at FF and setup +60.8 ps at
+SS for the whole partition, with the trimmed buffers' former loads at +14.2 ps or more at FF.
+``9_final`` and sign-off did not run on that layout.
