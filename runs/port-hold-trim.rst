@@ -111,5 +111,6 @@ Second layout
 The stage also ran by hand, on four threads, on the partition that run ``clean-make-signoff`` built on
 eight (the layout that ``make signoff`` gives). It took 126 buffers (12.9 um2) out, to 7.60% of
 2,737.9 um2, and its own check of the extracted result read hold +4.2 ps at FF and setup +60.8 ps at
-SS for the whole partition, with the trimmed buffers' former loads at +14.2 ps or more at FF.
+SS for the whole partition, with the trimmed buffers' former loads at +14.2 ps or more in func and
++10.9 ps or more in shift at FF.
 ``9_final`` and sign-off did not run on that layout.
