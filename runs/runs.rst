@@ -133,6 +133,15 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,612
+   * - `clean-make-signoff <clean-make-signoff.rst>`_
+     - both
+     - one clean ``make signoff`` of commit ``ef19f63``: both levels to GDS and the sign-off command on each (partition SIGNOFF PASS; top fails one slew)
+     - +61.9 (partition); +13.2 (top)
+     - 0
+     - +4.7 (partition); +5.0 (top)
+     - 0
+     - 0 (router)
+     - 2,751; 4,605
    * - `port-hold-trim <port-hold-trim.rst>`_
      - ``qfm_port``
      - hold-buffer trim on the rebuild's post-route repair, GDS and full sign-off (SIGNOFF PASS, 27 checks)

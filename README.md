@@ -14,24 +14,31 @@ table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. The partition (`qfm_port`) gives SIGNOFF PASS (run `port-third-gds`, and
-its layout under `build/qfm_port`, signed off again after the register-read change). The top (`qfm_top`)
-went through its post-route repair a fourth time (run `top-fourth-eco`): setup +14.5 ps at SS, hold
-+5.0 ps in func and +3.3 ps in shift at FF. Its first sign-off run failed only on the stale pending
-row of the setup miss that it had closed, and the second gave `SIGNOFF PASS qfm_top: 29 passed`. The
-project's own checks stay open on flat timing (setup -35.7 ps at one endpoint into `u_port2`'s `rec_pop`, which the partition's view does not show, and hold -4.9 ps in shift at one
-endpoint in `u_port3`), skew (113.8 ps against 100 and 80, and 98.2 and 128.3 ps in the shift domains
-of `u_port2` and `u_port3`), insertion in shift (600.3 ps against 595) and the partition's hold
-buffers (8.07% against 8%); every open item is listed in `signoff/pending`. The partition that these
-runs use had its stages from the tree on run on four threads; a clean rebuild on the pinned eight gives
-another partition (setup +61.9 ps, also SIGNOFF PASS), the stage stamps now hold the thread count, and
-a clean `make signoff` of both levels has not yet run to the end. RTL freeze was declared at commit
-`bbcd6e4`; one change has been made since, at commit `dda6af1` (the two-cycle register read, for the
-crossing's setup miss in run `top-second-gds`, with the report in its message). CI runs coverage.
+The design is **not signed off**. One clean `make signoff` (run `clean-make-signoff`, commit `ef19f63`,
+eight threads, from an empty build folder) rebuilt both levels from their sources to GDS and ran the
+sign-off command on each. The partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +61.9 ps, hold
++4.7 ps). The top failed one check, `electrical`, on one pin: the slew at `u_port2/rst_rx_n` is 281 ps
+at SS against the 200 ps limit that the partition's view sets (`SIGNOFF FAIL qfm_top: 29 passed;
+failed: electrical`, setup +13.2 ps, hold +5.0 ps). Run `top-fourth-eco`, on the earlier partition, had given `SIGNOFF PASS qfm_top: 29 passed`.
+The project's own checks stay open on flat timing, skew, insertion in shift and the partition's hold
+buffers, with the figures of run `top-fourth-eco` in the table below; every open item is listed in
+`signoff/pending`.
+
+The flow has moved on since that run, and these changes have not yet been through `make signoff`.
+The partition's views take setup at the 80 ps input slew that they also set as the data inputs'
+limit. The top's tree stage pads its gated subtrees to the free registers' mean and takes the SRAM
+leads again, its clock muxes are LVT with a driver at each rx pin, `test_clk` reaches the core mux
+without a buffer, and each rx mux's test clock comes from a tap chain timed with its repeaters. Taken
+to global route (run `top-fifth-trees`), they bring the southern rx pins 28 and 33 ps after their
+core pins at the tree stage (73 and 135 ps before) and the top's latest register in shift to 558 ps.
+The partition gains a hold-buffer trim stage after its repair rounds, which takes it to 7.60% (run
+`port-hold-trim`). RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at
+commit `dda6af1` (the two-cycle register read, for the crossing's setup miss in run `top-second-gds`,
+with the report in its message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +50.1 ps (rebuild +61.2 ps); top +14.5 ps, the crossing +249.7 ps in the final views; flat -35.7 ps at one endpoint into `u_port2` | `port-third-gds`, `top-fourth-eco` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.9 ps; top +14.5 ps (+13.2 ps in the final stage report of `clean-make-signoff`), the crossing +249.7 ps in the final views; flat -35.7 ps at one endpoint into `u_port2` | `clean-make-signoff`, `top-fourth-eco` |
 | rx clock, setup at SS | 402.83 MHz | partition met (+231.8 ps in the stage report) | `port-third-gds` |
 | hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps (rebuild +3.9 ps); top +5.0 ps in func, +3.3 ps in shift; flat +3.9 ps in func, -4.9 ps in shift at one endpoint in `u_port3` | `port-third-gds`, `top-fourth-eco` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
@@ -41,7 +48,7 @@ crossing's setup miss in run `top-second-gds`, with the report in its message). 
 | core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-fourth-eco` |
 | core_clk insertion through the hierarchy | <= 595 ps | 572.6 ps in func, 600.3 ps in shift (SS) | `top-fourth-eco` |
 | skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block and top 113.8 ps, each partition 25.5 ps in its core domain and 27.8 ps in its rx domain (func, SS); in shift 42.1 to 79.2 ps in `u_port0` and `u_port1`, 98.2 and 128.3 ps in `u_port2` and `u_port3` | `top-fourth-eco` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.02% (rebuild 8.07%), top 8.37% (268.7 um2 of 386.2 on SRAM inputs) | `port-third-gds`, `top-fourth-eco` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.03% (220.9 of 2,750.7 um2 in the final stage report), 7.60% once trimmed; top 8.37% (268.7 um2 of 386.2 on SRAM inputs), 8.2% in the final stage report of `clean-make-signoff` | `clean-make-signoff`, `port-hold-trim`, `top-fourth-eco` |
 | static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% | `port-third-gds`, `top-fourth-eco` |
 | DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `port-third-gds`, `top-fourth-eco` |
 
