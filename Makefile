@@ -280,7 +280,7 @@ signoff:
 	@mkdir -p build/signoff/steps
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
+	    if $(MAKE) -k --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
 	        echo "PASS  $$step"; passed=$$((passed + 1)); \
 	    else \
 	        echo "FAIL  $$step (see build/signoff/steps/$$step.log)"; failed=$$((failed + 1)); \

@@ -6,7 +6,8 @@ and nothing else routing on the machine. It built the partition from its RTL to 
 command on it, wrote the partition's views, built the top on them to GDS, ran the sign-off command on
 the top, and then the project's own checks, the four-state check and the scan shift check on both
 final netlists. It started at 13:22; the partition was signed off at 14:37, the top reached GDS at
-17:59, and its sign-off ran from 18:00. Slack is in ps, setup at SS and hold at FF.
+17:59, its sign-off ran from 18:00 to 18:50, and the run ended at 19:05 with
+``signoff: 4 passed, 2 failed`` (``signoff-top`` and ``signoff-own``). Slack is in ps, setup at SS and hold at FF.
 
 .. image:: clean-make-signoff.png
    :width: 240px
@@ -48,8 +49,9 @@ The top's sign-off failed on one pin::
             fail slew/func/FF: 1 pins over; worst u_port2/rst_rx_n 0.2299 ns (at most 0.2)
 
 The 0.2 ns is the limit that the partition's view puts on its inputs. The func repair round started
-with 11 slew misses and the shift round with one, which no round cleared. The net was not looked into
-further in this run. Every other check passed, and the verdict line was::
+with 11 slew misses and the shift round with one, which no round cleared. In the final database the
+pin hangs on a ``BUFx2`` (``wire11239``, from a wire repair) 107 um north of it. Why the repair
+rounds left it was not found. Every other check passed, and the verdict line was::
 
     SIGNOFF FAIL qfm_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
     figures: ... cell_area_um2=4604.6 ... power_mw=127.56 period_ns=1 setup_slack_ns=0.013197 hold_slack_ns=0.005043 timed_endpoints=31560
@@ -102,6 +104,22 @@ Routing had no overflow at global route and no violation after detailed routing 
 The shift repair round's route stopped once on ``DRT-1231`` at one pin and went through on its
 second attempt.
 
+Own checks and simulations
+--------------------------
+
+``sim-four-state``, ``scan-final-port`` and ``scan-final-top`` passed. ``signoff-own`` ran flat timing
+first, which failed, and make then stopped the step, so the clock-tree, hold-buffer and cell checks
+did not run in this run::
+
+    FAIL  setup/func/SS  worst -42.8 ps, 3 endpoints below 0, from u_port2/rec_data[1]$_DFF_P_/QN to u_port3/u_rec_fifo.pop$_DFF_P_/D
+    PASS  hold/func/FF  worst 4.7 ps, 0 endpoints below 0
+    PASS  hold/shift/FF  worst 4.7 ps, 0 endpoints below 0
+    flat_timing: 7 passed, 1 failed
+
+The setup miss is the one that the partition's view hides at ``rec_pop`` (-35.7 ps in run
+``top-fourth-eco``). Flat shift hold, -4.9 ps there, passes here. The step now runs with ``make -k``,
+so that every own check runs after a failing one.
+
 What is open
 ------------
 
@@ -109,5 +127,5 @@ What is open
 - The partition's hold buffers read 8.0% in its final stage report (220.9 of 2,750.7 um2), over the
   8% budget. The trim stage, which came after this commit, takes this layout to 7.60% (run
   ``port-hold-trim``).
-- The own checks, the four-state check and the scan shift check ran after the top's sign-off; their
-  results are below if they came in before this record was written.
+- Flat setup -42.8 ps into ``u_port3``'s ``rec_pop``, and the clock-tree, hold-buffer and cell checks,
+  which did not run.
