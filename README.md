@@ -20,9 +20,11 @@ sign-off command on each. The partition gave `SIGNOFF PASS qfm_port: 27 passed` 
 +4.7 ps). The top failed one check, `electrical`, on one pin: the slew at `u_port2/rst_rx_n` is 281 ps
 at SS against the 200 ps limit that the partition's view sets (`SIGNOFF FAIL qfm_top: 29 passed;
 failed: electrical`, setup +13.2 ps, hold +5.0 ps). Run `top-fourth-eco`, on the earlier partition, had given `SIGNOFF PASS qfm_top: 29 passed`.
-The project's own checks stay open on flat timing, skew, insertion in shift and the partition's hold
-buffers, with the figures of run `top-fourth-eco` in the table below; every open item is listed in
-`signoff/pending`.
+The project's own checks stay open on flat timing (setup -42.8 ps into `u_port3`'s `rec_pop` in run
+`clean-make-signoff`, where flat hold passes in both modes), skew, insertion in shift and the
+partition's hold buffers. In that run make stopped the own checks after flat timing, so the skew,
+insertion and hold-buffer figures below are those of run `top-fourth-eco`; every open item is listed
+in `signoff/pending`.
 
 The flow has moved on since that run, and these changes have not yet been through `make signoff`.
 The partition's views take setup at the 80 ps input slew that they also set as the data inputs'
