@@ -9,6 +9,9 @@
 # within the func setup slack there, so that few cells change and few wires
 # move; a mended pin mostly ends well above the margin, since the smallest
 # cell gives 7 to 15 ps at FF.
+# The round also mends the slew misses that the routes left
+# (flow/top/slew_mend.tcl), ahead of the hold misses, since its buffers
+# change the paths through them.
 
 set mode_sdc $::env(SDC)
 unset ::env(SDC)
@@ -18,6 +21,7 @@ source flow/common/parasitics.tcl
 source flow/top/clock_taps.tcl
 source flow/top/hold_mend.tcl
 source flow/top/eco_route.tcl
+source flow/top/slew_mend.tcl
 set block [ord::get_db_block]
 
 read_routed $::env(SPEF_IN)
@@ -36,9 +40,15 @@ set margin $::env(TOUCH_MARGIN)
 set misses [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
 puts [format "eco touch: %d endpoints under %.1f ps of hold slack, worst %.1f ps" $misses $margin \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-if {$misses} {
+set slew_misses [llength [slew_violators]]
+puts "eco touch: $slew_misses pins over their slew limit"
+if {$misses || $slew_misses} {
     eco_snapshot
     global_route -start_incremental
+    if {$slew_misses} {
+        set slew_left [mend_slew]
+        puts "eco touch: $slew_left pins left over their slew limit"
+    }
     mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
     # Where the RVT BUFx2 costs more func setup than the pin has, as at the
     # event FIFO SRAM's ren_in (31.4 ps at SS, shift hold 3.1 ps), the faster

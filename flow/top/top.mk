@@ -219,7 +219,7 @@ $(TOP)/8_eco_shift.odb: $(TOP)/8_eco_rounds.sha
 	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
 $(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
-		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl \
+		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl flow/top/slew_mend.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
