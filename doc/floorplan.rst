@@ -440,7 +440,8 @@ extracted parasitics of the round before (``flow/top/eco.tcl``, then ``flow/top/
      - the same, with the nets that have less than 120 ps of func setup slack kept from hold repair
    * - touch-up
      - func
-     - delay cells at the load pins of hold misses under 5 ps only
+     - a buffer beside each load pin over its slew limit, then delay cells at the load pins of hold
+       misses under 5 ps
    * - touch-up
      - shift
      - the same
@@ -462,3 +463,13 @@ margin; the cell's delay at SS is read from the change of the session's own setu
 The routes of the repair rounds move wires that the rounds did not touch, among them SRAM input and
 clock leaf wires, and hold at a few endpoints then falls by up to 18 ps below what the round left.
 The touch-up rounds mend only those endpoints, so that few cells change and few wires move.
+
+The repair rounds size the nets they create on estimated wires, and a routed wire can be much
+slower. In run ``clean-make-signoff`` the func round's repeater ``wire11239`` reached
+``u_port2/rst_rx_n`` over 94 um of M3, and the extracted slew there was 281 ps at SS against the
+view's 200 ps; with the repeater swapped to ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` it read 234, 219 and
+204 ps, so the wire's resistance sets it. The touch-up rounds read the slew misses at the extracted
+wires and put a ``BUFx2`` (LVT) beside each load pin over its limit (``flow/top/slew_mend.tcl``): the
+long wire then ends on a cell input, whose limit is 320 ps at SS, and the pin gets a wire of a few
+microns (16 ps on the estimate at ``rst_rx_n``). A driver pin over its limit gets the next larger
+buffer of its flavour instead.
