@@ -5,12 +5,22 @@
 # round's repeater wire11239 reached u_port2/rst_rx_n over 94 um of M3, and
 # the extracted slew there was 281 ps at SS against the view's 200 ps. With
 # the driver swapped to BUFx4f, BUFx6f and BUFx12f the slew read 234, 219 and
-# 204 ps: the wire's resistance sets it, not the driver. So a load pin over
-# its limit gets a small buffer beside it, which leaves the long wire ending
-# on a cell input (320 ps limit at SS) and gives the pin a wire of a few
-# microns. A driver pin over its limit is upsized instead.
+# 204 ps: the wire's resistance sets it, not the driver. In run
+# second-make-signoff the func round's clone11573 sat at the end of a wire
+# that gave it 345 ps of slew against 320 and took 240 ps with the cell, on
+# the worst setup path (-22.6 ps), 199 um from its driver. So a load pin over
+# its limit gets a chain of repeaters along the line from its driver, at
+# most slew_mend_step apart and the last beside the pin, which divides the
+# wire's delay; a wire's delay grows with the square of its length. On the
+# estimate of the new wires at clone11573, BUFx4f every 40 um took that
+# path to -39.9 ps, BUFx6f every 60 um to -7.0 ps, BUFx12f every 70 um to
+# +9.5 ps and every 100 um to +13.3 ps. A driver pin over its limit, or a
+# load pin within slew_mend_near of its driver, gets a larger buffer instead
+# where its driver is one.
 
-set ::slew_mend_cell BUFx2_ASAP7_75t_L
+set ::slew_mend_cell BUFx12f_ASAP7_75t_L
+set ::slew_mend_step 100.0
+set ::slew_mend_near 20.0
 set ::slew_mend_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
 
 # Pins over their slew limit, as {pin limit slew} from the checker's report.
@@ -63,22 +73,50 @@ proc mend_slew {} {
         }
         set pin [lindex $pins 0]
         set net [get_nets -of_objects $pin]
-        if {[get_property $pin direction] eq "input"} {
-            while {[$block findInst slew_load_$index] ne "NULL"} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        set length 0.0
+        if {[get_property $pin direction] eq "input" && [llength $driver] == 1} {
+            lassign [pin_location $driver] x0 y0
+            lassign [pin_location $pin] x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        }
+        if {$length > $::slew_mend_near} {
+            # Repeaters from the load back towards the driver: the first
+            # beside the pin, the others splitting the line into equal
+            # parts of at most slew_mend_step.
+            set count [expr {max(1, int(ceil($length / $::slew_mend_step)))}]
+            set load $pin
+            for {set step 0} {$step < $count} {incr step} {
+                set share [expr {1.0 - double($step) / $count}]
+                if {$step == 0} {
+                    set location [list $x1 $y1]
+                } else {
+                    set location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+                }
+                set buffer [insert_buffer -buffer_cell $::slew_mend_cell -net [get_nets -of_objects $load] \
+                    -load_pins $load -location $location -buffer_name slew_load_$index -net_name slew_load_net_$index]
+                estimate_around $buffer
+                set load [get_pins [get_full_name $buffer]/A]
                 incr index
             }
-            set buffer [insert_buffer -buffer_cell $::slew_mend_cell -net $net -load_pins $pin \
-                -location [pin_location $pin] -buffer_name slew_load_$index -net_name slew_load_net_$index]
-            estimate_around $buffer
             set after [get_property $pin slew_max]
-            set input [get_property [get_pins [get_full_name $buffer]/A] slew_max]
-            puts [format "slew mend: %s %.1f -> %.1f ps against %.1f ps, buffer %s, its input at %.1f ps" \
-                $name $slew $after $limit [get_full_name $buffer] $input]
+            set input [get_property $load slew_max]
+            puts [format "slew mend: %s %.1f -> %.1f ps against %.1f ps, %.0f um from its driver, %d repeaters, the first's input at %.1f ps" \
+                $name $slew $after $limit $length $count $input]
             if {$after > $limit} {
                 incr left
             }
         } else {
-            set inst [get_cells -of_objects $pin]
+            if {[get_property $pin direction] eq "input"} {
+                if {[llength $driver] != 1 || [get_property $driver is_port]} {
+                    puts "slew mend: $name has no driver cell to upsize, left at $slew ps against $limit ps"
+                    incr left
+                    continue
+                }
+                set inst [get_cells -of_objects $driver]
+            } else {
+                set inst [get_cells -of_objects $pin]
+            }
             set master [get_property $inst ref_name]
             set after $slew
             while {$after > $limit} {
