@@ -9,9 +9,9 @@
 # within the func setup slack there, so that few cells change and few wires
 # move; a mended pin mostly ends well above the margin, since the smallest
 # cell gives 7 to 15 ps at FF.
-# The round also mends the slew misses that the routes left
-# (flow/top/slew_mend.tcl), ahead of the hold misses, since its buffers
-# change the paths through them.
+# The round also mends the slew misses that the routes left, and in func the
+# long wires on paths under the setup margin (flow/top/slew_mend.tcl), ahead
+# of the hold misses, since its buffers change the paths through them.
 
 set mode_sdc $::env(SDC)
 unset ::env(SDC)
@@ -42,12 +42,25 @@ puts [format "eco touch: %d endpoints under %.1f ps of hold slack, worst %.1f ps
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set slew_misses [llength [slew_violators]]
 puts "eco touch: $slew_misses pins over their slew limit"
-if {$misses || $slew_misses} {
+# Setup is mended in the func session only, where the func constraints are loaded.
+set setup_misses 0
+if {$func_slacks eq "session"} {
+    set setup_misses [llength [find_timing_paths -path_delay max -slack_max $::env(SETUP_MARGIN) \
+        -group_path_count 100000 -endpoint_path_count 1]]
+    puts [format "eco touch: %d endpoints under %.1f ps of setup slack, worst %.1f ps" $setup_misses \
+        $::env(SETUP_MARGIN) [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+if {$misses || $slew_misses || $setup_misses} {
     eco_snapshot
     global_route -start_incremental
     if {$slew_misses} {
         set slew_left [mend_slew]
         puts "eco touch: $slew_left pins left over their slew limit"
+    }
+    if {$setup_misses} {
+        set mended [mend_setup_wires $::env(SETUP_MARGIN)]
+        puts [format "eco touch: %d long wires given repeaters, setup now %.1f ps" $mended \
+            [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     }
     mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
     # Where the RVT BUFx2 costs more func setup than the pin has, as at the
