@@ -540,9 +540,21 @@ puts [format "cts: %d gate pads, top flops %.1f to %.1f ps" $gate_pads $earliest
 # of run top-fifth-trees led their flops by 79 ps on average at the end of
 # the stage, and were the top's earliest sinks. Every lead is taken again
 # once all chains and pads stand, and pads close what has grown.
+#
+# No SRAM pin may be clocked more than SRAM_SPAN before the top's latest
+# register either. In run second-make-signoff the leads put
+# u_bank0.g_way[1]'s pin at 455.7 ps routed at SS and the latest register
+# at 540.5 ps, 84.8 ps apart against the 80 ps skew limit within the top;
+# at the end of this stage the same pin read 461.1 ps and the register
+# 540.5 ps. Such a pin gets pads until it reaches the floor, and its lead
+# shrinks by as much.
+set sram_span $::env(SRAM_SPAN)
+set sram_floor [expr {[lindex [spread [top_register_clock_pins core_clk]] 1] - $sram_span}]
+puts [format "cts: SRAM floor %.1f ps" $sram_floor]
 foreach entry $sram_chains {
     lassign $entry iterm flop_pins last index pad
-    while {$pad < 8 && [mean_arrival $flop_pins] - $sram_lead - [arrival [sta_pin $iterm]] > $sram_window} {
+    while {$pad < 8 && ([mean_arrival $flop_pins] - $sram_lead - [arrival [sta_pin $iterm]] > $sram_window
+                        || [arrival [sta_pin $iterm]] < $sram_floor)} {
         insert_buffer -buffer_cell $trim_pad -net [get_nets -of_objects $last] -load_pins $last \
             -location [pin_location $last] -buffer_name core_sram_pad_${index}_$pad
         estimate_parasitics -placement

@@ -140,6 +140,10 @@ TOP_HOLD_MARGIN ?= 5
 TOP_CORNERS := SS FF
 TOP_PORT_CORE_LATENCY ?= 231
 TOP_SRAM_CLOCK_LEAD ?= 40
+# No SRAM clock pin comes more than this (ps) before the top's latest
+# register at the tree stage, so that the top's sinks keep the 80 ps skew
+# limit after the route.
+TOP_SRAM_SPAN ?= 70
 # The leaf trim tries this many single changes on the register tree.
 TOP_TRIM_ATTEMPTS ?= 80
 # Gated subtrees are centred this far (ps) after the free registers.
@@ -151,12 +155,12 @@ TOP_GATE_OFFSET ?= 0
 $(TOP)/6_cts.sha: $(TOP)/5_place.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/top/clock_taps.tcl \
 		flow/top/cts.tcl flow/top/shift.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_PORT_CORE_LATENCY) $(TOP_SRAM_CLOCK_LEAD) $(TOP_TRIM_ATTEMPTS) \
-		$(TOP_GATE_OFFSET))
+		$(TOP_GATE_OFFSET) $(TOP_SRAM_SPAN))
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sha
 	$(TOP_ENV) STAGE=6_cts CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/5_place.odb ODB_OUT=$(TOP)/6_cts_func.odb \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/6_cts HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	PORT_CORE_LATENCY=$(TOP_PORT_CORE_LATENCY) SRAM_CLOCK_LEAD=$(TOP_SRAM_CLOCK_LEAD) \
+	PORT_CORE_LATENCY=$(TOP_PORT_CORE_LATENCY) SRAM_CLOCK_LEAD=$(TOP_SRAM_CLOCK_LEAD) SRAM_SPAN=$(TOP_SRAM_SPAN) \
 	TRIM_ATTEMPTS=$(TOP_TRIM_ATTEMPTS) GATE_OFFSET=$(TOP_GATE_OFFSET) \
 	$(OPENROAD_RUN) -log $(TOP_LOGS)/6_cts.log flow/top/cts.tcl > /dev/null
 	@cat $(TOP_REPORTS)/6_cts/6_cts_figures.rpt
