@@ -403,7 +403,12 @@ top's skew of 113.8 ps. Each gate now takes pads on its clock input until its re
 the free registers' mean plus ``TOP_GATE_OFFSET``. Each SRAM clock pin is then driven by a repeater
 chain from the register tree net that brings it about 40 ps ahead of its input flops, and once every
 chain and pad stands, the leads are taken again, because the gate pads and the chains' taps move the
-flops that the earlier chains were matched to.
+flops that the earlier chains were matched to. In that second look no SRAM pin may come more than
+``TOP_SRAM_SPAN`` (70 ps) before the top's latest register: in run ``second-make-signoff`` the SRAM
+pins with the largest leads set the top's skew at 85.5 ps against 80 (``u_bank0.g_way[1]`` at 455.5 ps,
+the latest register at 541.1 ps), and such a pin now gets pads until it reaches the floor, so that its
+lead shrinks by as much. On a copy of that run's placement the stage's spread went from 79.4 to 69.1
+ps, and the floor cut the smallest leads to about 17 ps; the floor has not been through a routed pass.
 
 Clock wires are estimated on M6. On the routed database of run ``top-fourth-eco`` the top's registers
 came 30 ps earlier on average than the M5 estimate, which the stage used before, and 12 ps with M6. The
@@ -440,8 +445,8 @@ extracted parasitics of the round before (``flow/top/eco.tcl``, then ``flow/top/
      - the same, with the nets that have less than 120 ps of func setup slack kept from hold repair
    * - touch-up
      - func
-     - a buffer beside each load pin over its slew limit, then delay cells at the load pins of hold
-       misses under 5 ps
+     - repeaters on each load pin over its slew limit and on long wires of paths under the setup margin,
+       then delay cells at the load pins of hold misses under 5 ps
    * - touch-up
      - shift
      - the same
@@ -469,7 +474,20 @@ slower. In run ``clean-make-signoff`` the func round's repeater ``wire11239`` re
 ``u_port2/rst_rx_n`` over 94 um of M3, and the extracted slew there was 281 ps at SS against the
 view's 200 ps; with the repeater swapped to ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` it read 234, 219 and
 204 ps, so the wire's resistance sets it. The touch-up rounds read the slew misses at the extracted
-wires and put a ``BUFx2`` (LVT) beside each load pin over its limit (``flow/top/slew_mend.tcl``): the
-long wire then ends on a cell input, whose limit is 320 ps at SS, and the pin gets a wire of a few
-microns (16 ps on the estimate at ``rst_rx_n``). A driver pin over its limit gets the next larger
-buffer of its flavour instead.
+wires and give each load pin over its limit a chain of ``BUFx12f`` repeaters from its driver, at most
+100 um apart and the last beside the pin (``flow/top/slew_mend.tcl``), since a wire's delay grows
+with the square of its length. A driver pin over its limit, or a load pin within 20 um of its driver,
+gets the next larger buffer of its flavour instead.
+
+In run ``second-make-signoff``, ``repair_timing`` cloned a buffer in the func round and placed the clone 199 um from
+its driver. The route gave that wire 345 ps of slew, the shift round put a ``BUFx2`` in front of the
+clone for it, and the wire behind that still took 71.2 ps: func setup ended at -27.5 ps on 55
+endpoints, because the touch-up rounds mended slew and hold only. The func touch-up round now reads
+every path under the 10 ps setup margin and gives each load pin whose wire takes more than 30 ps and
+lies more than 20 um from its driver the same chain, and sizes a small buffer driving it up to
+``BUFx6f`` while that raises the pin's slack. A chain that does not raise the pin's slack comes out
+again. On that run's database after the first touch-up round this mended the one wire and took the
+worst path to +16.9 ps on the estimate of the new wires. The cell and spacing were chosen on the func
+round's database, where the path read -22.6 ps: on the estimate, ``BUFx4f`` every 40 um took it to
+-39.9 ps, ``BUFx6f`` every 60 um to -7.0 ps, ``BUFx12f`` every 70 um to +9.5 ps and every 100 um to
++13.3 ps.
