@@ -160,3 +160,12 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - -
      - 4,520
+   * - `second-make-signoff <second-make-signoff.rst>`_
+     - both
+     - ``make signoff`` of commit ``ae3176e`` (partition stages up to its repair rounds kept from ``clean-make-signoff``): both levels to GDS and the sign-off command on each (partition SIGNOFF PASS; top fails setup on one wire)
+     - +62.0 (partition); -27.5 (top)
+     - 0 (partition); -733.7 (top)
+     - +4.2 (partition); +5.1 (top)
+     - 0
+     - 0 (router)
+     - 2,738; 4,544

@@ -7,52 +7,51 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/top-fourth-eco.png" alt="routed top level" width="240">
+<img src="runs/second-make-signoff.png" alt="routed top level" width="240">
 
-The routed top (run `top-fourth-eco`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `second-make-signoff`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. One clean `make signoff` (run `clean-make-signoff`, commit `ef19f63`,
-eight threads, from an empty build folder) rebuilt both levels from their sources to GDS and ran the
-sign-off command on each. The partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +61.9 ps, hold
-+4.7 ps). The top failed one check, `electrical`, on one pin: the slew at `u_port2/rst_rx_n` is 281 ps
-at SS against the 200 ps limit that the partition's view sets (`SIGNOFF FAIL qfm_top: 29 passed;
-failed: electrical`, setup +13.2 ps, hold +5.0 ps). Run `top-fourth-eco`, on the earlier partition, had given `SIGNOFF PASS qfm_top: 29 passed`.
-The project's own checks stay open on flat timing (setup -42.8 ps into `u_port3`'s `rec_pop` in run
-`clean-make-signoff`, where flat hold passes in both modes), skew, insertion in shift and the
-partition's hold buffers. In that run make stopped the own checks after flat timing, so the skew,
-insertion and hold-buffer figures below are those of run `top-fourth-eco`; every open item is listed
-in `signoff/pending`.
+The design is **not signed off**. The latest `make signoff` (run `second-make-signoff`, commit
+`ae3176e`, eight threads) took both levels to GDS and ran the sign-off command on each; its build
+folder kept the partition's stages up to the repair rounds from run `clean-make-signoff`, whose stamps
+matched. The partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.2 ps, hold
+buffers 7.60% after the new trim stage). The top failed on one setup path: `SIGNOFF FAIL qfm_top: 27
+passed; failed: slack, electrical, record`, with setup -27.5 ps on 55 endpoints behind a buffer that
+the repair round cloned 199 um from its driver, the record's setup figure following from it, and
+`electrical` failing only because its pending row for the `rst_rx_n` slew no longer fails (the slew
+at every pin passes, the partitions' data inputs at their 80 ps limit included). Hold passes at +5.1
+ps. The own checks fail on flat setup (-46.8 ps on the same path) and on the skew within the top (85.5
+ps against 80, set by the SRAM clock pins' 40 ps lead); insertion (541.1 ps), the skew in every
+partition domain in both modes, flat hold, the hold-buffer budgets (partition 7.60%, top 6.84%), the
+SLVT share, the four-state check and the scan shift on all chains pass. Every open item is listed in
+`signoff/pending`.
 
-The flow has moved on since that run, and these changes have not yet been through `make signoff`.
-The partition's views take setup at the 80 ps input slew that they also set as the data inputs'
-limit. The top's tree stage pads its gated subtrees to the free registers' mean and takes the SRAM
-leads again, its clock muxes are LVT with a driver at each rx pin, `test_clk` reaches the core mux
-without a buffer, and each rx mux's test clock comes from a tap chain timed with its repeaters. Taken
-to global route (run `top-fifth-trees`), they bring the southern rx pins 28 and 33 ps after their
-core pins at the tree stage (73 and 135 ps before) and the top's latest register in shift to 558 ps.
-The partition gains a hold-buffer trim stage after its repair rounds, which takes it to 7.60% (run
-`port-hold-trim`). RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at
-commit `dda6af1` (the two-cycle register read, for the crossing's setup miss in run `top-second-gds`,
-with the report in its message). CI runs coverage.
+Two changes came after that run and have not been through `make signoff`: the func touch-up round
+puts repeaters on long wires of paths under the setup margin (+16.9 ps on that run's database, on the
+estimate of the new wires), and the tree stage keeps every SRAM clock pin within 70 ps of the top's
+latest register (the tree stage's spread 69.1 ps against 79.4 ps on a copy of that run's placement).
+RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
+two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
+message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.9 ps; top +14.5 ps (+13.2 ps in the final stage report of `clean-make-signoff`), the crossing +249.7 ps in the final views; flat -35.7 ps at one endpoint into `u_port2` | `clean-make-signoff`, `top-fourth-eco` |
-| rx clock, setup at SS | 402.83 MHz | partition met (+231.8 ps in the stage report) | `port-third-gds` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps (rebuild +3.9 ps); top +5.0 ps in func, +3.3 ps in shift; flat +3.9 ps in func, -4.9 ps in shift at one endpoint in `u_port3` | `port-third-gds`, `top-fourth-eco` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +62.0 ps; top -27.5 ps on 55 endpoints; flat -46.8 ps on 91 endpoints | `second-make-signoff` |
+| rx clock, setup at SS | 402.83 MHz | partition met (+289.7 ps in the final stage report) | `second-make-signoff` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top +5.1 ps in func and shift; flat +4.2 ps in func, +2.0 ps in shift | `second-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,666 placed | `port-third-gds` |
-| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 31,125 in the final layout | `top-fourth-eco` |
-| SLVT share | <= 35% of cells | partition 3.6%, top 2.5%, block 3.3% | `port-third-gds`, `top-fourth-eco` |
-| core_clk insertion in a partition | <= 350 ps | 264.1 ps at most (flat, SS) | `top-fourth-eco` |
-| core_clk insertion through the hierarchy | <= 595 ps | 572.6 ps in func, 600.3 ps in shift (SS) | `top-fourth-eco` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block and top 113.8 ps, each partition 25.5 ps in its core domain and 27.8 ps in its rx domain (func, SS); in shift 42.1 to 79.2 ps in `u_port0` and `u_port1`, 98.2 and 128.3 ps in `u_port2` and `u_port3` | `top-fourth-eco` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 8.03% (220.9 of 2,750.7 um2 in the final stage report), 7.60% once trimmed; top 8.37% (268.7 um2 of 386.2 on SRAM inputs), 8.2% in the final stage report of `clean-make-signoff` | `clean-make-signoff`, `port-hold-trim`, `top-fourth-eco` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% | `port-third-gds`, `top-fourth-eco` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `port-third-gds`, `top-fourth-eco` |
+| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,545 placed | `second-make-signoff` |
+| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 30,564 in the final layout | `second-make-signoff` |
+| SLVT share | <= 35% of cells | partition 3.7%, top 2.6%, block 3.3% | `second-make-signoff` |
+| core_clk insertion in a partition | <= 350 ps | 270.4 ps at most (flat, SS) | `second-make-signoff` |
+| core_clk insertion through the hierarchy | <= 595 ps | 541.1 ps in func, 540.2 ps in shift (SS) | `second-make-signoff` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 85.5 ps in func and 89.7 ps in shift; top 85.5 ps in both; each partition 25.7 ps in its core domain and 26.1 to 26.4 ps in its rx domain (func), 30.4 to 38.9 ps in shift (SS) | `second-make-signoff` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 6.84% (310.8 of 4,544.4 um2, 192.3 um2 on SRAM inputs) | `second-make-signoff` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (VSS, at the event FIFO SRAM) | `second-make-signoff` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `second-make-signoff` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
