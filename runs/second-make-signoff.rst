@@ -3,13 +3,16 @@ Both levels: second make signoff
 
 ``make signoff THREADS=8`` ran once in the project's build folder at commit ``d137977``. The
 partition's stages up to its repair rounds (``8_eco``) were not run again, since their stamps matched
-those of run ``clean-make-signoff`` (the same inputs by content, eight threads); the partition's trim
-stage, its final stage, its views and every stage of the top were built in this run. Two commits
+those of run ``clean-make-signoff`` (the same inputs by content, eight threads). The partition's trim
+stage, final stage and views were built just before, from 19:20 to 19:42, by ``make abstract-port`` at
+commit ``05ddc53``, whose partition files ``d137977`` leaves unchanged, and make found them current.
+Every stage of the top was built in this run. Two commits
 landed while it ran and before the stage that reads them: ``56aa20f`` (notes only) and ``ae3176e``,
 whose ``flow/top/slew_mend.tcl`` the top's touch-up stage read when it started at 21:45 (the stage's
 stamp holds that file's hash). The run therefore matches commit ``ae3176e``. It started at 19:44; the
-partition was signed off at 19:55, the top reached GDS at 22:46, its sign-off ran from 22:47 to 23:38,
-and the own checks and simulations followed. Slack is in ps, setup at SS and hold at FF.
+partition was signed off at 19:51, the top reached GDS at 22:46, its sign-off ran from 22:46 to 23:38,
+and the own checks and simulations ended at 23:54 with ``signoff: 4 passed, 2 failed``
+(``signoff-top`` and ``signoff-own``). Slack is in ps, setup at SS and hold at FF.
 
 .. image:: second-make-signoff.png
    :width: 240px
