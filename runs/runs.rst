@@ -171,7 +171,7 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 2,738; 4,544
    * - `top-setup-mend <top-setup-mend.rst>`_
      - ``qfm_top``
-     - touch-up and final stages again on run ``second-make-signoff``'s database, with repeaters on long wires of paths under the setup margin (sign-off not run)
+     - touch-up and final stages again on run ``second-make-signoff``'s database, with repeaters on long wires of paths under the setup margin (sign-off's slack passes, +17.3; the other checks not run)
      - +15.2
      - 0
      - +5.1

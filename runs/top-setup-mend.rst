@@ -6,8 +6,8 @@ commit ``5876b4a``, whose func touch-up round puts repeaters on long wires of pa
 margin (``flow/top/slew_mend.tcl``). It ran with ``make THREADS=8 finish-top`` in a copy of that run's
 build folder, so every earlier stage was that run's (their stamps matched) and only the touch-up and
 final stages were built. The first attempt was killed for memory at 23:01, while the sign-off of
-run ``second-make-signoff`` ran beside it; the second ran from 23:39. Sign-off was not run on this
-database. Slack is in ps, setup at SS and hold at FF.
+run ``second-make-signoff`` ran beside it; the second ran from 23:39. Of the sign-off command, only
+``slack`` and ``electrical`` were run on this database (``--only slack,electrical``, 00:45 to 01:04). Slack is in ps, setup at SS and hold at FF.
 
 .. image:: top-setup-mend.png
    :width: 240px
@@ -63,9 +63,19 @@ One wire was mended: two ``BUFx12f`` in front of ``clone11573`` and its driver `
      - 0
 
 The shift touch-up round mended one hold miss (4.9 ps) with a delay cell; its route cost func setup
-1.9 ps. The final stage's worst setup path is +15.2 ps; this is the flow's own report, which equalled
-sign-off's slack in run ``second-make-signoff`` (-27.5 against -27.541 ps), but sign-off itself was
-not run here, so the top is not signed off by this run.
+1.9 ps.
+
+Sign-off, slack and electrical only::
+
+    FAIL  electrical   13 of 14 items passed, 799 s
+            fail pending/slew/*: nothing fails under the pending row qfm_top:electrical:slew/*: remove the row
+    PASS  slack        39 of 39 items passed, 799 s
+    figures: period_ns=1 setup_slack_ns=0.017329 hold_slack_ns=0.005068
+
+Setup and hold pass in every mode and corner (+17.3 ps and +5.1 ps). The one electrical failure is the
+pending row for the old ``rst_rx_n`` slew, which the branch that ran this still held; main has removed
+it. The other checks of the sign-off command were not run on this database, so the top is not signed
+off by this run.
 
 Own checks on the func touch-up round's database
 ------------------------------------------------

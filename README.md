@@ -32,8 +32,8 @@ SLVT share, the four-state check and the scan shift on all chains pass. Every op
 Two changes came after that run and have not been through `make signoff`. The func touch-up round
 puts repeaters on long wires of paths under the setup margin: run `top-setup-mend` built the top's
 touch-up and final stages again on that run's database with it: the final stage read +15.2 ps of
-setup and +5.1 ps of hold, and flat setup on the func round's database +7.9 ps with flat hold passing
-(sign-off was not run on it). And the tree stage keeps every SRAM clock pin within 70 ps of the top's
+setup and +5.1 ps of hold, sign-off's slack check passed there at +17.3 ps, and flat setup on the
+func round's database read +7.9 ps with flat hold passing (the other sign-off checks were not run on it). And the tree stage keeps every SRAM clock pin within 70 ps of the top's
 latest register (the tree stage's spread 69.1 ps against 79.4 ps on a copy of that run's placement).
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
