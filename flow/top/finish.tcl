@@ -4,7 +4,13 @@ set ::clock_tree_built 1
 source flow/top/open.tcl
 source flow/common/parasitics.tcl
 source flow/top/clock_taps.tcl
+source flow/top/sram_trim.tcl
 set_propagated_clock [all_clocks]
+
+# SRAM clock trim (flow/top/sram_trim.tcl), on the touch-up round's
+# extracted wires, ahead of the fill that takes its neighbours' flavours
+read_routed $::env(SPEF_IN)
+trim_sram_clocks $::env(SRAM_TRIM_SPAN)
 
 # Antennas
 # The kit states no antenna rules and has no diode cell, so the check is

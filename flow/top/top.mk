@@ -144,6 +144,10 @@ TOP_SRAM_CLOCK_LEAD ?= 40
 # register at the tree stage, so that the top's sinks keep the 80 ps skew
 # limit after the route.
 TOP_SRAM_SPAN ?= 70
+# The final stage holds each SRAM clock pin, routed, within this many ps of
+# the top's latest register (flow/top/sram_trim.tcl), below the 80 ps skew
+# limit within the top.
+TOP_SRAM_TRIM_SPAN ?= 76
 # The leaf trim tries this many single changes on the register tree.
 TOP_TRIM_ATTEMPTS ?= 80
 # Gated subtrees are centred this far (ps) after the free registers.
@@ -227,7 +231,7 @@ $(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/commo
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
-$(TOP)/8_eco.odb: $(TOP)/8_eco.sha
+$(TOP)/8_eco.odb $(TOP)/8_eco.spef &: $(TOP)/8_eco.sha
 	$(TOP_ENV) STAGE=8_eco_touch_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_shift.odb \
 	SPEF_IN=$(TOP)/8_eco_shift.spef ODB_OUT=$(TOP)/8_eco_touch_func.odb SPEF_OUT=$(TOP)/8_eco_touch_func.spef \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) \
@@ -246,12 +250,14 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.sha
 # The GDS takes in the partition's own, which its flow writes.
 PORT_GDS ?= $(PORT)/9_final.gds
 
-$(TOP)/9_final.sha: $(TOP)/8_eco.odb $(TOP_VIEWS) $(PORT_GDS) $(TOP_OPEN_TCL) flow/common/report.tcl \
-		flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/finish.tcl $(TOP_FUNC_SDC) FORCE
-	$(call stamp,$(TOP_CORNERS))
+$(TOP)/9_final.sha: $(TOP)/8_eco.odb $(TOP)/8_eco.spef $(TOP_VIEWS) $(PORT_GDS) $(TOP_OPEN_TCL) \
+		flow/common/report.tcl flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/sram_trim.tcl \
+		flow/top/finish.tcl $(TOP_FUNC_SDC) FORCE
+	$(call stamp,$(TOP_CORNERS) $(TOP_SRAM_TRIM_SPAN))
 
 $(TOP)/9_final.odb $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.gds &: $(TOP)/9_final.sha
 	$(TOP_ENV) STAGE=9_final CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco.odb ODB_OUT=$(TOP)/9_final.odb \
+	SPEF_IN=$(TOP)/8_eco.spef SRAM_TRIM_SPAN=$(TOP_SRAM_TRIM_SPAN) \
 	DEF_OUT=$(TOP)/9_final.def NETLIST_OUT=$(TOP)/9_final.v SPEF_OUT=$(TOP)/9_final.spef \
 	GDS_OUT=$(TOP)/9_final.gds PORT_GDS=$(PORT_GDS) SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/9_final \
 	$(OPENROAD_RUN) -log $(TOP_LOGS)/9_final.log flow/top/finish.tcl > /dev/null
