@@ -408,7 +408,19 @@ flops that the earlier chains were matched to. In that second look no SRAM pin m
 pins with the largest leads set the top's skew at 85.5 ps against 80 (``u_bank0.g_way[1]`` at 455.5 ps,
 the latest register at 541.1 ps), and such a pin now gets pads until it reaches the floor, so that its
 lead shrinks by as much. On a copy of that run's placement the stage's spread went from 79.4 to 69.1
-ps, and the floor cut the smallest leads to about 17 ps; the floor has not been through a routed pass.
+ps, and the floor cut the smallest leads to about 17 ps. In run ``third-make-signoff``, the first routed
+pass with the floor, the stage put the floor at 472.5 ps and every SRAM pin between 472.7 and 502.2
+ps; routed, ``u_bank2.g_way[0]``'s pin, which had taken no pad, came at 457.1 ps at SS and the latest
+register at 537.2 ps, 80.1 ps apart, so the routed tree brought that pin about 12 ps further ahead than
+the stage's estimate.
+
+The final stage therefore trims the routed SRAM clock pins (``flow/top/sram_trim.tcl``): on the
+touch-up round's extracted wires, each SRAM pin more than ``TOP_SRAM_TRIM_SPAN`` (76 ps) before the
+top's latest register gets the slower flavour of its last repeater (LVT to RVT, SLVT to LVT). The
+footprint and pins stay, so no wire moves, and the trim runs ahead of the fill, which takes each gap's
+flavour from its neighbours. On the touch-up database of run ``third-make-signoff`` it swapped one
+``BUFx12f``, and ``u_bank2.g_way[0]``'s pin went from 80.2 to 70.9 ps before the latest register
+(run ``top-sram-trim``).
 
 Clock wires are estimated on M6. On the routed database of run ``top-fourth-eco`` the top's registers
 came 30 ps earlier on average than the M5 estimate, which the stage used before, and 12 ps with M6. The
