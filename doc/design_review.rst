@@ -78,7 +78,7 @@ First review
      - serious
      - SRAM clock pins hung on the register tree about 40 ps early, and SRAM-input buffers reported
        apart.
-     - hold-buffer split of runs ``top-first-gds`` (SRAM inputs 302.1 um2 of 411.1, 8.96%), ``top-second-gds`` (225.5 um2 of 342.8, 7.56% against 10%) ``top-third-gds`` (268.7 um2 of 385.7, 8.36%) and ``top-fourth-eco`` (268.7 um2 of 386.2, 8.37%) and ``second-make-signoff`` (192.3 um2 of 310.8, 6.84%)
+     - hold-buffer split of runs ``top-first-gds`` (SRAM inputs 302.1 um2 of 411.1, 8.96%), ``top-second-gds`` (225.5 um2 of 342.8, 7.56% against 10%) ``top-third-gds`` (268.7 um2 of 385.7, 8.36%) and ``top-fourth-eco`` (268.7 um2 of 386.2, 8.37%), ``second-make-signoff`` (192.3 um2 of 310.8, 6.84%) and ``third-make-signoff`` (197.3 um2 of 314.8, 6.92%, with the SRAM clock floor)
    * - 10
      - With two loaded banks, round-robin granted on even cycles only and served 0.5 against 0.595.
      - serious
@@ -95,13 +95,13 @@ First review
      - serious
      - Each mux's ``test_clk`` comes from a branch matched to the core trunk, and each rx tree is built
        to its core tree's insertion.
-     - flat shift timing and shift skew of runs ``top-first-gds`` (``u_port0`` spread 111.5 ps and missed hold by 38.6 ps at FF), ``top-second-gds`` (each port domain within 63 ps in shift) and ``top-third-gds`` (``u_port0`` and ``u_port1`` within 79.1 ps; ``u_port2`` and ``u_port3`` 98.2 and 128.3 ps, with their rx pins 72.8 and 133.8 ps after the core pins at the tree stage, and flat shift hold -4.9 ps at one endpoint in ``u_port3``; listed); ``top-fourth-eco`` repaired only after routing and left them as they were (79.2, 42.1, 98.2 and 128.3 ps; -4.9 ps); ``second-make-signoff`` 30.4, 33.8, 35.2 and 38.9 ps, and flat shift hold +2.0 ps at FF
+     - flat shift timing and shift skew of runs ``top-first-gds`` (``u_port0`` spread 111.5 ps and missed hold by 38.6 ps at FF), ``top-second-gds`` (each port domain within 63 ps in shift) and ``top-third-gds`` (``u_port0`` and ``u_port1`` within 79.1 ps; ``u_port2`` and ``u_port3`` 98.2 and 128.3 ps, with their rx pins 72.8 and 133.8 ps after the core pins at the tree stage, and flat shift hold -4.9 ps at one endpoint in ``u_port3``; listed); ``top-fourth-eco`` repaired only after routing and left them as they were (79.2, 42.1, 98.2 and 128.3 ps; -4.9 ps); ``second-make-signoff`` 30.4, 33.8, 35.2 and 38.9 ps, and flat shift hold +2.0 ps at FF; ``third-make-signoff`` 27.7, 34.3, 44.6 and 27.7 ps, and flat shift hold +4.2 ps at FF
    * - 13
      - The top's 245 ps share of insertion cannot cover the 437 um trunk and branch.
      - minor
      - An M7 trunk, each partition's ``core_clk`` pin at its end nearest the column's middle, and a split
        of about 280 ps at the top and 315 ps inside.
-     - runs ``top-first-gds`` (613.7 ps against 595), ``top-second-gds`` (560.9 ps in func with 238.8 ps inside a partition; 613.0 ps in shift) and ``top-third-gds`` (573.1 ps in func with 264.1 ps inside a partition; 600.8 ps in shift, listed) and ``top-fourth-eco`` (572.6 ps in func, 600.3 ps in shift, listed) and ``second-make-signoff`` (541.1 ps in func and 540.2 ps in shift, 253.0 to 270.4 ps inside a partition)
+     - runs ``top-first-gds`` (613.7 ps against 595), ``top-second-gds`` (560.9 ps in func with 238.8 ps inside a partition; 613.0 ps in shift) and ``top-third-gds`` (573.1 ps in func with 264.1 ps inside a partition; 600.8 ps in shift, listed) and ``top-fourth-eco`` (572.6 ps in func, 600.3 ps in shift, listed) ``second-make-signoff`` (541.1 ps in func and 540.2 ps in shift, 253.0 to 270.4 ps inside a partition) and ``third-make-signoff`` (541.9 ps in func and 541.0 ps in shift, 251.7 to 280.6 ps inside a partition)
 
 Second review
 -------------

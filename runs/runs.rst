@@ -178,3 +178,21 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 4,545
+   * - `third-make-signoff <third-make-signoff.rst>`_
+     - both
+     - ``make signoff`` of commit ``dc3877e`` (every partition stage and the top's stages up to placement current from ``second-make-signoff``): the top built again from its clock trees with the setup mend and the SRAM clock floor, and the sign-off command on each level (partition SIGNOFF PASS; at the top every item passed, and only two stale pending rows failed; with the rows removed, the command again on the same database: SIGNOFF PASS)
+     - +62.0 (partition); +17.4 (top)
+     - 0; 0
+     - +4.2 (partition); +5.1 (top)
+     - 0
+     - 0 (router)
+     - 2,738; 4,548
+   * - `top-sram-trim <top-sram-trim.rst>`_
+     - ``qfm_top``
+     - final stage again on run ``third-make-signoff``'s touch-up database with the SRAM clock trim (own skew within the top 77.8 ps; part of the sign-off command)
+     - +17.4
+     - 0
+     - +5.1
+     - 0
+     - -
+     - 4,548

@@ -7,53 +7,46 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/second-make-signoff.png" alt="routed top level" width="240">
+<img src="runs/third-make-signoff.png" alt="routed top level" width="240">
 
-The routed top (run `second-make-signoff`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `third-make-signoff`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3.
 
 ## Status
 
-The design is **not signed off**. The latest `make signoff` (run `second-make-signoff`, commit
-`ae3176e`, eight threads) took both levels to GDS and ran the sign-off command on each; its build
-folder kept the partition's stages up to the repair rounds from run `clean-make-signoff`, whose stamps
-matched. The partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.2 ps, hold
-buffers 7.60% after the new trim stage). The top failed on one setup path: `SIGNOFF FAIL qfm_top: 27
-passed; failed: slack, electrical, record`, with setup -27.5 ps on 55 endpoints behind a buffer that
-the repair round cloned 199 um from its driver, the record's setup figure following from it, and
-`electrical` failing only because its pending row for the `rst_rx_n` slew no longer fails (the slew
-at every pin passes, the partitions' data inputs at their 80 ps limit included). Hold passes at +5.1
-ps. The own checks fail on flat setup (-46.8 ps on the same path) and on the skew within the top (85.5
-ps against 80, set by the SRAM clock pins' 40 ps lead); insertion (541.1 ps), the skew in every
-partition domain in both modes, flat hold, the hold-buffer budgets (partition 7.60%, top 6.84%), the
-SLVT share, the four-state check and the scan shift on all chains pass. Every open item is listed in
-`signoff/pending`.
+Both levels give SIGNOFF PASS. The latest `make signoff` (run `third-make-signoff`, commit `dc3877e`, eight threads)
+took both levels to GDS and ran the sign-off command on each. Its build folder kept every partition
+stage and the top's stages up to placement, whose stamps matched; the top was built again from its
+clock trees on, with the touch-up round's setup mend and the floor on the SRAM clock pins. The
+partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.2 ps). At the top every
+item of every check passed (setup +17.4 ps, hold +5.1 ps, IR 1.18%, no DRC or router violation), and
+the run's verdict was `SIGNOFF FAIL qfm_top: 28 passed; failed: slack, record` only because
+`signoff/pending` still held the two rows of the earlier setup miss, under which nothing failed. With
+the rows removed, the command ran again on the same top database and gave `SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` (run `third-make-signoff`). The own checks pass except the skew within the top, 80.2 ps against 80 (listed in `signoff/pending`): flat timing (setup +12.2 ps, hold +4.2 ps in both modes), insertion (541.9 ps), the skew across the block and in every partition domain, the hold-buffer budgets (partition 7.60%, top 6.92%), the SLVT share, the four-state check and the scan shift on all chains pass.
 
-Two changes came after that run and have not been through `make signoff`. The func touch-up round
-puts repeaters on long wires of paths under the setup margin: run `top-setup-mend` built the top's
-touch-up and final stages again on that run's database with it: the final stage read +15.2 ps of
-setup and +5.1 ps of hold, sign-off's slack check passed there at +17.3 ps, and flat setup on the
-func round's database read +7.9 ps with flat hold passing (the other sign-off checks were not run on it). And the tree stage keeps every SRAM clock pin within 70 ps of the top's
-latest register (the tree stage's spread 69.1 ps against 79.4 ps on a copy of that run's placement).
+After that run, the final stage trims the routed SRAM clock pins: an SRAM pin more than 76 ps before
+the top's latest register gets the slower flavour of its last repeater, which moves no wire. On the
+run's database it swapped one buffer and took the own skew within the top from 80.1 to 77.8 ps (run
+`top-sram-trim`, own checks and part of the sign-off command only; not yet through `make signoff`).
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
 message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +62.0 ps; top -27.5 ps on 55 endpoints; flat -46.8 ps on 91 endpoints | `second-make-signoff` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +62.0 ps; top +17.4 ps; flat +12.2 ps | `third-make-signoff` |
 | rx clock, setup at SS | 402.83 MHz | partition met (+289.7 ps in the final stage report) | `second-make-signoff` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top +5.1 ps in func and shift; flat +4.2 ps in func, +2.0 ps in shift | `second-make-signoff` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top +5.1 ps in func and shift; flat +4.2 ps in both modes | `third-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,545 placed | `second-make-signoff` |
-| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 30,564 in the final layout | `second-make-signoff` |
-| SLVT share | <= 35% of cells | partition 3.7%, top 2.6%, block 3.3% | `second-make-signoff` |
-| core_clk insertion in a partition | <= 350 ps | 270.4 ps at most (flat, SS) | `second-make-signoff` |
-| core_clk insertion through the hierarchy | <= 595 ps | 541.1 ps in func, 540.2 ps in shift (SS) | `second-make-signoff` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 85.5 ps in func and 89.7 ps in shift; top 85.5 ps in both; each partition 25.7 ps in its core domain and 26.1 to 26.4 ps in its rx domain (func), 30.4 to 38.9 ps in shift (SS) | `second-make-signoff` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 6.84% (310.8 of 4,544.4 um2, 192.3 um2 on SRAM inputs) | `second-make-signoff` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (VSS, at the event FIFO SRAM) | `second-make-signoff` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `second-make-signoff` |
+| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,545 placed | `third-make-signoff` |
+| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 30,605 in the final layout | `third-make-signoff` |
+| SLVT share | <= 35% of cells | partition 3.7%, top 2.7%, block 3.4% | `third-make-signoff` |
+| core_clk insertion in a partition | <= 350 ps | 280.6 ps at most (flat, SS) | `third-make-signoff` |
+| core_clk insertion through the hierarchy | <= 595 ps | 541.9 ps in func, 541.0 ps in shift (SS) | `third-make-signoff` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 84.7 ps in both modes; top 80.2 ps in both (77.8 ps with the SRAM clock trim, run `top-sram-trim`); each partition 25.7 ps in its core domain and 26.1 to 26.4 ps in its rx domain in func, 27.7 to 44.6 ps in shift | `third-make-signoff` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 6.92% (314.8 of 4,548.5 um2, 197.3 um2 on SRAM inputs) | `third-make-signoff` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (8.3 mV) | `third-make-signoff` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `third-make-signoff` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
