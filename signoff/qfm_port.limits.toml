@@ -29,3 +29,8 @@ ir_drop_pct = 0.5              # of the 2% block budget; the top takes 1.5
 
 [routing]
 top_layer = "M6"
+
+# Outline at RTL freeze: 47.520 x 92.880 um, a 1:2 core at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4414

@@ -76,3 +76,8 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_records_per_kcycle"   # FIGURE records_per_kcycle from the workload run
 min = 600
+
+# Outline at RTL freeze: 254.772 x 411.480 um, set by the partition column and the SRAM columns
+[[goal]]
+figure = "die_area_um2"
+max = 104834
