@@ -199,6 +199,21 @@ proc report_clock_plan {file} {
         lassign [spread $pins] low high
         puts $handle [format "%-34s %7.1f %7.1f %7.1f" "registers [get_name $clock]" $low [mean_arrival $pins] $high]
     }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pins {}
+        foreach load [tree_loads $inst] {
+            if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+                lappend pins [sta_pin $load]
+            }
+        }
+        if {[llength $pins]} {
+            lassign [spread $pins] low high
+            puts $handle [format "%-34s %7.1f %7.1f %7.1f" "gated [$inst getName]" $low [mean_arrival $pins] $high]
+        }
+    }
     foreach pin [get_pins {u_port*/core_clk u_port*/rx_clk}] {
         puts $handle [format "%-34s %7.1f" [get_full_name $pin] [arrival $pin]]
     }

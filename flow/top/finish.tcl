@@ -48,6 +48,7 @@ set parasitics extracted
 ideal_unregistered_clocks
 source flow/common/report.tcl
 set_propagated_clock [all_clocks]
+report_clock_plan $reports/$::env(STAGE)_clock_plan.rpt
 
 # GDS
 # KLayout reads the DEF with the platform's technology file, whose layer

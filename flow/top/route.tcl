@@ -62,3 +62,4 @@ set parasitics extracted
 ideal_unregistered_clocks
 source flow/common/report.tcl
 set_propagated_clock [all_clocks]
+report_clock_plan $reports/$::env(STAGE)_clock_plan.rpt
