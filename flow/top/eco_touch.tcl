@@ -50,6 +50,15 @@ if {$func_slacks eq "session"} {
     puts [format "eco touch: %d endpoints under %.1f ps of setup slack, worst %.1f ps" $setup_misses \
         $::env(SETUP_MARGIN) [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
+set trigger $::env(TOUCH_TRIGGER)
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set worst_setup [expr {$func_slacks eq "session" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : $trigger}]
+if {$worst_hold >= $trigger && $worst_setup >= $trigger && !$slew_misses} {
+    puts [format "eco touch: hold %.1f ps and setup %.1f ps reach the trigger of %.1f ps, no slew miss, no edit" \
+        $worst_hold $worst_setup $trigger]
+    set misses 0
+    set setup_misses 0
+}
 if {$misses || $slew_misses || $setup_misses} {
     eco_snapshot
     global_route -start_incremental

@@ -34,7 +34,7 @@ TOP_ENV = LEVEL=top DESIGN=qfm_top VT_FLAVOURS="$(TOP_FLAVOURS)" \
 	EXTRA_LEFS=$(ABSTRACT)/qfm_port.lef EXTRA_LIBS=$(ABSTRACT)/qfm_port_SS.lib
 
 .PHONY: abstract-port synth-top floorplan-top pdn-top scan-top place-top image-top top \
-	cts-top route-top eco-top finish-top gds-top image-route-top signoff-top early-top clean-top
+	cts-top route-top eco-top finish-top gds-top image-route-top signoff-top early-top clean-top clock-plan-top
 
 abstract-port: $(ABSTRACT)/qfm_port.lef
 synth-top: $(TOP)/1_synth.v
@@ -141,9 +141,12 @@ TOP_CORNERS := SS FF
 TOP_PORT_CORE_LATENCY ?= 231
 TOP_SRAM_CLOCK_LEAD ?= 40
 # No SRAM clock pin comes more than this (ps) before the top's latest
-# register at the tree stage, so that the top's sinks keep the 80 ps skew
-# limit after the route.
-TOP_SRAM_SPAN ?= 70
+# register at the tree stage. Against the latest register, the routed SRAM
+# pins came up to 17.6 ps earlier than this stage's estimate in the routed
+# runs second-make-signoff, clean-make-signoff and third-make-signoff (mean
+# 1 to 9 ps earlier), so 58 ps leaves 4.4 ps of the 80 ps skew limit within
+# the top after the route, before the final stage's trim.
+TOP_SRAM_SPAN ?= 58
 # The final stage holds each SRAM clock pin, routed, within this many ps of
 # the top's latest register (flow/top/sram_trim.tcl), below the 80 ps skew
 # limit within the top.
@@ -206,6 +209,11 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 # more wires. The console goes to a file of its own, which each round reads
 # back for the router's errors.
 TOP_TOUCH_MARGIN ?= 5
+# A touch-up round edits and routes only when a slack is below this (ps) or
+# a slew limit is broken. In run third-make-signoff the shift touch-up round
+# routed the whole top for 40 minutes to take two hold endpoints from 4.6 ps
+# to the margin.
+TOP_TOUCH_TRIGGER ?= 2
 
 $(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/hold_mend.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
@@ -229,18 +237,18 @@ $(TOP)/8_eco_shift.odb: $(TOP)/8_eco_rounds.sha
 $(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl flow/top/slew_mend.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
-	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
+	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_TOUCH_TRIGGER) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
 $(TOP)/8_eco.odb $(TOP)/8_eco.spef &: $(TOP)/8_eco.sha
 	$(TOP_ENV) STAGE=8_eco_touch_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_shift.odb \
 	SPEF_IN=$(TOP)/8_eco_shift.spef ODB_OUT=$(TOP)/8_eco_touch_func.odb SPEF_OUT=$(TOP)/8_eco_touch_func.spef \
-	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) \
+	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) TOUCH_TRIGGER=$(TOP_TOUCH_TRIGGER) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_OUT=$(TOP)/8_eco_touch_func.slack \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_func.log \
 	flow/top/eco_touch.tcl > $(TOP_LOGS)/8_eco_touch_func.out
 	$(TOP_ENV) STAGE=8_eco_touch_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_touch_func.odb \
 	SPEF_IN=$(TOP)/8_eco_touch_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
-	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) \
+	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) TOUCH_TRIGGER=$(TOP_TOUCH_TRIGGER) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_touch_func.slack \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_shift.log \
 	flow/top/eco_touch.tcl > $(TOP_LOGS)/8_eco_touch_shift.out
@@ -272,7 +280,7 @@ $(TOP)/9_final.png: $(TOP)/9_final.def flow/common/image.py
 # Full sign-off of the top
 # The levels check needs the partition's own passing run in build/signoff/qfm_port.
 signoff-top: $(TOP)/9_final.gds
-	$(SIGNOFF) run signoff/qfm_top.toml --out build/signoff/qfm_top
+	$(SIGNOFF) run signoff/qfm_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/qfm_top
 
 # Early sign-off
 # CI can point it at the synthesized netlist with TOP_EARLY_INPUT.
@@ -281,3 +289,14 @@ early-top: $(TOP_EARLY_INPUT) $(ABSTRACT)/qfm_port.lef
 
 clean-top:
 	rm -rf $(TOP)
+
+# Clock plan of one top stage at SS: on placement estimates up to the clock
+# trees, on the stage's extracted wires from the route on
+CLOCK_PLAN_STAGE ?= 9_final
+CLOCK_PLAN_SPEF = $(wildcard $(TOP)/$(CLOCK_PLAN_STAGE).spef)
+
+clock-plan-top:
+	$(TOP_ENV) CORNERS=SS ODB_IN=$(TOP)/$(CLOCK_PLAN_STAGE).odb $(if $(CLOCK_PLAN_SPEF),SPEF_IN=$(CLOCK_PLAN_SPEF)) \
+	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/clock_plan PLAN_OUT=$(TOP_REPORTS)/clock_plan/$(CLOCK_PLAN_STAGE).rpt \
+	$(OPENROAD_RUN) -log $(TOP_LOGS)/clock_plan_$(CLOCK_PLAN_STAGE).log flow/top/clock_plan.tcl > /dev/null
+	@cat $(TOP_REPORTS)/clock_plan/$(CLOCK_PLAN_STAGE).rpt
