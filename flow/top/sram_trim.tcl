@@ -21,6 +21,22 @@ proc slower_flavour {master} {
     return ""
 }
 
+# Worst hold slack (ps) at FF over a macro's data and control inputs
+proc macro_input_hold {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND CLOCK}
+            && [[$iterm getMTerm] getName] ni {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            lappend pins [sta_pin $iterm]
+        }
+    }
+    set paths [find_timing_paths -path_delay min -to $pins -scenes FF -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "sram trim: no hold path into [$inst getName] at FF"
+    }
+    return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
 proc trim_sram_clocks {span} {
     set db [ord::get_db]
     lassign [spread [top_register_clock_pins core_clk]] earliest latest
@@ -52,10 +68,12 @@ proc trim_sram_clocks {span} {
                 [iterm_name $iterm] $before $old]
             continue
         }
+        set hold_before [macro_input_hold [$iterm getInst]]
         $driver swapMaster [$db findMaster $new]
         incr trimmed
-        puts [format "sram trim: %s %.1f ps before, %s %s to %s, now %.1f ps before" \
-            [iterm_name $iterm] $before [$driver getName] $old $new [expr {$latest - [arrival $pin]}]]
+        puts [format "sram trim: %s %.1f ps before, %s %s to %s, now %.1f ps before, input hold at FF %.1f to %.1f ps" \
+            [iterm_name $iterm] $before [$driver getName] $old $new [expr {$latest - [arrival $pin]}] \
+            $hold_before [macro_input_hold [$iterm getInst]]]
     }
     puts "sram trim: $trimmed repeaters swapped"
     return $trimmed
