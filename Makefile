@@ -263,12 +263,30 @@ model:
 -include tests/sim/sim.mk
 
 # Full sign-off
-# Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks. Each step runs even when an earlier one fails, and the
-# closing line counts them.
-SIGNOFF_STEPS := signoff-port signoff-top signoff-own sim-four-state scan-final-port scan-final-top
+# Every level from its sources to GDS, the sign-off command on each, the
+# views and the project's own checks, in one make run whose steps go side by
+# side where they can: the top's synthesis and the four-state simulation
+# beside the partition's stages, the partition's sign-off and scan
+# simulation beside the top's stages, and the views and the top's scan
+# simulation beside the top's sign-off. The own checks read both sign-off
+# runs, so they come last. Each step logs to build/signoff/steps and leaves
+# its verdict line there with its start and end; a step whose layout failed
+# is counted as failed, and the closing line counts them. The layout stages
+# keep THREADS; the sign-off runs get SIGNOFF_PORT_JOBS and SIGNOFF_TOP_JOBS
+# cores, so that no more than 15 are busy at once.
+SIGNOFF_STEPS := sim-four-state signoff-port scan-final-port signoff-top scan-final-top views signoff-own
+SIGNOFF_PORT_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_ARGS ?=
+STEPS := build/signoff/steps
+FINAL_FILES = $(PORT)/9_final.odb $(PORT)/9_final.gds $(PORT)/9_final.v $(PORT)/9_final.def \
+	$(ABSTRACT)/qfm_port.lef $(ABSTRACT)/qfm_port_SS.lib $(ABSTRACT)/qfm_port_TT.lib $(ABSTRACT)/qfm_port_FF.lib \
+	$(TOP)/9_final.odb $(TOP)/9_final.gds $(TOP)/9_final.v $(TOP)/9_final.def
+# A step's own make takes the finished layout as it stands, so that two
+# steps never check the same stage stamps at once.
+STEP_MAKE = $(MAKE) -k --no-print-directory $(addprefix -o ,$(FINAL_FILES))
 
-.PHONY: signoff scan-final-port scan-final-top
+.PHONY: signoff signoff-steps scan-final-port scan-final-top
 
 scan-final-port:
 	$(MAKE) --no-print-directory sim-scan SCAN_LEVEL=port SCAN_STAGE=9_final
@@ -276,17 +294,46 @@ scan-final-port:
 scan-final-top:
 	$(MAKE) --no-print-directory sim-scan SCAN_LEVEL=top SCAN_STAGE=9_final
 
+# What each step waits for
+STEP_INPUTS_sim-four-state :=
+STEP_INPUTS_signoff-port = $(PORT)/9_final.gds
+STEP_INPUTS_scan-final-port = $(PORT)/9_final.odb
+STEP_INPUTS_signoff-top = $(TOP)/9_final.gds $(STEPS)/signoff-port.verdict
+STEP_INPUTS_scan-final-top = $(TOP)/9_final.odb $(STEPS)/scan-final-port.verdict
+STEP_INPUTS_views = $(PORT)/9_final.gds $(TOP)/9_final.gds
+STEP_INPUTS_signoff-own = $(STEPS)/signoff-port.verdict $(STEPS)/signoff-top.verdict
+
+STEP_COMMAND_signoff-port = $(SIGNOFF) run signoff/qfm_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_ARGS) --out build/signoff/qfm_port
+STEP_COMMAND_signoff-top = $(SIGNOFF) run signoff/qfm_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS) --out build/signoff/qfm_top
+STEP_COMMAND_sim-four-state = $(STEP_MAKE) sim-four-state
+STEP_COMMAND_scan-final-port = $(STEP_MAKE) scan-final-port
+STEP_COMMAND_scan-final-top = $(STEP_MAKE) scan-final-top
+STEP_COMMAND_views = $(STEP_MAKE) views
+STEP_COMMAND_signoff-own = $(STEP_MAKE) signoff-own
+
+.SECONDEXPANSION:
+$(STEPS)/%.verdict: $$(STEP_INPUTS_$$*)
+	@mkdir -p $(STEPS)
+	@start=$$(date +%H:%M); \
+	if $(STEP_COMMAND_$*) > $(STEPS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict  $* ($$start to $$(date +%H:%M), see $(STEPS)/$*.log)" | tee $@
+
+signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(SIGNOFF_STEPS)))
+
 signoff:
-	@mkdir -p build/signoff/steps
+	@mkdir -p $(STEPS)
+	@rm -f $(STEPS)/*.verdict
+	@echo "signoff: started $$(date +%H:%M) at commit $$(git rev-parse --short HEAD 2>/dev/null), $(THREADS) threads"
+	@$(MAKE) -k -j 3 --no-print-directory signoff-steps || true
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    if $(MAKE) -k --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
-	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    if [ -f $(STEPS)/$$step.verdict ]; then \
+	        grep -q '^PASS' $(STEPS)/$$step.verdict && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
 	    else \
-	        echo "FAIL  $$step (see build/signoff/steps/$$step.log)"; failed=$$((failed + 1)); \
+	        echo "FAIL  $$step (not run: a stage before it failed)"; failed=$$((failed + 1)); \
 	    fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: ended $$(date +%H:%M), $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Landing checks
