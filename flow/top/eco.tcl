@@ -11,12 +11,14 @@ source flow/top/open.tcl
 source flow/common/parasitics.tcl
 source flow/top/clock_taps.tcl
 source flow/top/hold_mend.tcl
+source flow/top/eco_route.tcl
 set block [ord::get_db_block]
 
 # Parasitics of the routed database
 # The stage before extracted them after it saved its database, so the
 # database read here still has the router's patches.
 read_routed $::env(SPEF_IN)
+set carried [eco_read_carried]
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
@@ -49,21 +51,11 @@ puts [format "eco misses: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d" 
     $setup_slack $hold_slack $slew_misses $cap_misses]
 set round [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0}]
 
+if {$round || $carried} {
+    eco_snapshot
+    global_route -start_incremental
+}
 if {$round} {
-    # Pins of every net before the round
-    proc net_pins {net} {
-        set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-        return [lsort $pins]
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-    set places_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-
     # Repair
     # New nets have no extracted parasitics (EST-0027), so slew and
     # capacitance are repaired with a margin. At 10% two buffer outputs
@@ -72,7 +64,6 @@ if {$round} {
     # The delay cells are barred again while slew is repaired: allowed, the
     # repair took HB1xp67 as repeaters on 33 long configuration nets, with
     # up to 496 ps of slew and setup -165 ps into u_port3.
-    global_route -start_incremental
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
     repair_design_test_free -slew_margin 20 -cap_margin 20
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -85,132 +76,11 @@ if {$round} {
     # Hold misses that repair_timing left (RSZ-0064), or could not reach in
     # shift for the guard, get a delay cell at the load pin.
     mend_hold_at_loads $::env(HOLD_MARGIN) $::env(SETUP_MARGIN) $func_slacks $slack_limit
-
-    # Legal placement
-    # Cells that the repair left alone are locked, so that only new and
-    # resized cells move and few routed nets are disturbed.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-            && [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
-
-    # Cells and nets that changed
-    set changed [dict create]
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set place [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-            lappend moved $inst
-        }
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-            dict set changed $name $net
-        }
-    }
-
-    # Neighbours of changed cells
-    # The router rips up wires around a new or moved cell, and a neighbour's
-    # pin whose net kept its wires gets no access point (DRT-1231). Every net
-    # on a cell within half a micron of a changed one is routed again.
-    set micron [$block getDbUnitsPerMicron]
-    set reach [expr {$micron / 2}]
-    set bin [expr {4 * $micron}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-    }
-    foreach inst $moved {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
-            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
-                if {![dict exists $bins $i,$j]} {
-                    continue
-                }
-                foreach other [dict get $bins $i,$j] {
-                    set near [$other getBBox]
-                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-                        continue
-                    }
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set changed [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $moved] cells changed, [dict size $changed] nets to route again"
-
-    # Incremental routing
-    # Should a pin still have no access point, its net loses its wires and
-    # the route starts again.
-    global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
-    set attempts 0
-    # Twelve M4 spacing markers where the stacked SRAMs abut cannot be
-    # repaired by the router, which would otherwise search them for all its
-    # iterations, so the round stops after 16.
-    while {[catch {detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1 -droute_end_iter 16} message]} {
-        puts "eco: detailed_route stopped with $message"
-        set log [open $::env(CONSOLE_LOG)]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {![llength $pins] || [incr attempts] > 3} {
-            error $message
-        }
-        foreach {line pin} $pins {
-            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [file dirname $pin]]
-            }
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set iterm [$inst findITerm [file tail $pin]]
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts "eco: route attempt [expr {$attempts + 1}] after DRT-1231 on [expr {[llength $pins] / 2}] pins"
-    }
-    if {![design_is_routed]} {
-        error "unrouted nets after the ECO route"
-    }
-    write_db $::env(ODB_OUT)
-    extract_routed $::env(SPEF_OUT)
+}
+if {$round || $carried} {
+    eco_legalize_and_route $reports $::env(ODB_OUT) [expr {[info exists ::env(SPEF_OUT)] ? $::env(SPEF_OUT) : ""}]
 } else {
-    # Nothing to repair: the database passes on unchanged.
-    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
-    file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+    eco_pass_on
 }
 
 # Reports

@@ -1,8 +1,10 @@
 # Legal placement and incremental routing of an ECO round on the routed top
 #
-# The same steps as the end of a round in flow/top/eco.tcl, as procedures
-# for the touch-up rounds (flow/top/eco_touch.tcl). eco.tcl keeps its own
-# copy until its rounds are run again, since a change to it reruns them.
+# A round's func session edits without routing and hands its database and
+# the nets that it changed to the shift session, which estimates those nets
+# over the extracted ones, makes its own edits and routes once for both. A
+# route of the top takes 25 minutes whatever it carries, and one route a
+# mode doubled that.
 
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -22,8 +24,38 @@ proc eco_snapshot {} {
     }
 }
 
-# Legalizes the new and changed cells, routes every net whose pins changed
-# and the nets of their neighbours, writes the database and extracts it.
+# Nets that the func session changed, with estimated parasitics over the
+# extracted ones, which no longer fit them
+proc eco_read_carried {} {
+    set ::eco_carried {}
+    if {![info exists ::env(CHANGED_NETS_IN)]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set handle [open $::env(CHANGED_NETS_IN)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        if {$name eq "" || [string match "#*" $name]} {
+            continue
+        }
+        lappend ::eco_carried $name
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
+            break
+        }
+    }
+    close $handle
+    puts "eco: [llength $::eco_carried] nets carried from the func session"
+    return [llength $::eco_carried]
+}
+
+# Legalizes the new and changed cells and takes the wires off every net
+# whose pins changed and off the nets of their neighbours. With ROUTE_ROUND
+# at 0 the database goes to the next session with those nets listed;
+# otherwise they are routed, and the database is written and extracted.
 proc eco_legalize_and_route {reports odb_out spef_out} {
     set block [ord::get_db_block]
     # Legal placement
@@ -46,6 +78,7 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
 
     # Cells and nets that changed
     set changed [dict create]
+    set pins_changed [dict create]
     set moved {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -61,6 +94,7 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
         }
         if {![dict exists $::eco_pins_before $name] || [dict get $::eco_pins_before $name] ne [net_pins $net]} {
             dict set changed $name $net
+            dict set pins_changed $name 1
         }
     }
 
@@ -110,6 +144,18 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
     }
     puts "eco: [llength $moved] cells changed, [dict size $changed] nets to route again"
 
+    # Hand-over to the routing session
+    if {[info exists ::env(ROUTE_ROUND)] && !$::env(ROUTE_ROUND)} {
+        write_db $odb_out
+        set handle [open $::env(CHANGED_NETS_OUT) w]
+        puts $handle "# nets whose pins changed in $::env(STAGE), written by flow/top/eco_route.tcl"
+        foreach name [lsort -unique [concat $::eco_carried [dict keys $pins_changed]]] {
+            puts $handle $name
+        }
+        close $handle
+        return
+    }
+
     # Incremental routing
     # Should a pin still have no access point, its net loses its wires and
     # the route starts again.
@@ -147,4 +193,20 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
     }
     write_db $odb_out
     extract_routed $spef_out
+}
+
+# A session without edits passes its database on: to the next session
+# with the carried nets, or, with nothing carried either, as routed.
+proc eco_pass_on {} {
+    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+    if {[info exists ::env(ROUTE_ROUND)] && !$::env(ROUTE_ROUND)} {
+        set handle [open $::env(CHANGED_NETS_OUT) w]
+        puts $handle "# nets whose pins changed in $::env(STAGE), written by flow/top/eco_route.tcl"
+        foreach name $::eco_carried {
+            puts $handle $name
+        }
+        close $handle
+    } else {
+        file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+    }
 }

@@ -25,6 +25,7 @@ source flow/top/slew_mend.tcl
 set block [ord::get_db_block]
 
 read_routed $::env(SPEF_IN)
+set carried [eco_read_carried]
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -59,7 +60,7 @@ if {$worst_hold >= $trigger && $worst_setup >= $trigger && !$slew_misses} {
     set misses 0
     set setup_misses 0
 }
-if {$misses || $slew_misses || $setup_misses} {
+if {$misses || $slew_misses || $setup_misses || $carried} {
     eco_snapshot
     global_route -start_incremental
     if {$slew_misses} {
@@ -79,10 +80,9 @@ if {$misses || $slew_misses || $setup_misses} {
     # top-fourth-eco). The pass changes nothing where the first left no miss.
     set ::hold_mend_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L}
     mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
-    eco_legalize_and_route $reports $::env(ODB_OUT) $::env(SPEF_OUT)
+    eco_legalize_and_route $reports $::env(ODB_OUT) [expr {[info exists ::env(SPEF_OUT)] ? $::env(SPEF_OUT) : ""}]
 } else {
-    file copy -force $::env(ODB_IN) $::env(ODB_OUT)
-    file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+    eco_pass_on
 }
 
 # Reports

@@ -201,13 +201,14 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	@cat $(TOP_REPORTS)/7_route/7_route_global_figures.rpt $(TOP_REPORTS)/7_route/7_route_figures.rpt
 
 # Post-route ECO
-# One repair round a mode, each on the database and parasitics of the round
-# before, then one touch-up round a mode that only mends the hold misses
-# left after their routes, with delay cells at the load pins, to
-# TOP_TOUCH_MARGIN (ps), the repair rounds' own margin: at 10 ps the func
-# touch-up round found 606 endpoints to mend, enough cells to move many
-# more wires. The console goes to a file of its own, which each round reads
-# back for the router's errors.
+# A repair round, then a touch-up round that only mends the misses left
+# after its route, with delay cells at the load pins, to TOP_TOUCH_MARGIN
+# (ps), the repair round's own margin: at 10 ps the func touch-up session
+# found 606 endpoints to mend, enough cells to move many more wires. Each
+# round has a func session, which edits without routing, and a shift
+# session, which edits and routes for both (flow/top/eco_route.tcl). The
+# console goes to a file of its own, which each session reads back for the
+# router's errors.
 TOP_TOUCH_MARGIN ?= 5
 # A touch-up round edits and routes only when a slack is below this (ps) or
 # a slew limit is broken. In run third-make-signoff the shift touch-up round
@@ -215,39 +216,43 @@ TOP_TOUCH_MARGIN ?= 5
 # to the margin.
 TOP_TOUCH_TRIGGER ?= 2
 
-$(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
-		flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/hold_mend.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+$(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl \
+		flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/hold_mend.tcl \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN) $(TOP_SHIFT_GUARD))
 
-$(TOP)/8_eco_shift.odb: $(TOP)/8_eco_rounds.sha
+$(TOP)/8_eco_shift.odb $(TOP)/8_eco_shift.spef &: $(TOP)/8_eco_rounds.sha
 	$(TOP_ENV) STAGE=8_eco_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/7_route.odb \
-	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb SPEF_OUT=$(TOP)/8_eco_func.spef \
+	SPEF_IN=$(TOP)/7_route.spef ODB_OUT=$(TOP)/8_eco_func.odb ROUTE_ROUND=0 CHANGED_NETS_OUT=$(TOP)/8_eco_func.nets \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_OUT=$(TOP)/8_eco_func.slack \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_func.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_func.out
 	$(TOP_ENV) STAGE=8_eco_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_func.odb \
-	SPEF_IN=$(TOP)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco_shift.spef \
+	SPEF_IN=$(TOP)/7_route.spef CHANGED_NETS_IN=$(TOP)/8_eco_func.nets ODB_OUT=$(TOP)/8_eco_shift.odb \
+	SPEF_OUT=$(TOP)/8_eco_shift.spef \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_func.slack SHIFT_GUARD=$(TOP_SHIFT_GUARD) \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_shift.log flow/top/eco.tcl \
 	> $(TOP_LOGS)/8_eco_shift.out
 	@cat $(TOP_REPORTS)/8_eco/8_eco_func_figures.rpt $(TOP_REPORTS)/8_eco/8_eco_shift_figures.rpt
 
-$(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
+$(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP)/8_eco_shift.spef $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl flow/top/slew_mend.tcl \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_TOUCH_TRIGGER) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
 $(TOP)/8_eco.odb $(TOP)/8_eco.spef &: $(TOP)/8_eco.sha
 	$(TOP_ENV) STAGE=8_eco_touch_func CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_shift.odb \
-	SPEF_IN=$(TOP)/8_eco_shift.spef ODB_OUT=$(TOP)/8_eco_touch_func.odb SPEF_OUT=$(TOP)/8_eco_touch_func.spef \
+	SPEF_IN=$(TOP)/8_eco_shift.spef ODB_OUT=$(TOP)/8_eco_touch_func.odb \
+	ROUTE_ROUND=0 CHANGED_NETS_OUT=$(TOP)/8_eco_touch_func.nets \
 	SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) TOUCH_TRIGGER=$(TOP_TOUCH_TRIGGER) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_OUT=$(TOP)/8_eco_touch_func.slack \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_func.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_func.log \
 	flow/top/eco_touch.tcl > $(TOP_LOGS)/8_eco_touch_func.out
 	$(TOP_ENV) STAGE=8_eco_touch_shift CORNERS="$(TOP_CORNERS)" ODB_IN=$(TOP)/8_eco_touch_func.odb \
-	SPEF_IN=$(TOP)/8_eco_touch_func.spef ODB_OUT=$@ SPEF_OUT=$(TOP)/8_eco.spef \
+	SPEF_IN=$(TOP)/8_eco_shift.spef CHANGED_NETS_IN=$(TOP)/8_eco_touch_func.nets \
+	ODB_OUT=$(TOP)/8_eco.odb SPEF_OUT=$(TOP)/8_eco.spef \
 	SDC=$(TOP_SHIFT_SDC) REPORTS=$(TOP_REPORTS)/8_eco TOUCH_MARGIN=$(TOP_TOUCH_MARGIN) TOUCH_TRIGGER=$(TOP_TOUCH_TRIGGER) \
 	SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FUNC_SLACK_IN=$(TOP)/8_eco_touch_func.slack \
 	CONSOLE_LOG=$(TOP_LOGS)/8_eco_touch_shift.out $(OPENROAD_RUN) -log $(TOP_LOGS)/8_eco_touch_shift.log \
