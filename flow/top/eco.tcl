@@ -18,9 +18,9 @@ set block [ord::get_db_block]
 # The stage before extracted them after it saved its database, so the
 # database read here still has the router's patches.
 read_routed $::env(SPEF_IN)
-set carried [eco_read_carried]
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
+set carried [eco_read_carried]
 
 # Reference pins of the port budgets
 foreach key [lsort [array names ::clock_arrival::chosen]] {

@@ -1,10 +1,9 @@
 # Legal placement and incremental routing of an ECO round on the routed top
 #
 # A round's func session edits without routing and hands its database and
-# the nets that it changed to the shift session, which estimates those nets
-# over the extracted ones, makes its own edits and routes once for both. A
-# route of the top takes 25 minutes whatever it carries, and one route a
-# mode doubled that.
+# the nets that it changed to the shift session, which makes its own edits
+# and routes once for both. A route of the top takes 25 minutes whatever it
+# carries, and one route a mode doubled that.
 
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -24,27 +23,21 @@ proc eco_snapshot {} {
     }
 }
 
-# Nets that the func session changed, with estimated parasitics over the
-# extracted ones, which no longer fit them
+# Nets that the func session changed
+# Their extracted wires no longer fit them, and they are timed on their pin
+# loads, as the func session timed its own new nets. The estimator cannot
+# take them over the extracted parasitics here without also changing how
+# the repair estimates its own nets (it crashed, or built trees from global
+# routes that were not there).
 proc eco_read_carried {} {
     set ::eco_carried {}
     if {![info exists ::env(CHANGED_NETS_IN)]} {
         return 0
     }
-    set block [ord::get_db_block]
     set handle [open $::env(CHANGED_NETS_IN)]
     foreach name [split [string trim [read $handle]] "\n"] {
-        if {$name eq "" || [string match "#*" $name]} {
-            continue
-        }
-        lappend ::eco_carried $name
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
-            break
+        if {$name ne "" && ![string match "#*" $name]} {
+            lappend ::eco_carried $name
         }
     }
     close $handle

@@ -25,9 +25,9 @@ source flow/top/slew_mend.tcl
 set block [ord::get_db_block]
 
 read_routed $::env(SPEF_IN)
-set carried [eco_read_carried]
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
+set carried [eco_read_carried]
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 set slack_limit 300.0
