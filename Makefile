@@ -261,6 +261,7 @@ model:
 # Own checks
 -include tests/signoff/checks.mk
 -include tests/sim/sim.mk
+-include flow/report/report.mk
 
 # Full sign-off
 # Every level from its sources to GDS, the sign-off command on each, and the
