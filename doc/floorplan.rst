@@ -82,7 +82,10 @@ This adds up to 250.40 um, rounded up to whole 0.054 um sites as 250.452 um. The
 is the one that grows with the netlist. The script widens it when the top's cell area at 35%
 starting utilization exceeds the free area. The first netlist needs 3,213 / 0.35 = 9,180 um2
 against 61,567 um2 free, so the pipeline keeps its 30 um minimum, which is set by routing between
-the two bank pairs. A margin of 2.16 um on every side gives the die.
+the two bank pairs. A margin of 2.16 um on every side gives the die. The outline has not moved since.
+The final top of run ``third-make-signoff`` has 4,548.5 um2 of cells, which at 35% still need only
+12,996 um2, and the locked limits now hold the top's die to at most 104,834 um2 and the partition's
+(47.520 by 92.880 um) to at most 4,414 um2.
 
 .. list-table::
    :header-rows: 1

@@ -21,15 +21,48 @@ Levels
    * - level
      - module
      - instances
-     - planned cells
+     - estimate
+     - mapped
+     - placed
    * - port partition, hardened
      - ``qfm_port``
      - ``u_port0`` to ``u_port3``
      - 24,000
+     - 13,306
+     - 16,545
    * - top
      - ``qfm_top``
      -
-     - 16,000 of its own, 112,000 placed in all
+     - 16,000 of its own
+     - 22,415 of its own
+     - 30,605 of its own
+   * - block
+     -
+     -
+     - 112,000 placed
+     -
+     - 96,785
+
+The estimates are the requirements'. The plan now takes the built sizes, with ``CID_PREFIX_BYTES`` at its
+maximum of 12: a partition maps to 13,306 logic cells and places 16,545, and the top places 30,605 of its
+own, so the block places about 96,800 cells in all. Mapped counts leave out buffers and ties, as
+sign-off's size check counts them, and placed counts leave out taps and fill. Both are from run
+``third-make-signoff`` (sign-off's figures, and the own cell check on the final databases). No logic was
+added or removed to reach a size.
+
+The partition maps to about half its estimate. The first synthesis at 4, 8 and 12 prefix bytes gave
+11,940, 12,629 and 13,270 logic cells (run ``port-synth-cid``), because the parse window, the ordered key
+and the XOR trees map to fewer cells than the estimate assumed. The header offsets are all 2 modulo 4, so
+the field muxes have at most 13 inputs (see Port partition). The placed partition has 3,239 cells more
+than it maps to. Counted by instance name in its final netlist, 2,050 of them are hold buffers, 475 clock
+tree cells, 494 port buffers and 205 repair buffers from placement.
+
+The top maps to 22,415 logic cells of its own, 40% over its estimate. It holds 6,053 registers, mostly
+the 2,088 SRAM input flops and five 512-bit row registers (D, the row chosen in C, U, S and W), with the
+bank and forward muxes behind them (run ``top-place``). The placed top has 8,190 cells more than it maps
+to. Counted in the same way, 3,168 of them are hold buffers (1,934 of these on SRAM inputs), 2,750 repair
+buffers from placement, 1,325 port buffers, 626 clock buffers and inverters, and 210 repeaters from the
+post-route rounds.
 
 The modes are ``func`` and ``shift``.
 
@@ -199,10 +232,8 @@ takes a new window every second ``rx_clk`` cycle, which is the fastest rate at w
 record is written when both the pipeline's result and the frame's end have arrived.
 
 ``CID_PREFIX_BYTES`` (P) sets how many connection-ID bytes can enter the hash. It was fixed at the first
-synthesis at the value within 4 to 12 that brings the partition nearest 24,000 cells. That is 12, and
-even so the partition maps to 13,270 logic cells (11,940 at 4 and 12,629 at 8, in the run
-``port-synth-cid``), about half the plan. The parse window, key and hash trees are smaller than the plan's estimate, and no logic is added
-to reach a size.
+synthesis at the value within 4 to 12 that brings the partition nearest its estimate of 24,000 cells.
+That is 12, and the partition still maps to about half the estimate (see Levels).
 
 Record
 ~~~~~~
@@ -403,9 +434,38 @@ words are always the last of their operation.
 Floorplan
 ---------
 
-The outline comes from the first synthesis. At about 0.12 um2 a cell and 54% starting utilization, each
-partition is near 53 by 106 um (width to height 1:2), and the column of four with 12 um channels is near
-460 um tall. The SRAMs of one bank are one column of four (4 x 84 um = 336 um), flush with the core's
+The outlines come from the synthesized netlists, through the floorplan scripts, and the locked limits now
+hold them as die-area goals of 4,414 um2 for the partition and 104,834 um2 for the top. They replace the
+plan's 53 by 106 um partition and 460 um column, which came from the estimated cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - set by
+   * - ``qfm_port``
+     - 47.520 x 92.880
+     - 45.360 x 90.720
+     - its synthesized cell area at 54% utilization in a 1:2 core
+   * - ``qfm_top``
+     - 254.772 x 411.480
+     - 250.452 x 407.160
+     - the partition column in height, the sum of its columns in width
+
+``flow/port/floorplan.tcl`` takes the partition's synthesized cell area, 2,182.5 um2 in run
+``third-make-signoff``. At 54% that needs 4,041.7 um2 of core, which as a 1:2 rectangle is 44.95 um wide.
+The script rounds the width up to whole multiples of 0.432 um (eight sites), 45.36 um, and the height at
+twice that up to whole row pairs of 0.54 um, 90.72 um. A margin of 1.08 um on every side gives the die,
+and the core starts at 53.0% utilization. ``flow/top/floorplan.tcl`` stacks the four partitions with
+channels of 44 rows (11.88 um, under the 12 um limit), so the core is 4 x 92.88 + 3 x 11.88 = 407.16 um
+tall. Its width is the sum of the west strip, the partitions, the arbiter channel, four SRAM columns, two
+logic channels, the pipeline and the event column, 250.40 um, rounded up to whole sites as 250.452 um. A
+margin of 2.16 um on every side gives the die. The Top floorplan document derives each column, and the
+pipeline column stays at its 30 um minimum because the top's cells fit the free rows.
+
+The SRAMs of one bank are one column of four (4 x 84 um = 336 um, 1.08 um apart), flush with the core's
 south edge. Pins of ``fakeram_256x128`` are on its west edge on M4, so banks 0 and 2 are mirrored and
 each pair faces a logic channel of about 30 um holding the input flops, their hold buffers and the D
 registers. The C and U stages sit between the pairs, the arbiter at the middle of the partition column's
