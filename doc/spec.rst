@@ -43,9 +43,9 @@ Levels
      -
      - 96,785
 
-The estimates are the requirements'. The plan now takes the built sizes, with ``CID_PREFIX_BYTES`` at its
-maximum of 12: a partition maps to 13,306 logic cells and places 16,545, and the top places 30,605 of its
-own, so the block places about 96,800 cells in all. Mapped counts leave out buffers and ties, as
+The estimates are the ones the plan started from. It now takes the built sizes, with ``CID_PREFIX_BYTES``
+at its maximum of 12: a partition maps to 13,306 logic cells and places 16,545, and the top places 30,605
+of its own, so the block places about 96,800 cells in all. Mapped counts leave out buffers and ties, as
 sign-off's size check counts them, and placed counts leave out taps and fill. Both are from run
 ``third-make-signoff`` (sign-off's figures, and the own cell check on the final databases). No logic was
 added or removed to reach a size.
