@@ -81,7 +81,7 @@ Clocks
 
 The functional clocks are asynchronous to each other, and the block synchronizes every crossing between
 them. Each functional clock passes a clock mux at the top (an AND-OR gate selected by ``test_mode``), so
-in ``shift`` all of them are replaced by ``test_clk``.
+in ``shift`` all of them are replaced by ``test_clk``, and in ``func`` ``test_clk`` drives nothing.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

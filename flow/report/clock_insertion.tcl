@@ -78,7 +78,7 @@ foreach clock_pin $pins {
 
 # Port budgets
 # The SDC counts each port budget from the mean arrival at the registers on
-# the clock's port paths, which its own helper gives once the tree is built.
+# the clock's port paths, which mean_clock_arrival gives once the tree is built.
 foreach clock_pin $pins {
     set mean [mean_clock_arrival $clock_pin]
     item ports/$mode/$corner/$clock_pin [expr {$mean > 0}] "mean arrival $mean"

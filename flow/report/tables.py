@@ -180,15 +180,15 @@ def clock_tables(reports, run):
     partition_rows = []
     for instance in PARTITIONS:
         core = []
-        lead = []
+        offsets = []
         for corner in CORNERS:
             try:
                 core.append(f"{partitions[(instance, 'core_clk', 'func', corner)]:.1f}")
                 rx = partitions[(instance, "rx_clk", "shift", corner)]
-                lead.append(f"{rx - partitions[(instance, 'core_clk', 'shift', corner)]:+.1f}")
+                offsets.append(f"{rx - partitions[(instance, 'core_clk', 'shift', corner)]:+.1f}")
             except KeyError as error:
                 raise ReportError(f"no arrival at {instance}'s clock pins: {error}") from error
-        partition_rows.append([f"``{instance}``", " / ".join(core), " / ".join(lead)])
+        partition_rows.append([f"``{instance}``", " / ".join(core), " / ".join(offsets)])
     header = ["partition", "``core_clk`` pin in ``func``, SS / TT / FF (ps)",
               "``rx_clk`` pin after ``core_clk`` pin in ``shift``, SS / TT / FF (ps)"]
     partition_table = table("Clock arrival at the partitions", header, partition_rows, run, source)
