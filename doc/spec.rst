@@ -360,11 +360,12 @@ Pipeline
      - the bank's SRAMs write
      - W: the row written, kept for one more cycle
 
-R and W of one operation are five cycles apart, and grant to write-back is 6 cycles. An operation that
-reads in cycle t is in C in cycle t+2, when the U register holds the operation that read in t-2, the S
-register the one that read in t-3, and the W register the one that read in t-4. C takes the row from the
-youngest of these whose bank and row match, and from the SRAM otherwise. A write and a read of one bank
-never share a cycle, and two operations on one bank are at least two cycles apart, so distance 1 and 5
+R and W of one operation are five cycles apart, and grant to write-back is 6 cycles, inside the bound
+of 8 core cycles that the block must hold without contention. An operation that reads in cycle t is in
+C in cycle t+2, when the U register holds the operation that read in t-2, the S register the one that
+read in t-3, and the W register the one that read in t-4. C takes the row from the youngest of these
+whose bank and row match, and from the SRAM otherwise. A write and a read of one bank never share a
+cycle, and two operations on one bank are at least two cycles apart, so distance 1 and 5
 cannot occur. The loop from the U register through the forward mux and compare to C, and from C through
 the update back to U, sets the clock.
 

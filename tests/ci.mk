@@ -4,8 +4,8 @@
 # closing line counts the steps that passed and failed.
 
 CI_OUT := build/ci
-CI_STEPS := ci-function-top ci-function-port ci-macro-pins ci-port-flow ci-port-stage-checks ci-port-targets \
-	ci-faults ci-port-early ci-top-early
+CI_STEPS := ci-function-top ci-function-port ci-monitors ci-macro-pins ci-port-flow ci-port-stage-checks \
+	ci-port-targets ci-faults ci-port-early ci-top-early
 
 PORT_STAGE_LOGS := $(foreach stage,1_synth 2_floorplan 3_pdn 4_scan 5_place,$(PORT)/logs/$(stage).log)
 STAGE_CHECK = LEVEL=port DESIGN=qfm_port THREADS=$(THREADS) REPORTS=build/checks/stage \
@@ -14,6 +14,10 @@ TARGET_CHECK = LEVEL=port DESIGN=qfm_port THREADS=$(THREADS) REPORTS=build/check
 	SDC=$(PORT_FUNC_SDC) $(OPENROAD_RUN) tests/check_targets.tcl
 
 .PHONY: ci $(CI_STEPS)
+
+# The bench on the RTL with monitors on rules inside the design
+ci-monitors:
+	$(MAKE) --no-print-directory sim-monitors
 
 # Our SRAM models against the kit's LEF, and against a model one pin short
 ci-macro-pins:

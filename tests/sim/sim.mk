@@ -50,3 +50,31 @@ sim-scan-fault: $(SIM_DIR)/netlist/qfm_port.v
 	tests/sim/scan_shift.sh port $(SIM_DIR)/scan_fault/enable $(SIM_DIR)/scan_fault/enable.v; test $$? -ne 0
 	grep -q '^scan_shift_port: [0-9]* passed, [1-9][0-9]* failed$$' $(SIM_DIR)/scan_fault/enable/scan.log
 	@echo "sim-scan-fault: the check failed on both bad netlists, as it must"
+
+# Bench with monitors
+# The top-level testbench on the RTL, with monitors on rules inside the design that no port shows:
+# grant to write-back within 8 cycles, no port popped in two cycles running, and the data of each
+# toggle handshake held until its echo returns. Every run of design.json is run.
+BENCH_RUNS := $(shell $(PYTHON_EXE) -c 'import json, shlex; print(" ".join(shlex.quote(run) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+MONITOR_FAULTS := late_write pop_twice snapshot_every_cycle held_every_cycle
+
+.PHONY: sim-monitors sim-monitors-fault
+
+$(SIM_DIR)/design.f: design.json
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+sim-monitors: $(SIM_DIR)/design.f
+	tests/sim/bench.sh $(SIM_DIR)/monitors monitor_tb $< $(BENCH_RUNS)
+
+# The monitors must fail on a copy of the RTL with three more registers on the write path, an
+# arbiter that repeats each pop in the next cycle, and both handshakes loading every cycle.
+sim-monitors-fault:
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/faults/monitors_rtl $(MONITOR_FAULTS)
+	tests/sim/bench.sh $(SIM_DIR)/faults/monitors monitor_tb $(SIM_DIR)/faults/monitors_rtl/files.f +test=cid; \
+	test $$? -ne 0
+	grep -q 'MONITOR FAIL write-back: .* written back 9 cycles after its grant' $(SIM_DIR)/faults/monitors/test=cid.log
+	grep -q 'MONITOR FAIL pop spacing' $(SIM_DIR)/faults/monitors/test=cid.log
+	grep -q 'MONITOR FAIL counters' $(SIM_DIR)/faults/monitors/test=cid.log
+	grep -q 'MONITOR FAIL configuration' $(SIM_DIR)/faults/monitors/test=cid.log
+	@echo "sim-monitors-fault: every monitor failed on its fault, as it must"
