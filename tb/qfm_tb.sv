@@ -1133,6 +1133,65 @@ module qfm_tb;
       reg_expect(RegStatus, 32'h1, "status after reset");
     endtask
 
+    // Power-up with the core reset held after the rx resets end. QUIC_PORT has never held anything but
+    // its reset value, so the ports parse with 443. The queues are still being reset, so every record
+    // is dropped and counted, and each port's next record then advances the drop epoch once.
+    task automatic start_core_held();
+      int made[4][$];
+      int missed[4][$];
+      bit [31:0] value;
+
+      cfg_defaults();
+      table_clear();
+      for (int b = 0; b < Buckets; b++)
+        bucket_loose[b] = 0;
+      fork
+        release_all(400.0, 30.0, 60.0);
+        begin
+          #(30.0);
+          for (int p = 0; p < 4; p++) begin
+            send_cut_frame(p);
+            made[p] = make_pool(p, 4, 1, 1);
+            missed[p] = make_pool(p, 3, 1, 1);
+            foreach (made[p][i]) begin
+              flow_state[flow_tag(flows[made[p][i]].bucket, flows[made[p][i]].fingerprint)] = FlowForbidden;
+              send_packet(p, made[p][i], 1'($urandom));
+            end
+            foreach (missed[p][i]) begin
+              flow_state[flow_tag(flows[missed[p][i]].bucket, flows[missed[p][i]].fingerprint)] = FlowForbidden;
+              send_frame(p, flow_packet(missed[p][i], 1'($urandom)), 1);
+            end
+          end
+        end
+      join
+      if (!ports_idle())
+        fail("frames of the power-up still in flight when the core reset ended");
+      @(posedge core_clk);
+      monitor_on = 1;
+      judged = 1;
+      core_cycles(320);
+      reg_expect(RegId, 32'h51464D31, "identifier");
+      reg_expect(RegStatus, 32'h1, "status after reset");
+      for (int p = 0; p < 4; p++) begin
+        bit [15:0] base = 16'h100 + 16'(p) * 16'h10;
+        reg_expect(base + 0, 7, $sformatf("FRAMES of port %0d in the core reset", p));
+        reg_expect(base + 4, 4, $sformatf("QUIC of port %0d in the core reset", p));
+        reg_expect(base + 8, 3, $sformatf("MISSES of port %0d in the core reset", p));
+        reg_expect(base + 12, 4, $sformatf("DROPS of port %0d in the core reset", p));
+      end
+      reg_expect(RegRecords, 0, "RECORDS after the core reset");
+
+      // One record a port to the loose half carries the drops into the table
+      set_loose(10'h080, 10'h080, 1);
+      for (int p = 0; p < 4; p++)
+        send_window(p, 1);
+      quiet();
+      reg_read(RegDropEpoch, value);
+      if (value != 4)
+        fail($sformatf("DROP_EPOCH %0d after a record from each port that dropped some, expected 4", value));
+      model_epoch = value[2:0];
+    endtask
+
     // Aging ticks, with the whole table visited while no record is in flight
     task automatic tick_at(bit [47:0] high, int sweep_cycles = 1500, int step = 1, bit [3:0] banks = 4'b1111);
       tod_set(high & ~(48'd1 << cfg_age_tick));
@@ -2232,7 +2291,7 @@ module qfm_tb;
       int steady[4][$];
       bit [31:0] records;
 
-      start();
+      start_core_held();
       reg_write(RegAgeTick, 26);
       set_loose(10'h080, 10'h080, 1);
       set_pace(6.72);

@@ -78,3 +78,25 @@ sim-monitors-fault:
 	grep -q 'MONITOR FAIL counters' $(SIM_DIR)/faults/monitors/test=cid.log
 	grep -q 'MONITOR FAIL configuration' $(SIM_DIR)/faults/monitors/test=cid.log
 	@echo "sim-monitors-fault: every monitor failed on its fault, as it must"
+
+.PHONY: sim-mutants
+
+# Mutants that survive the sign-off command's draw, each run against the test that now catches it.
+# The record FIFO's head flag (partition mutant 96) matters only if the arbiter pops a port in two
+# cycles running, so the last pair repeats every pop: the bench passes on the design and fails on the
+# mutant.
+sim-mutants:
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/config_rtl config_kept_in_reset
+	tests/sim/bench.sh $(SIM_DIR)/mutants/config qfm_tb $(SIM_DIR)/mutants/config_rtl/files.f +test=resets; \
+	test $$? -ne 0
+	grep -q 'ERROR resets: QUIC of port 0 in the core reset' $(SIM_DIR)/mutants/config/test=resets.log
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/snapshot_rtl snapshot_every_cycle
+	tests/sim/bench.sh $(SIM_DIR)/mutants/snapshot monitor_tb $(SIM_DIR)/mutants/snapshot_rtl/files.f +test=linerate; \
+	test $$? -ne 0
+	grep -q 'MONITOR FAIL counters 3' $(SIM_DIR)/mutants/snapshot/test=linerate.log
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/repeat_rtl pop_twice
+	tests/sim/bench.sh $(SIM_DIR)/mutants/repeat qfm_tb $(SIM_DIR)/mutants/repeat_rtl/files.f +test=linerate
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/head_rtl pop_twice head_fresh_kept
+	tests/sim/bench.sh $(SIM_DIR)/mutants/head qfm_tb $(SIM_DIR)/mutants/head_rtl/files.f +test=linerate; \
+	test $$? -ne 0
+	@echo "sim-mutants: the two mutants were caught, and the head flag mutant only when pops repeat"
