@@ -196,3 +196,13 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - -
      - 4,548
+   * - `counter-wrap <counter-wrap.rst>`_
+     - ``qfm_port``
+     - RTL simulation of 2^29 + 4,096 miss frames, on the design and on the bit-29 mutant (counters
+       exact on the design, the mutant caught)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -100,3 +100,36 @@ sim-mutants:
 	tests/sim/bench.sh $(SIM_DIR)/mutants/head qfm_tb $(SIM_DIR)/mutants/head_rtl/files.f +test=linerate; \
 	test $$? -ne 0
 	@echo "sim-mutants: the two mutants were caught, and the head flag mutant only when pops repeat"
+
+# Port counters past 2^29
+# The counters cannot be written, so bit 29 is reached only by 2^29 frames, about 2.7 s of rx_clk
+# and hours of simulation. The partition runs alone and CI does not run this.
+COUNTER_FRAMES ?= 536875008
+
+.PHONY: sim-counter-wrap sim-counter-wrap-fault
+
+define counter_run
+	@mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	--x-initial unique --x-assign unique --Mdir $(1)/obj --top-module counter_tb -o counter \
+	--build-jobs $(THREADS) -Irtl tests/sim/clock_cells.sv $$(cat $(2)) tests/sim/counter_tb.sv \
+	> $(1)/build.log 2>&1
+	( time $(1)/obj/counter +frames=$(COUNTER_FRAMES) ) > $(1)/counter.log 2>&1 || true
+	tail -n 6 $(1)/counter.log
+endef
+
+$(SIM_DIR)/port.f: designs/qfm_port.json
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) -c 'import json; print("\n".join(json.load(open("designs/qfm_port.json"))["files"]))' > $@
+
+sim-counter-wrap: $(SIM_DIR)/port.f
+	$(call counter_run,$(SIM_DIR)/counter,$<)
+	grep -q '^COUNTER PASS$$' $(SIM_DIR)/counter/counter.log
+
+# The same run must fail on a copy whose MISSES counter has bit 29 stuck at 0.
+sim-counter-wrap-fault:
+	$(PYTHON_EXE) tests/faults/rtl_patch.py --design designs/qfm_port.json --out $(SIM_DIR)/faults/counter_rtl misses_bit29
+	$(call counter_run,$(SIM_DIR)/faults/counter,$(SIM_DIR)/faults/counter_rtl/files.f)
+	grep -q '^COUNTER FAIL' $(SIM_DIR)/faults/counter/counter.log
+	grep -q 'ERROR MISSES 4096 ' $(SIM_DIR)/faults/counter/counter.log
+	@echo "sim-counter-wrap-fault: the run failed on the stuck bit, as it must"
