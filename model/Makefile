@@ -33,6 +33,25 @@ $(BUILD)/pipeline_arbiter.m: murphi/pipeline.m | $(BUILD)
 	sed 's/^  ANY_GRANT: true;/  ANY_GRANT: false;/' $< > $@
 	grep -q '^  ANY_GRANT: false;' $@
 
+# Rules of the RTL that surviving mutants take away, each taken out of the model on its own. The
+# model passes without each of them, so under the minimum reset lengths it does not need them.
+RULES := crossing_fifo_early_ready crossing_fifo_late_rx_reset crossing_registers_early_cfg
+
+.PHONY: rules
+rules: $(RULES:%=$(BUILD)/%.pass)
+
+$(BUILD)/crossing_fifo_early_ready.m: $(BUILD)/crossing_fifo.m
+	sed 's/^  WRITE_WAITS_IN_CLEAR: true;/  WRITE_WAITS_IN_CLEAR: false;/' $< > $@
+	grep -q '^  WRITE_WAITS_IN_CLEAR: false;' $@
+
+$(BUILD)/crossing_fifo_late_rx_reset.m: $(BUILD)/crossing_fifo.m
+	sed 's/^  RX_RESET_AT_ONCE: true;/  RX_RESET_AT_ONCE: false;/' $< > $@
+	grep -q '^  RX_RESET_AT_ONCE: false;' $@
+
+$(BUILD)/crossing_registers_early_cfg.m: $(BUILD)/crossing_registers.m
+	sed 's/^  CFG_RESET_STAGES: 2;/  CFG_RESET_STAGES: 1;/' $< > $@
+	grep -q '^  CFG_RESET_STAGES: 1;' $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 

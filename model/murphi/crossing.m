@@ -11,6 +11,13 @@ const
   -- interface. Every clock runs at its real ratio while a reset is asserted.
   RESET_EDGES: 8;
 
+  -- Rules of the RTL that the Makefile can turn off one at a time, to see whether the model needs
+  -- them: the write half waits in CLEAR for the read half, the rx reset synchronizer asserts at
+  -- once, and the cfg reset synchronizer releases after its second stage.
+  WRITE_WAITS_IN_CLEAR: true;
+  RX_RESET_AT_ONCE: true;
+  CFG_RESET_STAGES: 2;
+
   -- response bounds, counted in edges of the slower clock after the last reset release
   READY_RX_EDGES: 16;
   ACK_CFG_EDGES: 16;
@@ -170,13 +177,15 @@ end;
 
 procedure advance_reset_sync(var reset_sync: 0..2; raw: bit_t);
 begin
-  if raw = 0 & reset_sync < 2 then
+  if raw = 1 then
+    reset_sync := 0;
+  elsif reset_sync < 2 then
     reset_sync := reset_sync + 1;
   end;
 end;
 
 function next_phase(phase: word_t; own_reset: boolean; other_reset: boolean;
-                    other_phase: word_t; other_ptr: word_t): word_t;
+                    other_phase: word_t; other_ptr: word_t; waits_in_clear: boolean): word_t;
 begin
   if phase = PHASE_RUN then
     if own_reset | other_reset | other_phase = PHASE_STOP | other_phase = PHASE_CLEAR then
@@ -187,7 +196,8 @@ begin
       return PHASE_CLEAR;
     end;
   elsif phase = PHASE_CLEAR then
-    if !own_reset & !other_reset & (other_phase = PHASE_CLEAR | other_phase = PHASE_READY) then
+    if !own_reset & !other_reset
+       & (!waits_in_clear | other_phase = PHASE_CLEAR | other_phase = PHASE_READY) then
       return PHASE_READY;
     end;
   else
@@ -369,7 +379,9 @@ begin
   start_pacing();
   drive(rx_reset_at_core, rx_reset, 1);
   rx_reset := 1;
-  rx_reset_sync := 0;
+  if RX_RESET_AT_ONCE then
+    rx_reset_sync := 0;
+  end;
   rx_reset_edges := 0;
 end;
 
@@ -462,7 +474,7 @@ var
   index: 0..FIFO_DEPTH - 1;
 begin
   next := next_phase(rx_phase, rx_reset_sync < 2, core_reset_at_rx.seen = 1,
-                     core_phase_at_rx.seen, core_ptr_at_rx.seen);
+                     core_phase_at_rx.seen, core_ptr_at_rx.seen, WRITE_WAITS_IN_CLEAR);
   next_ptr := rx_ptr;
 
   -- write a record unless full
@@ -542,7 +554,7 @@ begin
 
   if CHECK_FIFO then
     next := next_phase(core_phase, core_in_reset, rx_reset_at_core.seen = 1,
-                       rx_phase_at_core.seen, rx_ptr_at_core.seen);
+                       rx_phase_at_core.seen, rx_ptr_at_core.seen, true);
     next_ptr := core_ptr;
 
     -- pop the head unless empty
@@ -668,6 +680,9 @@ begin
   drive(req_at_core, old_word, req_level + 2 * held_epoch);
   clock_sync(ack_at_cfg, ack_level, late_ack);
   advance_reset_sync(cfg_reset_sync, cfg_reset);
+  if CFG_RESET_STAGES = 1 & cfg_reset = 0 then
+    cfg_reset_sync := 2;
+  end;
   count_edge(core_reset_edges);
   count_edge(cfg_reset_edges);
 
