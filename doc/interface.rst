@@ -275,6 +275,10 @@ Requests that meet
 * Register writes during traffic: a new ``QUIC_PORT`` or ``CID_LENGTH`` applies to frames whose first
   beat arrives 100 ns or more after ``reg_ack`` rises, and frames in between may use either value.
   ``AGE_TICK`` and ``EXPIRY_AGE`` apply from the first tick or visit after ``reg_ack`` rises.
+* A core reset and the parse settings: while ``rst_core_n`` is low, a port keeps parsing with the
+  ``QUIC_PORT`` and ``CID_LENGTH`` that it had before, and a port whose own reset ends meanwhile parses
+  with their reset values (443 and 0). The registers' values apply again to frames whose first beat
+  arrives 100 ns or more after the core reset ends.
 
 Events
 ------

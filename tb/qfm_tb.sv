@@ -1139,7 +1139,6 @@ module qfm_tb;
     task automatic start_core_held();
       int made[4][$];
       int missed[4][$];
-      bit [31:0] value;
 
       cfg_defaults();
       table_clear();
@@ -1180,8 +1179,75 @@ module qfm_tb;
         reg_expect(base + 12, 4, $sformatf("DROPS of port %0d in the core reset", p));
       end
       reg_expect(RegRecords, 0, "RECORDS after the core reset");
+      send_window_flows();
+    endtask
 
-      // One record a port to the loose half carries the drops into the table
+    // Port resets within a core reset. The core reset holds each port's copy of QUIC_PORT at 8443,
+    // and only the port's own reset takes it to 443, so frames to 443 count and frames to 8443 do not.
+    task automatic port_resets_in_core_reset();
+      int made[4][$];
+      int missed[4][$];
+      int other[4][$];
+
+      for (int p = 0; p < 4; p++) begin
+        made[p] = make_pool(p, 4, 1, 1);
+        missed[p] = make_pool(p, 3, 1, 1);
+      end
+      reg_write(RegQuicPort, 8443);
+      for (int p = 0; p < 4; p++)
+        other[p] = make_pool(p, 2, 1, 1);
+      wait_ports_idle();
+      core_cycles(150);
+
+      monitor_on = 0;
+      rst_core_n = 0;
+      core_reset_effects();
+      #(40.0);
+      for (int p = 0; p < 4; p++) begin
+        rst_rx_n[p] = 0;
+        clear_port_counts(p);
+      end
+      #(30.0);
+      for (int p = 0; p < 4; p++) begin
+        rst_rx_n[p] = 1;
+        send_cut_frame(p);
+        foreach (made[p][i])
+          send_packet(p, made[p][i], 1'($urandom));
+        foreach (missed[p][i])
+          send_frame(p, flow_packet(missed[p][i], 1'($urandom)), 1);
+        foreach (other[p][i])
+          send_packet(p, other[p][i], 1'($urandom));
+      end
+      foreach (made[p]) begin
+        foreach (made[p][i])
+          flow_state[flow_tag(flows[made[p][i]].bucket, flows[made[p][i]].fingerprint)] = FlowForbidden;
+        foreach (missed[p][i])
+          flow_state[flow_tag(flows[missed[p][i]].bucket, flows[missed[p][i]].fingerprint)] = FlowForbidden;
+        foreach (other[p][i])
+          flow_state[flow_tag(flows[other[p][i]].bucket, flows[other[p][i]].fingerprint)] = FlowForbidden;
+      end
+      #(400.0);
+      if (!ports_idle())
+        fail("frames of the port resets still in flight when the core reset ended");
+      rst_core_n = 1;
+      @(posedge core_clk);
+      monitor_on = 1;
+      core_cycles(320);
+      for (int p = 0; p < 4; p++) begin
+        bit [15:0] base = 16'h100 + 16'(p) * 16'h10;
+        reg_expect(base + 0, 9, $sformatf("FRAMES of port %0d reset in the core reset", p));
+        reg_expect(base + 4, 4, $sformatf("QUIC of port %0d reset in the core reset", p));
+        reg_expect(base + 8, 3, $sformatf("MISSES of port %0d reset in the core reset", p));
+        reg_expect(base + 12, 4, $sformatf("DROPS of port %0d reset in the core reset", p));
+      end
+      reg_expect(RegQuicPort, 443, "QUIC_PORT after the core reset");
+
+      send_window_flows();
+    endtask
+
+    // One record a port to the loose half carries the drops into the table
+    task automatic send_window_flows();
+      bit [31:0] value;
       set_loose(10'h080, 10'h080, 1);
       for (int p = 0; p < 4; p++)
         send_window(p, 1);
@@ -2292,6 +2358,7 @@ module qfm_tb;
       bit [31:0] records;
 
       start_core_held();
+      port_resets_in_core_reset();
       reg_write(RegAgeTick, 26);
       set_loose(10'h080, 10'h080, 1);
       set_pace(6.72);

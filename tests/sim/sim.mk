@@ -82,14 +82,16 @@ sim-monitors-fault:
 .PHONY: sim-mutants
 
 # Mutants that survive the sign-off command's draw, each run against the test that now catches it.
+# The first starts from all ones, as the command's mutant runs do.
 # The record FIFO's head flag (partition mutant 96) matters only if the arbiter pops a port in two
 # cycles running, so the last pair repeats every pop: the bench passes on the design and fails on the
 # mutant.
 sim-mutants:
 	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/config_rtl config_kept_in_reset
-	tests/sim/bench.sh $(SIM_DIR)/mutants/config qfm_tb $(SIM_DIR)/mutants/config_rtl/files.f +test=resets; \
-	test $$? -ne 0
-	grep -q 'ERROR resets: QUIC of port 0 in the core reset' $(SIM_DIR)/mutants/config/test=resets.log
+	tests/sim/bench.sh $(SIM_DIR)/mutants/config qfm_tb $(SIM_DIR)/mutants/config_rtl/files.f \
+	'+test=resets +verilator+rand+reset+1'; test $$? -ne 0
+	grep -q 'ERROR resets: QUIC of port 0 reset in the core reset' \
+	'$(SIM_DIR)/mutants/config/test=resets,verilator+rand+reset+1.log'
 	$(PYTHON_EXE) tests/faults/rtl_patch.py --out $(SIM_DIR)/mutants/snapshot_rtl snapshot_every_cycle
 	tests/sim/bench.sh $(SIM_DIR)/mutants/snapshot monitor_tb $(SIM_DIR)/mutants/snapshot_rtl/files.f +test=linerate; \
 	test $$? -ne 0
