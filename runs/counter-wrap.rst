@@ -3,7 +3,8 @@ Port counters past bit 29
 
 The sign-off command's mutant check at the top leaves one mutant alive that no short run can reach:
 bit 29 of port 3's ``MISSES`` counter held at 0 (``u_port3.u_stats.g_counter[2].count[29]``, number
-103 of run ``third-make-signoff``). The counters are read-only, so the bit is set only after 2^29
+103 of run ``third-make-signoff``, and the same bit of port 0's counter when the check was run again
+for the verification plan). The counters are read-only, so the bit is set only after 2^29
 misses, about 2.7 s of ``rx_clk`` at one miss every two cycles. The top's bench ran at 20 to 57 us of
 simulated time a second in run ``third-make-signoff``, which would take some 15 hours, so we run the
 partition alone.
