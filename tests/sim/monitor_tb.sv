@@ -64,8 +64,6 @@ module monitor_tb;
   always @(posedge bench.dut.core_clock)
     cycle++;
 
-  // The hierarchical names are read inside the processes, since Verilator did not update module
-  // wires assigned from them.
   always @(negedge bench.dut.core_clock) begin
     logic [3:0] bank_write;
     int latency;
