@@ -196,7 +196,7 @@ Monitors
 Some rules of the design cannot be seen at the ports in a zero-delay simulation, and the sign-off
 bench may not look inside the design. ``tests/sim/monitor_tb.sv`` instantiates the bench and watches
 these rules through hierarchical names, and ``make sim-monitors`` runs every run of ``design.json``
-with it. CI runs it as the step ``ci-monitors``. On two threads of the shared machine the build took
+with it. CI runs it as the step ``ci-monitors``. On two threads, beside a layout run, the build took
 55 and 75 s and the twelve runs, two at a time, 27 and 41 s, on two occasions. A run passes
 when the bench prints ``BENCH PASS`` and the monitors print ``MONITOR PASS``, which they do only when
 they have judged at least one operation and one pop.

@@ -65,6 +65,8 @@ the floorplan and scan targets, shows each of the project's own checks failing o
 | `make model` | the Murphi models of the crossings and the pipeline (installs `rumur`) |
 | `make sim-four-state`, `make sim-scan` | the four-state reset check and the scan shift check |
 | `make signoff-own` | flat timing, clock insertion and skew, hold-buffer area, SLVT share |
+| `make integration-report REPORT_RUN=...`, `make integration-tables` | the measured figures of the integration notes from a sign-off run, and their tables |
+| `make clock-plan-top CLOCK_PLAN_STAGE=...` | the top's clock arrivals at registers, gated groups, SRAM and partition clock pins for one stage |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks (hours) |
 
 ## Tools
@@ -83,6 +85,7 @@ models, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `doc/interface.rst` | what is seen at the ports and registers, complete enough to verify from |
 | `doc/design_review.rst` | the review findings with their fixes and covering tests |
 | `doc/floorplan.rst` | the top's floorplan with its sizes derived |
+| `doc/integration.rst` | integration notes for the chip team: outline, pins, supply, clocks, resets, scan, port budgets, power, hold buffers |
 | `doc/verification.rst` | the testbench and its runs |
 | `doc/test.rst` | scan and the four-state check |
 | `doc/signoff.rst` | the project's own checks beside the sign-off command |
