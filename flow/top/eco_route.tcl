@@ -63,7 +63,27 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
             lappend locked $inst
         }
     }
+    # New and resized cells keep two sites from their neighbours while they
+    # are legalized. Twice the route stopped on DRT-1231 at a scan pin of a
+    # flop that the round had not touched (the SI of u_pipe.w_data[238] in
+    # run third-make-signoff, the SE of u_events.g_stage[7].held_word[39] in
+    # run top-merged-eco), and the second attempt left that net open. We take
+    # it that a new cell abutting the flop took the pin's access points.
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend moving [$inst getName]
+        }
+    }
+    set padded {}
+    if {[llength $moving]} {
+        set padded [get_cells $moving]
+        set_placement_padding -instances $padded -left 2 -right 2
+    }
     detailed_placement
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -201,5 +221,6 @@ proc eco_pass_on {} {
         close $handle
     } else {
         file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+        file delete $::reports/[file rootname [file tail $::env(SPEF_OUT)]]_route_drc.rpt
     }
 }

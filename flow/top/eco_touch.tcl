@@ -51,18 +51,48 @@ if {$func_slacks eq "session"} {
     puts [format "eco touch: %d endpoints under %.1f ps of setup slack, worst %.1f ps" $setup_misses \
         $::env(SETUP_MARGIN) [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
+# Router markers that the route before this round left
+# A route that had to start again after DRT-1231 ended twice with a few
+# hundred shorts and spacing markers that its last iterations did not
+# clear (run third-make-signoff, 253), and the next round's route cleared
+# them, so such a round routes even without a timing miss.
+set drc_report $reports/[file rootname [file tail $::env(SPEF_IN)]]_route_drc.rpt
+set markers 0
+set marker_nets {}
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all {violation type:} $text]
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend marker_nets $name
+    }
+    set marker_nets [lsort -unique $marker_nets]
+}
+puts "eco touch: $markers router markers left by [file tail $drc_report]"
+
 set trigger $::env(TOUCH_TRIGGER)
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set worst_setup [expr {$func_slacks eq "session" ? [sta::time_sta_ui [sta::worst_slack_cmd max]] : $trigger}]
-if {$worst_hold >= $trigger && $worst_setup >= $trigger && !$slew_misses} {
+if {$worst_hold >= $trigger && $worst_setup >= $trigger && !$slew_misses && !$markers} {
     puts [format "eco touch: hold %.1f ps and setup %.1f ps reach the trigger of %.1f ps, no slew miss, no edit" \
         $worst_hold $worst_setup $trigger]
     set misses 0
     set setup_misses 0
 }
-if {$misses || $slew_misses || $setup_misses || $carried} {
+if {$misses || $slew_misses || $setup_misses || $carried || $markers} {
     eco_snapshot
     global_route -start_incremental
+    # The nets at the markers are routed again.
+    set cleared 0
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco touch: wires of $cleared nets at router markers taken off"
     if {$slew_misses} {
         set slew_left [mend_slew]
         puts "eco touch: $slew_left pins left over their slew limit"
