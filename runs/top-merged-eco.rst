@@ -1,0 +1,114 @@
+Top: SRAM clock margin and one route a repair round
+====================================================
+
+``make signoff THREADS=8`` of commit ``ae78b9e`` in a worktree whose build folder held run
+``third-make-signoff``. Every partition stage and the top's stages up to placement were current by
+their stamps, so the top was built again from its clock trees. The run started at 08:09 and stopped at
+10:24 in the repair round's shift session. It tried three changes:
+
+- the tree stage holds every SRAM clock pin within 58 ps of the top's latest register (was 70),
+- a repair round routes once for both modes, with a func session that edits without routing and a
+  shift session that edits and routes,
+- a touch-up round edits and routes only below 2 ps of slack or on a slew miss.
+
+SRAM clock margin
+-----------------
+
+The margin comes from clock plans (``flow/top/clock_plan.tcl``) at the tree stage (placement estimates) and
+on the touch-up round's database (extracted), in the three routed runs that we have. Against the top's
+latest register, the routed SRAM pins came this much later (+) or earlier (-) than the tree stage
+estimated, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - earliest
+     - latest
+     - mean
+   * - ``second-make-signoff``
+     - -12.0
+     - +9.1
+     - -3.0
+   * - ``clean-make-signoff``
+     - -10.7
+     - +8.9
+     - -1.2
+   * - ``third-make-signoff``
+     - -17.6
+     - +5.3
+     - -9.3
+
+The gated register groups moved by -24.0 to +5.2 ps against the latest register, and the partition
+pins came 5.4 to 29.8 ps earlier than estimated. An SRAM pin held 58 ps before the latest register at
+the tree stage therefore ends no more than 75.6 ps before it after the route, which leaves 4.4 ps of the
+80 ps skew limit within the top before the final stage's trim. The block's skew (84.7 ps against 100 in
+run ``third-make-signoff``) runs from the earliest SRAM pin to a partition register, so the later SRAM
+pins shorten it, and the partition pins' error makes it smaller, not larger. The shift skew in a port
+domain (44.6 ps at most against 80) keeps 35 ps, twice the largest error, so neither gets a margin of
+its own.
+
+The tree stage put the SRAM floor at 484.5 ps, and every SRAM pin between 484.9 and 502.2 ps::
+
+    cts: 21 gate pads, top flops 491.1 to 542.5 ps
+    cts: SRAM floor 484.5 ps
+    cts: u_bank0.g_way\[1\].u_sram.u_macro/clk with 2 pads at 484.9 ps, input flops 508.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``third-make-signoff``
+     - this run
+   * - tree stage, hold buffers
+     - 263.4 um2, 5.9%
+     - 271.2 um2, 6.0%
+   * - global route, setup / hold
+     - +20.4 / +5.0 ps
+     - +20.1 / +3.0 ps
+   * - detailed route, setup / hold
+     - -35.3 / -28.0 ps
+     - -12.7 / -16.6 ps
+   * - detailed route, latest top register
+     - 536.9 ps
+     - 533.8 ps
+   * - detailed route, earliest SRAM pin
+     - 456.6 ps (``u_bank2.g_way[0]``)
+     - 462.6 ps (``u_bank0.g_way[1]``)
+   * - detailed route, skew within the top's sinks
+     - 80.3 ps
+     - 71.2 ps
+
+Routed, the earliest SRAM pin came 13.6 ps earlier than estimated against the latest register, inside
+the margin. The own clock check did not run on this database.
+
+One route a repair round
+------------------------
+
+The func session repaired and legalized the routed top in 2 minutes without routing it (379 cells
+changed, 3,623 nets left without wires) and handed its database and 720 changed nets to the shift
+session. That session repaired shift hold (5 buffers) and routed both modes' changes at once. The
+route stopped in its third iteration on a pin of a flop that neither session had touched, started
+again with that net's wires taken off, and after 16 iterations left 345 markers and that net open::
+
+    [ERROR DRT-1231] Pin u_events.g_stage\[7\].held_word\[39\]$_DFF_P_/SE does not have access point
+    eco: detailed_route stopped with DRT-1231
+    eco: route attempt 2 after DRT-1231 on 1 pins
+    [INFO DRT-0199]   Number of violations = 345.
+    Error: eco.tcl, 84 unrouted nets after the ECO route
+
+The func repair round of run ``third-make-signoff`` had stopped the same way, on the SI pin of
+``u_pipe.w_data[238]``, and its second attempt also ended with markers (253), which the next round's
+route cleared. No cell moved within 3 um of this flop in the func session, so a cell of the shift
+session, or of the legalization, most likely abutted the flop and took its pin's access points. This
+was not proved.
+
+Fixes in commit ``bb0f63c``:
+
+- new and resized cells keep two sites from their neighbours while they are legalized,
+- a touch-up round also routes, with the wires at the markers taken off, when the route before it left
+  router markers.
+
+Not run: the rest of the top's stages, the top's sign-off, the own checks and the views. The
+partition's sign-off ran beside the top's stages and gave ``SIGNOFF PASS qfm_port: 28 passed`` (08:09
+to 08:27, four cores).
