@@ -63,27 +63,7 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
             lappend locked $inst
         }
     }
-    # New and resized cells keep two sites from their neighbours while they
-    # are legalized. Twice the route stopped on DRT-1231 at a scan pin of a
-    # flop that the round had not touched (the SI of u_pipe.w_data[238] in
-    # run third-make-signoff, the SE of u_events.g_stage[7].held_word[39] in
-    # run top-merged-eco), and the second attempt left that net open. We take
-    # it that a new cell abutting the flop took the pin's access points.
-    set moving {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend moving [$inst getName]
-        }
-    }
-    set padded {}
-    if {[llength $moving]} {
-        set padded [get_cells $moving]
-        set_placement_padding -instances $padded -left 2 -right 2
-    }
     detailed_placement
-    if {[llength $padded]} {
-        set_placement_padding -instances $padded -left 0 -right 0
-    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -169,7 +149,20 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
         return
     }
 
-    # Incremental routing
+    # Detailed route of every net
+    # Every signal and clock net is routed again from the guides. A net that
+    # keeps its wires gets no access points in an incremental route, and the
+    # router stopped on DRT-1231 whenever its repair iterations ripped one up
+    # (the SE pin of u_events.g_stage[7].held_word[39] in run top-merged-eco,
+    # twice, with two sites of padding around the new cells the second time).
+    # A route of the top takes as long either way (34.6 minutes from scratch
+    # in run third-make-signoff, 29.7 to 36.6 for its rounds).
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
     # Should a pin still have no access point, its net loses its wires and
     # the route starts again.
     global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
