@@ -4,7 +4,7 @@ Top: SRAM clock margin and one route a repair round
 ``make signoff THREADS=8`` of commit ``ae78b9e`` in a worktree whose build folder held run
 ``third-make-signoff``. Every partition stage and the top's stages up to placement were current by
 their stamps, so the top was built again from its clock trees. The run started at 08:09 and stopped at
-10:24 in the repair round's shift session. It tried three changes:
+10:24 in the repair round's shift session, and again from 10:38 to 11:26 with a first fix. It tried three changes:
 
 - the tree stage holds every SRAM clock pin within 58 ps of the top's latest register (was 70),
 - a repair round routes once for both modes, with a func session that edits without routing and a
@@ -99,15 +99,23 @@ again with that net's wires taken off, and after 16 iterations left 345 markers 
 
 The func repair round of run ``third-make-signoff`` had stopped the same way, on the SI pin of
 ``u_pipe.w_data[238]``, and its second attempt also ended with markers (253), which the next round's
-route cleared. No cell moved within 3 um of this flop in the func session, so a cell of the shift
-session, or of the legalization, most likely abutted the flop and took its pin's access points. This
-was not proved.
+route cleared. No cell moved within 3 um of this flop in the func session.
 
-Fixes in commit ``bb0f63c``:
+We first took it that a new cell abutting the flop had taken the pin's access points, and gave new and
+resized cells two sites of padding while they were legalized (commit ``bb0f63c``, started at 10:38). The
+route stopped again in its third iteration, on the same pin and on one more::
 
-- new and resized cells keep two sites from their neighbours while they are legalized,
-- a touch-up round also routes, with the wires at the markers taken off, when the route before it left
-  router markers.
+    [ERROR DRT-1231] Pin u_pipe.s_data\[426\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_events.g_stage\[7\].held_word\[39\]$_DFF_P_/SE does not have access point
+
+Both pins are on ``net8554``, a 64-pin scan-enable net that neither session changed and that kept its
+wires. An incremental route computes access points only for the pins of the nets that it routes, and
+its repair iterations rip up nets around the markers, this one among them, whose pins then have none.
+The run was stopped there at 11:26. Commit ``b8b457c`` takes the wires off every signal and clock net
+before the route, so that every pin gets its access points, and drops the padding. The route of the top
+takes as long either way (34.6 minutes from scratch in run ``third-make-signoff``, 29.7 to 36.6 minutes
+for its ECO rounds). A touch-up round also routes, with the wires at the markers taken off, when the
+route before it left router markers (``bb0f63c``).
 
 Not run: the rest of the top's stages, the top's sign-off, the own checks and the views. The
 partition's sign-off ran beside the top's stages and gave ``SIGNOFF PASS qfm_port: 28 passed`` (08:09
