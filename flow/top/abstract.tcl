@@ -85,11 +85,24 @@ set slow_view $reports/qfm_port_${corner}_slow_inputs.lib
 write_timing_model -library_name qfm_port_$corner -cell_name qfm_port $slow_view
 
 # Late checks from the slow view
+# A check group holds a rise constraint, a fall constraint or both (the
+# resets' recovery checks have a rise constraint only).
+set check_pattern {(timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : ((?:setup|recovery)_\w+);)((?:\s*(?:rise|fall)_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\})+)}
+set constraint_head {_constraint\(scalar\) \{\s*values\("}
+set constraint_value {[^"]+}
+proc constraint_values {block} {
+    set values [dict create]
+    foreach edge {rise fall} {
+        if {[regexp "${edge}${::constraint_head}(${::constraint_value})" $block match value]} {
+            dict set values $edge $value
+        }
+    }
+    return $values
+}
 proc check_values {view} {
     set values [dict create]
     set pin_pattern {\n *pin\("([^"]+)"\) \{}
     set starts [regexp -all -inline -indices $pin_pattern $view]
-    set check_pattern {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : ((?:setup|recovery)_\w+);\s*rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);}
     foreach {whole name} $starts {
         set pin [string range $view {*}$name]
         set from [lindex $whole 1]
@@ -98,8 +111,8 @@ proc check_values {view} {
         if {[llength $following]} {
             set body [string range $body 0 [lindex $following 0 0]]
         }
-        foreach {match related type rise fall} [regexp -all -inline $check_pattern $body] {
-            dict set values $pin,$related,$type [list $rise $fall]
+        foreach {match head related type block} [regexp -all -inline $::check_pattern $body] {
+            dict set values $pin,$related,$type [constraint_values $block]
         }
     }
     return $values
@@ -125,14 +138,13 @@ if {![dict size $ideal]} {
 # taken, which the top's repair and sign-off's slew check then hold. The
 # clock inputs keep 200 ps, because their slew is the tree's.
 set pin_pattern {(\n( *)pin\("([^"]+)"\) \{\n *direction : input;\n)}
-set check_pattern {(timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : ((?:setup|recovery)_\w+);\s*rise_constraint\(scalar\) \{\s*values\(")([^"]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([^"]+)("\);)}
 set edited {}
 set start 0
 set pin {}
 set limited 0
 set replaced 0
 set marks [regexp -all -inline -indices "$pin_pattern|$check_pattern" $view]
-foreach {whole pin_whole indent name head related type rise middle fall tail} $marks {
+foreach {whole pin_whole indent name head related type block} $marks {
     if {[lindex $pin_whole 0] >= 0} {
         set pin [string range $view {*}$name]
         append edited [string range $view $start [lindex $pin_whole 1]]
@@ -145,10 +157,16 @@ foreach {whole pin_whole indent name head related type rise middle fall tail} $m
         continue
     }
     set key $pin,[string range $view {*}$related],[string range $view {*}$type]
-    lassign [dict get $slow $key] slow_rise slow_fall
-    append edited [string range $view $start [lindex $head 1]]
-    append edited $slow_rise [string range $view {*}$middle] $slow_fall [string range $view {*}$tail]
-    set start [expr {[lindex $tail 1] + 1}]
+    set late [dict get $slow $key]
+    set constraints [string range $view {*}$block]
+    if {[lsort [dict keys $late]] ne [lsort [dict keys [constraint_values $constraints]]]} {
+        error "abstract: the two views have different edges for $key"
+    }
+    dict for {edge value} $late {
+        regsub "(${edge}${constraint_head})${constraint_value}" $constraints "\\1$value" constraints
+    }
+    append edited [string range $view $start [expr {[lindex $block 0] - 1}]] $constraints
+    set start [expr {[lindex $block 1] + 1}]
     incr replaced
 }
 append edited [string range $view $start end]
