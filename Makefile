@@ -258,6 +258,9 @@ model:
 # Top level
 -include flow/top/top.mk
 
+# Hand-off views
+-include flow/views/views.mk
+
 # Own checks
 -include tests/signoff/checks.mk
 -include tests/sim/sim.mk
