@@ -42,7 +42,7 @@ VIEW_TOLERANCE ?= 1.0
 PORT_VIEW_TEST_FREE := scan_en scan_in*
 PORT_VIEW_TEST_MODE_FREE_AT := scan_out_gate_*
 
-.PHONY: views views-port views-top clean-views
+.PHONY: views views-port views-top views-faults clean-views
 
 # Copies
 # Each is redone only when its source's content changes.
@@ -216,6 +216,75 @@ views: views-port views-top
 	@echo "views: $$(grep -c '^PASS' $(VIEW_VERDICTS) | awk -F: '{n += $$2} END {print n}') passed," \
 	"$$(grep -c '^FAIL' $(VIEW_VERDICTS) | awk -F: '{n += $$2} END {print n}') failed"
 	@! grep -q '^FAIL' $(VIEW_VERDICTS)
+
+# Faults
+# Each read-back check runs once on a damaged copy of one partition view and
+# must fail on that fault's own item. The copies are made by
+# flow/views/faults.py in $(VIEWS_CHECK)/faults.
+VIEW_FAULTS := $(VIEWS_CHECK)/faults
+PORT_VIEWS := $(VIEWS)/qfm_port
+PORT_VIEW_ARCS = DESIGN=qfm_port CORNER=SS EXTRA_LIBS= TEST_FREE="$(PORT_VIEW_TEST_FREE)" \
+	TEST_MODE_FREE_AT="$(PORT_VIEW_TEST_MODE_FREE_AT)" NETLIST=$(PORT_VIEWS)/qfm_port_logical.v \
+	SDC=$(PORT_VIEWS)/qfm_port_func.sdc VIEW=$(PORT_VIEWS)/qfm_port_SS.lib
+
+define expect_view_failure
+	@if $(1) > $(2) 2>&1; then echo "$@: the check passed on the bad input, see $(2)"; exit 1; fi
+	@grep -E '$(3)' $(2) || { echo "$@: the check failed, but not on the fault, see $(2)"; exit 1; }
+endef
+
+VIEW_FAULT_TARGETS := views-fault-lef views-fault-gds views-fault-netlist views-fault-sdc \
+	views-fault-spef views-fault-liberty
+.PHONY: $(VIEW_FAULT_TARGETS)
+
+views-faults: $(VIEW_FAULT_TARGETS)
+
+# A LEF without the pin rec_pop
+views-fault-lef: $(call view_files,qfm_port)
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py drop-lef-pin $(PORT_VIEWS)/qfm_port.lef $(VIEW_FAULTS)/qfm_port.lef rec_pop
+	$(call expect_view_failure,$(PYTHON_EXE) flow/views/check_pins.py qfm_port $(PORT_VIEWS)/qfm_port_logical.v \
+	$(VIEW_FAULTS)/qfm_port.lef $(PORT_VIEWS)/qfm_port.gds $(LAYER_MAP),$(VIEW_FAULTS)/lef.log,^FAIL  lef/ports .*rec_pop)
+
+# A GDS with the label rec_pop on M3, where the LEF gives M4
+views-fault-gds: $(call view_files,qfm_port)
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py move-label $(PORT_VIEWS)/qfm_port.gds $(VIEW_FAULTS)/qfm_port.gds rec_pop 30 2
+	$(call expect_view_failure,$(PYTHON_EXE) flow/views/check_pins.py qfm_port $(PORT_VIEWS)/qfm_port_logical.v \
+	$(PORT_VIEWS)/qfm_port.lef $(VIEW_FAULTS)/qfm_port.gds $(LAYER_MAP),$(VIEW_FAULTS)/gds.log,^FAIL  gds/rec_pop )
+
+# A logical netlist with one fill cell
+views-fault-netlist: $(call view_files,qfm_port)
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py add-filler $(PORT_VIEWS)/qfm_port_logical.v $(VIEW_FAULTS)/qfm_port_logical.v \
+	FILLER_ASAP7_75t_R
+	$(call expect_view_failure,$(PYTHON_EXE) flow/views/check_netlists.py qfm_port $(PORT_VIEWS)/qfm_port.v \
+	$(VIEW_FAULTS)/qfm_port_logical.v $(VIEW_LEFS),$(VIEW_FAULTS)/netlist.log,^FAIL  logical/physical )
+
+# An SDC without the late input delay of rec_pop
+views-fault-sdc: $(call view_files,qfm_port) $(VIEWS_CHECK)/qfm_port/func.figures
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py drop-sdc-line $(PORT_VIEWS)/qfm_port_func.sdc $(VIEW_FAULTS)/qfm_port_func.sdc \
+	'set_input_delay .* -max .*rec_pop'
+	$(call expect_view_failure,DESIGN=qfm_port CORNERS="$(VIEW_CORNERS)" EXTRA_LIBS= \
+	NETLIST=$(PORT_VIEWS)/qfm_port_logical.v SPEF=$(PORT_VIEWS)/qfm_port.spef SDC=$(VIEW_FAULTS)/qfm_port_func.sdc \
+	FIGURES=$(VIEWS_CHECK)/qfm_port/func.figures $(VIEWS_STA) flow/views/check_sdc.tcl,$(VIEW_FAULTS)/sdc.log,^FAIL  port_max rec_pop )
+
+# A SPEF without the wire of rec_pop
+views-fault-spef: $(call view_files,qfm_port)
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py drop-spef-net $(PORT_VIEWS)/qfm_port.spef $(VIEW_FAULTS)/qfm_port.spef rec_pop
+	$(call expect_view_failure,$(PORT_VIEW_ARCS) SPEF=$(VIEW_FAULTS)/qfm_port.spef ARCS_OUT=$(VIEW_FAULTS)/arcs_SS.tsv \
+	$(VIEWS_STA) flow/views/layout_arcs.tcl,$(VIEW_FAULTS)/spef.log,^FAIL  spef/SS .*rec_pop)
+
+# A Liberty view with the setup of rec_pop 50 ps late, against the layout
+# arcs of the SS read-back
+views-fault-liberty: $(call view_files,qfm_port) $(VIEWS_CHECK)/qfm_port/liberty_SS.verdict
+	@mkdir -p $(VIEW_FAULTS)
+	$(PYTHON_EXE) flow/views/faults.py move-arc $(PORT_VIEWS)/qfm_port_SS.lib $(VIEW_FAULTS)/qfm_port_SS.lib \
+	rec_pop setup_rising 50
+	$(call expect_view_failure,DESIGN=qfm_port CORNER=SS TOLERANCE=$(VIEW_TOLERANCE) VIEW=$(VIEW_FAULTS)/qfm_port_SS.lib \
+	NETLIST=$(PORT_VIEWS)/qfm_port_logical.v LAYOUT_ARCS=$(VIEWS_CHECK)/qfm_port/arcs_SS.tsv \
+	$(VIEWS_STA) flow/views/check_liberty.tcl,$(VIEW_FAULTS)/liberty.log,^FAIL  setup/SS/rec_pop/rise/core_clk )
 
 clean-views:
 	rm -rf $(VIEWS)
