@@ -277,10 +277,11 @@ model:
 # its verdict line there with its start and end; a step whose layout failed
 # is counted as failed, and the closing line counts them. The layout stages
 # keep THREADS; the sign-off runs get SIGNOFF_PORT_JOBS and SIGNOFF_TOP_JOBS
-# cores, so that no more than 15 are busy at once.
+# cores and the views VIEWS_THREADS, so that no more than 15 are busy at once.
 SIGNOFF_STEPS := sim-four-state signoff-port scan-final-port signoff-top scan-final-top views signoff-own
 SIGNOFF_PORT_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
+VIEWS_THREADS ?= 4
 SIGNOFF_ARGS ?=
 STEPS := build/signoff/steps
 FINAL_FILES = $(PORT)/9_final.odb $(PORT)/9_final.gds $(PORT)/9_final.v $(PORT)/9_final.def \
@@ -312,7 +313,7 @@ STEP_COMMAND_signoff-top = $(SIGNOFF) run signoff/qfm_top.toml -j $(SIGNOFF_TOP_
 STEP_COMMAND_sim-four-state = $(STEP_MAKE) sim-four-state
 STEP_COMMAND_scan-final-port = $(STEP_MAKE) scan-final-port
 STEP_COMMAND_scan-final-top = $(STEP_MAKE) scan-final-top
-STEP_COMMAND_views = $(STEP_MAKE) views
+STEP_COMMAND_views = $(STEP_MAKE) THREADS=$(VIEWS_THREADS) views
 STEP_COMMAND_signoff-own = $(STEP_MAKE) signoff-own
 
 .SECONDEXPANSION:

@@ -67,7 +67,9 @@ the floorplan and scan targets, shows each of the project's own checks failing o
 | `make signoff-own` | flat timing, clock insertion and skew, hold-buffer area, SLVT share |
 | `make integration-report REPORT_RUN=...`, `make integration-tables` | the measured figures of the integration notes from a sign-off run, and their tables |
 | `make clock-plan-top CLOCK_PLAN_STAGE=...` | the top's clock arrivals at registers, gated groups, SRAM and partition clock pins for one stage |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks (hours) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command, the views and the own checks (hours) |
+| `make views`, `make views-faults` | the hand-off views of both levels under `build/views`, each read back, and each read-back check failing once on a damaged view |
+| `make sim-monitors`, `make sim-counter-wrap` | the bench with monitors inside the design (in CI), and the counter run past bit 29 (50 minutes, outside CI) |
 
 ## Tools
 
