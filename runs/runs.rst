@@ -209,7 +209,8 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
    * - `top-merged-eco <top-merged-eco.rst>`_
      - ``qfm_top``
      - clock trees with the 58 ps SRAM floor to detailed route (skew within the top's sinks 71.2 ps);
-       the repair round's single route stopped on DRT-1231 and left a net open
+       the repair round's single route stopped on DRT-1231 and left a net open, twice; routing every
+       net again cleared every marker but left nets without wires
      - -12.7 (route)
      - -18.0 (route)
      - -16.6 (route)

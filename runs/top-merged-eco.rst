@@ -4,7 +4,8 @@ Top: SRAM clock margin and one route a repair round
 ``make signoff THREADS=8`` of commit ``ae78b9e`` in a worktree whose build folder held run
 ``third-make-signoff``. Every partition stage and the top's stages up to placement were current by
 their stamps, so the top was built again from its clock trees. The run started at 08:09 and stopped at
-10:24 in the repair round's shift session, and again from 10:38 to 11:26 with a first fix. It tried three changes:
+10:24 in the repair round's shift session, again from 10:38 to 11:26 with a first fix, and from 11:27
+to 12:23 with a second. It tried three changes:
 
 - the tree stage holds every SRAM clock pin within 58 ps of the top's latest register (was 70),
 - a repair round routes once for both modes, with a func session that edits without routing and a
@@ -116,6 +117,18 @@ before the route, so that every pin gets its access points, and drops the paddin
 takes as long either way (34.6 minutes from scratch in run ``third-make-signoff``, 29.7 to 36.6 minutes
 for its ECO rounds). A touch-up round also routes, with the wires at the markers taken off, when the
 route before it left router markers (``bb0f63c``).
+
+With every net routed again (commit ``b8b457c``, started at 11:27), the func session took 3 minutes and
+the shift session's route ran 42.8 minutes beside a CI rehearsal, met no DRT-1231 and cleared every
+marker. The session then stopped at its own check that every net is routed::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:57:50, elapsed time = 00:42:47, memory = 21150.09 (MB), peak = 24496.77 (MB)
+    Error: eco.tcl, 84 unrouted nets after the ECO route
+
+The route stage's own route of the same top passes that check, so some nets that the stage routes are
+left without wires when the ECO round takes every wire off. Which nets they are was not found in this
+run.
 
 Not run: the rest of the top's stages, the top's sign-off, the own checks and the views. The
 partition's sign-off ran beside the top's stages and gave ``SIGNOFF PASS qfm_port: 28 passed`` (08:09
