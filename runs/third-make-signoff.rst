@@ -18,6 +18,16 @@ simulations ended at 07:12 with ``signoff: 4 passed, 2 failed`` (``signoff-top``
 .. image:: third-make-signoff.png
    :width: 240px
 
+The same final layout with its standard cells (``flow/common/image.py --cells``) and its clock tree
+(``flow/report/clock_tree_image.py``), both written by ``make integration-report`` from this run's
+sign-off folders after the run:
+
+.. image:: third-make-signoff-cells.png
+   :width: 240px
+
+.. image:: third-make-signoff-clock-tree.png
+   :width: 240px
+
 Result
 ------
 

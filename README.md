@@ -7,10 +7,14 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/third-make-signoff.png" alt="routed top level" width="240">
+<img src="runs/third-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/third-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
 
 The routed top (run `third-make-signoff`): four partitions in the west column, the four SRAM columns of the
-table flush with the south edge, and the event FIFO above bank 3.
+table flush with the south edge, and the event FIFO above bank 3. On the left the top's own standard
+cells by flavour (LVT blue, RVT green, SLVT red), with the partitions and SRAMs as outlines, so that the
+fill of each channel shows. On the right the clock nets by domain (core blue, rx green, cfg orange,
+test_clk purple), with the SRAM clock pins red, the partition clock pins teal, the clock gates yellow and
+the registers grey.
 
 ## Status
 
@@ -35,11 +39,11 @@ message). CI runs coverage.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +62.0 ps; top +17.4 ps; flat +12.2 ps | `third-make-signoff` |
-| rx clock, setup at SS | 402.83 MHz | partition met (+289.7 ps in the final stage report) | `second-make-signoff` |
+| rx clock, setup at SS | 402.83 MHz | partition +283.7 ps, top +1,057.5 ps (sign-off's rx_clk path group at SS in func) | `third-make-signoff` |
 | hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top +5.1 ps in func and shift; flat +4.2 ps in both modes | `third-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 planned | 13,306 logic cells at synthesis, 16,545 placed | `third-make-signoff` |
-| cells, top of its own | 16,000 planned | 24,043 cells at synthesis by sign-off's count, 30,605 in the final layout | `third-make-signoff` |
+| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,545 placed | `third-make-signoff` |
+| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 30,605 placed | `third-make-signoff` |
 | SLVT share | <= 35% of cells | partition 3.7%, top 2.7%, block 3.4% | `third-make-signoff` |
 | core_clk insertion in a partition | <= 350 ps | 280.6 ps at most (flat, SS) | `third-make-signoff` |
 | core_clk insertion through the hierarchy | <= 595 ps | 541.9 ps in func, 541.0 ps in shift (SS) | `third-make-signoff` |
