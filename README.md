@@ -32,6 +32,24 @@ After that run, the final stage trims the routed SRAM clock pins: an SRAM pin mo
 the top's latest register gets the slower flavour of its last repeater, which moves no wire. On the
 run's database it swapped one buffer and took the own skew within the top from 80.1 to 77.8 ps (run
 `top-sram-trim`, own checks and part of the sign-off command only; not yet through `make signoff`).
+
+Since then the flow has changed for the next `make signoff`, which has not been run yet:
+
+- The tree stage holds every SRAM clock pin within 58 ps of the top's latest register (was 70), from
+  the error of its estimate in three routed runs. Routed, the skew within the top's sinks came to 71.2
+  ps (run `top-merged-eco`, detailed route; it read 80.3 ps there in run `third-make-signoff`).
+- `make signoff` runs its steps side by side and builds the hand-off views (`make views`), and a top
+  touch-up round routes only below 2 ps of slack, on a slew miss or on router markers.
+- A top repair round routes once for both modes. This is not working yet. In run `top-merged-eco` its
+  route stopped on DRT-1231 at an untouched scan-enable net and left that net open, and routing every
+  net again cleared every marker but left nets without wires. No top has been built past detailed
+  routing with these changes.
+- The partition's abstract now gives its reset pins their slow-input setup values (16.4 ps later at
+  SS), which the views' read-back found, so the top is built again from its floorplan.
+
+The design is therefore not signed off from one `make signoff` yet, and the skew within the top stays
+in `signoff/pending` until a run of it passes.
+
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
 message). CI runs coverage.
