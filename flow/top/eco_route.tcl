@@ -70,7 +70,6 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
     global_connect
 
     # Cells and nets that changed
-    set changed [dict create]
     set pins_changed [dict create]
     set moved {}
     foreach inst [$block getInsts] {
@@ -86,56 +85,10 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
             continue
         }
         if {![dict exists $::eco_pins_before $name] || [dict get $::eco_pins_before $name] ne [net_pins $net]} {
-            dict set changed $name $net
             dict set pins_changed $name 1
         }
     }
-
-    # Neighbours of changed cells
-    # The router rips up wires around a new or moved cell, and a neighbour's
-    # pin whose net kept its wires gets no access point (DRT-1231). Every net
-    # on a cell within half a micron of a changed one is routed again.
-    set micron [$block getDbUnitsPerMicron]
-    set reach [expr {$micron / 2}]
-    set bin [expr {4 * $micron}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-    }
-    foreach inst $moved {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $reach}]
-        set y0 [expr {[$box yMin] - $reach}]
-        set x1 [expr {[$box xMax] + $reach}]
-        set y1 [expr {[$box yMax] + $reach}]
-        for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
-            for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
-                if {![dict exists $bins $i,$j]} {
-                    continue
-                }
-                foreach other [dict get $bins $i,$j] {
-                    set near [$other getBBox]
-                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-                        continue
-                    }
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set changed [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [llength $moved] cells changed, [dict size $changed] nets to route again"
+    puts "eco: [llength $moved] cells changed, [dict size $pins_changed] nets with new pins"
 
     # Hand-over to the routing session
     if {[info exists ::env(ROUTE_ROUND)] && !$::env(ROUTE_ROUND)} {
@@ -157,11 +110,26 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
     # twice, with two sites of padding around the new cells the second time).
     # A route of the top takes as long either way (34.6 minutes from scratch
     # in run third-make-signoff, 29.7 to 36.6 for its rounds).
+    # A net that came from the func session without wires is disconnected
+    # from one pin and connected again, so that this session's global and
+    # detailed routes take it up. In run top-merged-eco the route left all
+    # 363 such nets unrouted and routed every net whose wires this session
+    # had taken off.
+    set rejoined 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        } elseif {[llength [$net getITerms]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+            incr rejoined
         }
     }
+    puts "eco: $rejoined nets without wires joined the route"
 
     # Should a pin still have no access point, its net loses its wires and
     # the route starts again.
