@@ -126,10 +126,15 @@ marker. The session then stopped at its own check that every net is routed::
     [INFO DRT-0267] cpu time = 04:57:50, elapsed time = 00:42:47, memory = 21150.09 (MB), peak = 24496.77 (MB)
     Error: eco.tcl, 84 unrouted nets after the ECO route
 
-The route stage's own route of the same top passes that check, so some nets that the stage routes are
-left without wires when the ECO round takes every wire off. Which nets they are was not found in this
+The same shift session, run again outside make from 12:28 to 13:12 with ``design_is_routed -verbose``,
+gave the same route and named 363 unrouted nets, such as ``net11652`` and ``hold_load_net_012011``.
+Every one of them is on the list of 721 nets that the func session handed over without wires, and
+every net whose wires the shift session itself took off was routed. Commit ``a4b7115`` therefore
+disconnects each net that arrives without wires from one pin and connects it again in the routing
+session, after its global route has started, so that both routes take it up. That commit has not been
 run.
 
-Not run: the rest of the top's stages, the top's sign-off, the own checks and the views. The
+Not run: the touch-up round, the final stage, the top's sign-off, the own checks and the views, so this
+run says nothing yet about the skew within the top at the final stage or about hold on the SRAM inputs. The
 partition's sign-off ran beside the top's stages and gave ``SIGNOFF PASS qfm_port: 28 passed`` (08:09
 to 08:27, four cores).

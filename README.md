@@ -42,8 +42,9 @@ Since then the flow has changed for the next `make signoff`, which has not been 
   touch-up round routes only below 2 ps of slack, on a slew miss or on router markers.
 - A top repair round routes once for both modes. This is not working yet. In run `top-merged-eco` its
   route stopped on DRT-1231 at an untouched scan-enable net and left that net open, and routing every
-  net again cleared every marker but left nets without wires. No top has been built past detailed
-  routing with these changes.
+  net again cleared every marker but left the 363 nets that the func session had handed over without
+  wires unrouted. The fix for that (commit `a4b7115`) has not been run. No top has been built past
+  detailed routing with these changes.
 - The partition's abstract now gives its reset pins their slow-input setup values (16.4 ps later at
   SS), which the views' read-back found, so the top is built again from its floorplan.
 
