@@ -102,38 +102,43 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
         return
     }
 
-    # Detailed route of every net
-    # Every signal and clock net is routed again from the guides. A net that
-    # keeps its wires gets no access points in an incremental route, and the
-    # router stopped on DRT-1231 whenever its repair iterations ripped one up
-    # (the SE pin of u_events.g_stage[7].held_word[39] in run top-merged-eco,
-    # twice, with two sites of padding around the new cells the second time).
-    # A route of the top takes as long either way (34.6 minutes from scratch
-    # in run third-make-signoff, 29.7 to 36.6 for its rounds).
-    # A net that came from the func session without wires is disconnected
-    # from one pin and connected again, so that this session's global and
-    # detailed routes take it up. In run top-merged-eco the route left all
-    # 363 such nets unrouted and routed every net whose wires this session
-    # had taken off.
-    set rejoined 0
+    # Global and detailed route of every net
+    # Every signal and clock net is routed again, globally and in detail. A
+    # net that keeps its wires gets no access points in an incremental route,
+    # and the router stopped on DRT-1231 whenever its repair iterations
+    # ripped one up (the SE pin of u_events.g_stage[7].held_word[39] in run
+    # top-merged-eco, twice, with two sites of padding around the new cells
+    # the second time). An incremental global route leaves out the nets that
+    # the func session handed over without wires: in run top-merged-eco the
+    # detailed route left exactly those 363 nets unrouted, and disconnecting
+    # each from one pin and connecting it again in this session still left
+    # the same 363 without guides (commit a4b7115, tried on that run's
+    # database). So the incremental route is closed and the global route
+    # runs again over the whole top, as in the route stage. A route of the
+    # top takes as long either way (34.6 minutes from scratch in run
+    # third-make-signoff, 29.7 to 36.6 for its rounds).
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[$net getWire] ne "NULL"} {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-        } elseif {[llength [$net getITerms]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
-            incr rejoined
         }
     }
-    puts "eco: $rejoined nets without wires joined the route"
+    global_route -end_incremental
+    set_global_routing_layer_adjustment M2-$::top_layer 0.25
+    global_route -congestion_iterations 50 -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && ![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided]} {
+        error "eco: [llength $unguided] nets without route guides: [lrange $unguided 0 9]"
+    }
 
     # Should a pin still have no access point, its net loses its wires and
     # the route starts again.
-    global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
     set attempts 0
     # Twelve M4 spacing markers where the stacked SRAMs abut cannot be
     # repaired by the router, which would otherwise search them for all its
