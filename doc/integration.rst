@@ -297,6 +297,37 @@ integration-report-faults`` shows each report script failing on a bad input.
 Views
 ~~~~~
 
-This step depends on the ``make views`` target, which this checkout does not have yet. It is to write the
-hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) of the block under ``build/views/qfm_top/`` and
-of the partition under ``build/views/qfm_port/``, from the final layout of the same run.
+``make views`` writes the hand-off views of both levels from the final layout of the same build, and
+reads each back; ``make signoff`` runs it as one of its steps. For each level ``NAME`` (``qfm_top``,
+the block that the chip takes, and ``qfm_port``, the partition abstract that the top is built on) it
+writes under ``build/views/NAME/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``NAME.gds``
+     - final GDS; the top's has the partitions merged in
+   * - ``NAME.lef``
+     - abstract: pins with their layers, obstructions per layer, supply pins
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing views, each written in a session of its own with one corner loaded, from the
+       constraints without a driving cell
+   * - ``NAME.v``, ``NAME_logical.v``
+     - final netlist, and the same without physical-only cells
+   * - ``NAME.spef``
+     - parasitics; the kit has one set of extraction rules, and sign-off times SS, TT and FF on the
+       same extraction, so one SPEF serves every corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - stand-alone constraints written from the loaded constraints, each value a plain number, with
+       the generating script named in the first line
+
+Each view is read back, and ``make views`` fails on any check that fails or cannot run: the LEF and
+GDS pins against the netlist's ports, both netlists against each other and the LEFs, each SDC in
+``sta`` against the figures of the layout in its mode, and each Liberty view in ``sta`` against the
+final layout with its SPEF at its corner. A port-to-register arc must agree with the layout within
+1 ps, which covers the rounding of the tables and still fails on a driving cell counted into the
+arcs, on a clock-to-output taken from the wrong corner, and on a load left in the delays.
+``make views-faults`` damages a copy of each partition view and shows each read-back check failing
+on it. The logs and verdicts are in ``build/views/check/``.

@@ -131,8 +131,16 @@ gave the same route and named 363 unrouted nets, such as ``net11652`` and ``hold
 Every one of them is on the list of 721 nets that the func session handed over without wires, and
 every net whose wires the shift session itself took off was routed. Commit ``a4b7115`` therefore
 disconnects each net that arrives without wires from one pin and connects it again in the routing
-session, after its global route has started, so that both routes take it up. That commit has not been
-run.
+session, after its global route has started, so that both routes take it up.
+
+That commit was then tried on the same database, outside make, with the session stopped after its
+global route (13:56 to 13:58, six threads): it rejoined 3,628 nets that had no wires, and a
+count of route guides after ``global_route -end_incremental`` found 34,360 nets with guides and the
+same 363 without, from ``net11652`` on. The incremental global route does not take up nets that
+arrive without wires, whatever this session does to their pins. Commit ``a3f575d`` therefore closes
+the incremental route and runs the global route over the whole top again, as the route stage does,
+and stops the session if any net of two pins or more is left without a guide. Tried the same way (13:59 to 14:00), it
+left no net without guides.
 
 Not run: the touch-up round, the final stage, the top's sign-off, the own checks and the views, so this
 run says nothing yet about the skew within the top at the final stage or about hold on the SRAM inputs. The
