@@ -240,6 +240,11 @@ $(PORT)/9_final.odb $(PORT)/9_final.def $(PORT)/9_final.v $(PORT)/9_final.gds &:
 	$(OPENROAD_RUN) -log $(PORT_LOGS)/9_final.log flow/port/finish.tcl > /dev/null
 	@cat $(PORT_REPORTS)/9_final/9_final_figures.rpt
 
+# The final SPEF is written by the same session. The top's abstract and the
+# views read it, and without this rule a build from an empty folder stopped
+# at once with 'No rule to make target' for it.
+$(PORT)/9_final.spef: $(PORT)/9_final.odb ;
+
 # Full sign-off of the partition
 signoff-port: $(PORT)/9_final.gds
 	$(SIGNOFF) run signoff/qfm_port.toml -j $(THREADS) --out build/signoff/qfm_port

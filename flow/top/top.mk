@@ -200,6 +200,11 @@ $(TOP)/7_route.odb: $(TOP)/7_route.sha
 	$(OPENROAD_RUN) -log $(TOP_LOGS)/7_route.log flow/top/route.tcl > /dev/null
 	@cat $(TOP_REPORTS)/7_route/7_route_global_figures.rpt $(TOP_REPORTS)/7_route/7_route_figures.rpt
 
+# The routed SPEF is written by the same session and read by the ECO rounds;
+# without this rule a build from an empty folder stopped at once with 'No
+# rule to make target' for it.
+$(TOP)/7_route.spef: $(TOP)/7_route.odb ;
+
 # Post-route ECO
 # A repair round, then a touch-up round that only mends the misses left
 # after its route, with delay cells at the load pins, to TOP_TOUCH_MARGIN
@@ -275,6 +280,9 @@ $(TOP)/9_final.odb $(TOP)/9_final.def $(TOP)/9_final.v $(TOP)/9_final.gds &: $(T
 	GDS_OUT=$(TOP)/9_final.gds PORT_GDS=$(PORT_GDS) SDC=$(TOP_FUNC_SDC) REPORTS=$(TOP_REPORTS)/9_final \
 	$(OPENROAD_RUN) -log $(TOP_LOGS)/9_final.log flow/top/finish.tcl > /dev/null
 	@cat $(TOP_REPORTS)/9_final/9_final_figures.rpt
+
+# The final SPEF is written by the same session and read by the views.
+$(TOP)/9_final.spef: $(TOP)/9_final.odb ;
 
 $(TOP)/9_final.png: $(TOP)/9_final.def flow/common/image.py
 	$(PYTHON_EXE) flow/common/image.py $(TOP)/9_final.def $@ $(KIT_LEF)/asap7_tech_1x_201209.lef \
