@@ -4,7 +4,7 @@
 # closing line counts the steps that passed and failed.
 
 CI_OUT := build/ci
-CI_STEPS := ci-function-top ci-function-port ci-monitors ci-macro-pins ci-port-flow ci-port-stage-checks \
+CI_STEPS := ci-signoff-plan ci-function-top ci-function-port ci-monitors ci-macro-pins ci-port-flow ci-port-stage-checks \
 	ci-port-targets ci-faults ci-port-early ci-top-early
 
 PORT_STAGE_LOGS := $(foreach stage,1_synth 2_floorplan 3_pdn 4_scan 5_place,$(PORT)/logs/$(stage).log)
@@ -18,6 +18,12 @@ TARGET_CHECK = LEVEL=port DESIGN=qfm_port THREADS=$(THREADS) REPORTS=build/check
 # The bench on the RTL with monitors on rules inside the design
 ci-monitors:
 	$(MAKE) --no-print-directory sim-monitors
+
+# make signoff's plan from an empty build folder, and the same plan failing
+# once the partition's final SPEF has no rule
+ci-signoff-plan:
+	tests/signoff_plan.sh
+	! tests/signoff_plan.sh '/^$$(PORT)\/9_final.spef:/d'
 
 # Our SRAM models against the kit's LEF, and against a model one pin short
 ci-macro-pins:
