@@ -140,7 +140,12 @@ same 363 without, from ``net11652`` on. The incremental global route does not ta
 arrive without wires, whatever this session does to their pins. Commit ``a3f575d`` therefore closes
 the incremental route and runs the global route over the whole top again, as the route stage does,
 and stops the session if any net of two pins or more is left without a guide. Tried the same way (13:59 to 14:00), it
-left no net without guides.
+left no net without guides. The whole shift session of ``a3f575d`` then ran on the same database,
+outside make, at six threads beside the partition stages of another run (14:02 to 14:49). Its
+detailed route took 42.0 minutes and cleared every marker (9,010, 905, 538, 11 and 0 violations in
+its five iterations), the session's check found every net routed, and it wrote the database and its
+extraction. Shift hold at FF then read -4.5 ps at 14 endpoints, which the touch-up round is there to
+take up; the touch-up round, the final stage and sign-off were not run on it.
 
 Not run: the touch-up round, the final stage, the top's sign-off, the own checks and the views, so this
 run says nothing yet about the skew within the top at the final stage or about hold on the SRAM inputs. The
