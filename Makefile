@@ -296,7 +296,7 @@ FINAL_FILES = $(PORT)/9_final.odb $(PORT)/9_final.gds $(PORT)/9_final.v $(PORT)/
 # steps never check the same stage stamps at once.
 STEP_MAKE = $(MAKE) -k --no-print-directory $(addprefix -o ,$(FINAL_FILES))
 
-.PHONY: signoff signoff-steps scan-final-port scan-final-top
+.PHONY: signoff signoff-steps scan-final-port scan-final-top release
 
 scan-final-port:
 	$(MAKE) --no-print-directory sim-scan SCAN_LEVEL=port SCAN_STAGE=9_final
@@ -331,6 +331,8 @@ $(STEPS)/%.verdict: $$(STEP_INPUTS_$$*)
 signoff-steps: $(addprefix $(STEPS)/,$(addsuffix .verdict,$(SIGNOFF_STEPS)))
 
 signoff:
+	$(if $(and $(filter --record,$(SIGNOFF_ARGS)),$(filter --release,$(SIGNOFF_ARGS))),\
+	$(error signoff: --record and --release need runs of their own, as the sign-off command refuses both at once))
 	@mkdir -p $(STEPS)
 	@rm -f $(STEPS)/*.verdict
 	@echo "signoff: started $$(date +%H:%M) at commit $$(git rev-parse --short HEAD 2>/dev/null), $(THREADS) threads"
@@ -345,6 +347,21 @@ signoff:
 	done; \
 	echo "signoff: ended $$(date +%H:%M), $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release bars
+# The sign-off command's release run on each level, each in a folder of its
+# own, on the layouts that make signoff built and against the figures that
+# its --record run wrote to runs/signoff.csv. Nothing may be open.
+release:
+	@mkdir -p build/signoff
+	@start=$$(date +%H:%M); \
+	$(SIGNOFF) run signoff/qfm_port.toml -j $(SIGNOFF_PORT_JOBS) --release --out build/signoff/qfm_port.release \
+	    > build/signoff/qfm_port.release.log 2>&1 & port=$$!; \
+	$(SIGNOFF) run signoff/qfm_top.toml -j $(SIGNOFF_TOP_JOBS) --release --out build/signoff/qfm_top.release \
+	    > build/signoff/qfm_top.release.log 2>&1; top=$$?; wait $$port; port=$$?; \
+	tail -n 1 build/signoff/qfm_port.release.log build/signoff/qfm_top.release.log; \
+	echo "release: $$start to $$(date +%H:%M)"; \
+	test $$port -eq 0 && test $$top -eq 0
 
 # Landing checks
 # Coverage joined them at RTL freeze.
