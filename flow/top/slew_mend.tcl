@@ -160,7 +160,14 @@ proc mend_slew {} {
                 }
                 replace_cell $inst $larger
                 set master $larger
-                est::estimate_parasitic_net $net
+                # A larger driver leaves the wire as it is, so a routed net
+                # keeps its extracted parasitics. The estimator is run only
+                # on a net without a port: on scan_out[11], driven by a scan
+                # output buffer, it stopped the session with signal 11 in
+                # computeAverageCutResistance.
+                if {![llength [get_ports -quiet -of_objects $net]]} {
+                    est::estimate_parasitic_net $net
+                }
                 set after [get_property $pin slew_max]
             }
             puts [format "slew mend: %s (%s) %.1f -> %.1f ps against %.1f ps" $name $master $slew $after $limit]
