@@ -91,7 +91,12 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
     puts "eco: [llength $moved] cells changed, [dict size $pins_changed] nets with new pins"
 
     # Hand-over to the routing session
+    # The incremental global route is closed here, so that the nets that
+    # this session changed get route guides in the database that it hands
+    # over. Without them, the routing session's detailed route left all 363
+    # such nets unrouted in run top-merged-eco.
     if {[info exists ::env(ROUTE_ROUND)] && !$::env(ROUTE_ROUND)} {
+        global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
         write_db $odb_out
         set handle [open $::env(CHANGED_NETS_OUT) w]
         puts $handle "# nets whose pins changed in $::env(STAGE), written by flow/top/eco_route.tcl"
@@ -102,29 +107,23 @@ proc eco_legalize_and_route {reports odb_out spef_out} {
         return
     }
 
-    # Global and detailed route of every net
-    # Every signal and clock net is routed again, globally and in detail. A
-    # net that keeps its wires gets no access points in an incremental route,
-    # and the router stopped on DRT-1231 whenever its repair iterations
-    # ripped one up (the SE pin of u_events.g_stage[7].held_word[39] in run
-    # top-merged-eco, twice, with two sites of padding around the new cells
-    # the second time). An incremental global route leaves out the nets that
-    # the func session handed over without wires: in run top-merged-eco the
-    # detailed route left exactly those 363 nets unrouted, and disconnecting
-    # each from one pin and connecting it again in this session still left
-    # the same 363 without guides (commit a4b7115, tried on that run's
-    # database). So the incremental route is closed and the global route
-    # runs again over the whole top, as in the route stage. A route of the
-    # top takes as long either way (34.6 minutes from scratch in run
-    # third-make-signoff, 29.7 to 36.6 for its rounds).
+    # Detailed route of every net from the guides
+    # Every signal and clock net is routed again in detail, along the guides
+    # that the route stage and the edit sessions left. A net that keeps its
+    # wires gets no access points in an incremental route, and the router
+    # stopped on DRT-1231 whenever its repair iterations ripped one up (the
+    # SE pin of u_events.g_stage[7].held_word[39] in run top-merged-eco,
+    # twice). The guides are kept, and only the nets that changed are routed
+    # globally again: a new global route of the whole top (commit a3f575d)
+    # routed clean, but it moved the wires of every net, and setup at SS went
+    # from +18.4 ps before the repair round's route to -27.1 ps after it, on
+    # the rec_pop path into u_port3 (run fourth-make-signoff).
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
-    set_global_routing_layer_adjustment M2-$::top_layer 0.25
-    global_route -congestion_iterations 50 -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
     set unguided {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}
