@@ -101,6 +101,16 @@ if {$misses || $slew_misses || $setup_misses || $carried || $markers} {
         set mended [mend_setup_wires $::env(SETUP_MARGIN)]
         puts [format "eco touch: %d long wires given repeaters, setup now %.1f ps" $mended \
             [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        # Paths still under the margin get larger cells, which move no wire.
+        # In run fourth-make-signoff the repair round's route left -27.1 ps
+        # on the rec_pop path into u_port3, whose buffers drive wires of 107
+        # to 116 um: repeaters gained nothing there, and -12.1 ps was left.
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(SETUP_MARGIN)} {
+            repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+                -skip_buffering -skip_buffer_removal -max_passes 10
+            puts [format "eco touch: cells sized on setup paths, setup now %.1f ps" \
+                [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        }
     }
     mend_hold_at_loads $margin $::env(SETUP_MARGIN) $func_slacks $slack_limit
     # Where the RVT BUFx2 costs more func setup than the pin has, as at the
