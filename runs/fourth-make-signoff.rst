@@ -69,3 +69,91 @@ Timeline
      - 16:48 to 17:20
    * - top, touch-up round: func session
      - 17:20 to 17:21 (signal 11), again 17:41 to 17:44 (fifth start)
+
+Partition
+---------
+
+The partition's sign-off step of the fourth start gave (15:51 to 16:05, four cores)::
+
+    SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=2737.9 wire_length_um=91202 power_mw=2.6812 period_ns=1 setup_slack_ns=0.061724 hold_slack_ns=0.004472 ...
+
+With ``--record`` the ``record`` check writes the figures to ``runs/signoff.csv`` and compares
+nothing. The release bars then ran on the same layout, in a folder of their own and against those
+figures (``signoff run signoff/qfm_port.toml -j 4 --release --out build/signoff/qfm_port.release``,
+16:09 to 16:23)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS qfm_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The partition is the same as in run ``third-make-signoff`` within a cell (16,544 placed against
+16,545, 2,737.9 um2 of cells, setup +61.7 ps against +62.0, hold +4.5 ps against +4.2). Its hold
+buffers are 7.6% of its cell area after the trim (208.0 um2), as before.
+
+Top up to the touch-up round
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - core setup WNS
+     - hold WNS
+     - hold buffers
+   * - clock trees, func
+     - 16:05
+     - -2.2 (2 endpoints)
+     - +1.8
+     - 289.0 um2, 6.4%
+   * - global route
+     - 16:13
+     - +20.2
+     - +5.0
+     - 333.5 um2, 7.3%
+   * - detailed route
+     - 16:46
+     - +3.5
+     - -14.8 (127)
+     - 333.5 um2, 7.3%
+   * - repair round, func session (no route)
+     - 16:48
+     - +18.4
+     - +5.0
+     - 366.9 um2, 8.0%
+   * - repair round, shift session (route of every net)
+     - 17:20
+     - -27.1 (func, from the next session)
+     - -0.9 (shift, 1)
+     - 366.9 um2, 8.0%
+
+At detailed route the SRAM clock pins arrived from 463.6 ps (``u_bank0.g_way[3]``) and the latest
+register at 535.1 ps, 71.5 ps apart on the route stage's own clock plan (71.2 ps in run
+``top-merged-eco``), against the limit of 80 ps for the skew within the top.
+
+The repair round edited in its func session (368 cells, 700 nets) and routed once in its shift
+session. That route, with the global route of the whole top run again (commit ``a3f575d``), met no
+DRT-1231, left 0 violations and routed every net, in 32 minutes. But it moved every wire: setup at SS
+went from +18.4 ps before it to -27.1 ps after it, on the path from ``u_port0/rec_data[1]`` through
+the arbiter to ``u_port3/rec_pop``, whose buffers ``place4576`` to ``place4575`` and ``place6382`` to
+``place6380`` now drive wires of 107 to 116 um::
+
+    setup mend: place6381/A wire 48.8 ps, 107 um from place6382/Y, setup -27.1 ps, no gain from repeaters
+    setup mend: place4575/A wire 37.0 ps, 116 um from place4576/Y, setup -12.4 ps, no gain from repeaters
+    eco touch: 0 long wires given repeaters, setup now -12.1 ps
+
+The touch-up round's func session, after the fix of its slew mend, left -12.1 ps, and its shift
+session routes again the same way, so the top of this run cannot meet setup unless that route
+happens to take it back. Two changes follow, both on main and neither in this run:
+
+- The edit sessions now close their incremental global route before they hand over, so that the nets
+  they change get guides, and the routing session keeps every other net's guides and routes globally
+  only what changed (commit ``74d74fb``). On this run's routed top (func session 17:44 to 17:48,
+  shift session's global route to 17:51, four threads) every net then had guides; the detailed route
+  of that session has not been run.
+- The touch-up round sizes the cells of paths still under the setup margin, with no new cell and no
+  wire moved (commit ``f2e1380``). On this run's repair-round database it took setup from -12.1 to
+  +15.1 ps with five cells (three up, two to a faster flavour)::
+
+      [INFO RSZ-0051] Resized 5 instances: 3 up, 0 up match, 0 down, 2 VT
+      eco touch: cells sized on setup paths, setup now 15.1 ps
