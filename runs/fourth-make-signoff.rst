@@ -157,3 +157,26 @@ happens to take it back. Two changes follow, both on main and neither in this ru
 
       [INFO RSZ-0051] Resized 5 instances: 3 up, 0 up match, 0 down, 2 VT
       eco touch: cells sized on setup paths, setup now 15.1 ps
+
+End of the run
+--------------
+
+The fifth invocation finished the touch-up round's shift session at about 18:16 (shift hold +2.4 ps
+at FF) and had started the final stage when the machine was replaced, at about 18:25. The build folder
+and the logs under it were lost with it, so the top's final stage, its sign-off step, the top's scan
+simulation, the views and the own checks of this run did not run, and no figure of the top after its
+repair round can be given from it. The partition's figures above were copied from the logs before
+the replacement.
+
+Not run
+-------
+
+- The top's final stage, its sign-off command, the top's scan simulation, ``make views`` and
+  ``make signoff-own`` (machine replaced).
+- The detailed route of commit ``74d74fb``'s routing session: a trial on this run's database was
+  running when the machine was replaced. Commit ``f2e1380``'s sizing ran only in a func session on the
+  repair round's database, not through a route.
+- ``make release`` on the top.
+
+Both changes are first run in full by the next ``make signoff`` from an empty folder, at commit
+``c9667e5``.

@@ -217,3 +217,14 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 345 (router, after the ECO route)
      - 4,526 (route)
+   * - `fourth-make-signoff <fourth-make-signoff.rst>`_
+     - both
+     - ``make signoff`` from an empty folder, three starts and two continuations at commits ``08552c4``
+       to ``872477d``; partition SIGNOFF PASS and its release bars pass; the top through its touch-up
+       round, then the machine was replaced and the build lost (top not signed off)
+     - +61.7 (partition); +18.4 (top, repair round func session), -12.1 (top, touch-up func session)
+     - 0 (partition); -
+     - +4.5 (partition); +2.4 (top, shift, touch-up round)
+     - 0
+     - 0 (router, repair round's route)
+     - 2,738; -

@@ -40,11 +40,15 @@ Since then the flow has changed for the next `make signoff`, which has not been 
   ps (run `top-merged-eco`, detailed route; it read 80.3 ps there in run `third-make-signoff`).
 - `make signoff` runs its steps side by side and builds the hand-off views (`make views`), and a top
   touch-up round routes only below 2 ps of slack, on a slew miss or on router markers.
-- A top repair round routes once for both modes. This is not working yet. In run `top-merged-eco` its
-  route stopped on DRT-1231 at an untouched scan-enable net and left that net open, and routing every
-  net again cleared every marker but left the 363 nets that the func session had handed over without
-  wires unrouted. The fix for that (commit `a4b7115`) has not been run. No top has been built past
-  detailed routing with these changes.
+- A top repair round routes once for both modes. Run `fourth-make-signoff` (commits `caf2814` to
+  `872477d`) routed the whole top again in that round with no marker left, but the new global route
+  moved every wire and took setup at SS from +18.4 to -27.1 ps, and the touch-up round's repeaters
+  gained nothing (-12.1 ps). Since commit `74d74fb` the routing session keeps every net's guides and
+  routes globally only the nets that changed, and since commit `f2e1380` the touch-up round sizes the
+  cells of paths still under the setup margin (-12.1 to +15.1 ps with five cells on that run's
+  database, func session only). Neither has been through a detailed route yet. In that run the
+  partition gave `SIGNOFF PASS qfm_port: 27 passed` and its release bars passed; the machine was then
+  replaced with the top in its final stage, and the build was lost.
 - The partition's abstract now gives its reset pins their slow-input setup values (16.4 ps later at
   SS), which the views' read-back found, so the top is built again from its floorplan.
 
