@@ -6,7 +6,10 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 # Layout runs repeat exactly only at one thread count, so it is pinned here.
-THREADS ?= 8
+# The layout stages of both levels run one after the other, so they take 12
+# of the 15 cores; make signoff gives the other three to the partition's
+# sign-off while the top is built (see Full sign-off below).
+THREADS ?= 12
 export TMPDIR := /tmp
 export THREADS
 
@@ -170,7 +173,8 @@ $(PORT)/7_route.odb: $(PORT)/7_route.sha
 	@cat $(PORT_REPORTS)/7_route/7_route_global_figures.rpt $(PORT_REPORTS)/7_route/7_route_figures.rpt
 
 # Post-route ECO
-# One round a mode, each on the database and parasitics of the round before.
+# One round in two sessions: the func session repairs and hands its changed
+# nets over, and the shift session repairs and routes once for both modes.
 # The console goes to a file of its own, because the router's errors reach it
 # at once and the round reads them back.
 $(PORT)/8_eco.sha: $(PORT)/7_route.odb $(COMMON_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
@@ -179,12 +183,12 @@ $(PORT)/8_eco.sha: $(PORT)/7_route.odb $(COMMON_TCL) flow/common/report.tcl flow
 
 $(PORT)/8_eco.odb: $(PORT)/8_eco.sha
 	$(PORT_ENV) STAGE=8_eco_func CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/7_route.odb \
-	SPEF_IN=$(PORT)/7_route.spef ODB_OUT=$(PORT)/8_eco_func.odb SPEF_OUT=$(PORT)/8_eco_func.spef \
+	SPEF_IN=$(PORT)/7_route.spef ODB_OUT=$(PORT)/8_eco_func.odb ROUTE_ROUND=0 CHANGED_NETS_OUT=$(PORT)/8_eco_func.nets \
 	SDC=$(PORT_FUNC_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	CONSOLE_LOG=$(PORT_LOGS)/8_eco_func.out $(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_func.log flow/port/eco.tcl \
 	> $(PORT_LOGS)/8_eco_func.out
 	$(PORT_ENV) STAGE=8_eco_shift CORNERS="$(PORT_CORNERS)" ODB_IN=$(PORT)/8_eco_func.odb \
-	SPEF_IN=$(PORT)/8_eco_func.spef ODB_OUT=$@ SPEF_OUT=$(PORT)/8_eco.spef \
+	SPEF_IN=$(PORT)/7_route.spef CHANGED_NETS_IN=$(PORT)/8_eco_func.nets ODB_OUT=$@ SPEF_OUT=$(PORT)/8_eco.spef \
 	SDC=$(PORT_SHIFT_SDC) REPORTS=$(PORT_REPORTS)/8_eco HOLD_MARGIN=$(PORT_HOLD_MARGIN) \
 	CONSOLE_LOG=$(PORT_LOGS)/8_eco_shift.out $(OPENROAD_RUN) -log $(PORT_LOGS)/8_eco_shift.log flow/port/eco.tcl \
 	> $(PORT_LOGS)/8_eco_shift.out
@@ -282,10 +286,15 @@ model:
 # its verdict line there with its start and end; a step whose layout failed
 # is counted as failed, and the closing line counts them. The layout stages
 # keep THREADS; the sign-off runs get SIGNOFF_PORT_JOBS and SIGNOFF_TOP_JOBS
-# cores and the views VIEWS_THREADS, so that no more than 15 are busy at once.
+# cores and the views VIEWS_THREADS, so that no more than 15 are busy at once:
+# 12 and 3 while the top is built, 10, 4 and the scan simulation during the
+# top's sign-off. The own checks then run two at a time, each with four
+# sessions. The partition took 3 h 6 min from synthesis to GDS at eight
+# threads in run fifth-make-signoff (2.0 GHz cores, two routes in its repair
+# round), against 1 h 18 min in run fourth-make-signoff on an earlier machine.
 SIGNOFF_STEPS := sim-four-state signoff-port scan-final-port signoff-top scan-final-top views signoff-own
-SIGNOFF_PORT_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_PORT_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 10
 VIEWS_THREADS ?= 4
 SIGNOFF_ARGS ?=
 STEPS := build/signoff/steps
@@ -319,7 +328,7 @@ STEP_COMMAND_sim-four-state = $(STEP_MAKE) sim-four-state
 STEP_COMMAND_scan-final-port = $(STEP_MAKE) scan-final-port
 STEP_COMMAND_scan-final-top = $(STEP_MAKE) scan-final-top
 STEP_COMMAND_views = $(STEP_MAKE) THREADS=$(VIEWS_THREADS) views
-STEP_COMMAND_signoff-own = $(STEP_MAKE) signoff-own
+STEP_COMMAND_signoff-own = $(STEP_MAKE) -j 2 signoff-own
 
 .SECONDEXPANSION:
 $(STEPS)/%.verdict: $$(STEP_INPUTS_$$*)

@@ -35,7 +35,37 @@ puts [format "eco misses: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d" 
     $setup_slack $hold_slack $slew_misses $cap_misses]
 set round [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $cap_misses > 0}]
 
-if {$round} {
+# One route for both modes
+# The func session (ROUTE_ROUND 0) repairs, legalizes and takes the wires off
+# the nets that it changed, and hands its database and those nets to the
+# shift session, which repairs shift and routes once for both. A partition's
+# round routed for 35 to 45 minutes however little it changed (run
+# fifth-make-signoff: 29 hold buffers in func, 10 cells in shift, each
+# session routed), so two routes a round doubled that. The func session's
+# new nets are timed in the shift session on their pin loads, since the
+# extracted parasitics read here predate them.
+set hand_over [expr {[info exists ::env(ROUTE_ROUND)] && !$::env(ROUTE_ROUND)}]
+set carried {}
+if {[info exists ::env(CHANGED_NETS_IN)]} {
+    set handle [open $::env(CHANGED_NETS_IN)]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        if {$name ne "" && ![string match "#*" $name]} {
+            lappend carried $name
+        }
+    }
+    close $handle
+    puts "eco: [llength $carried] nets carried from the func session"
+}
+proc write_changed_nets {names} {
+    set handle [open $::env(CHANGED_NETS_OUT) w]
+    puts $handle "# nets whose wires $::env(STAGE) took off, written by flow/port/eco.tcl"
+    foreach name [lsort -unique $names] {
+        puts $handle $name
+    }
+    close $handle
+}
+
+if {$round || [llength $carried]} {
     # Pins of every net before the round
     proc net_pins {net} {
         set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
@@ -54,8 +84,10 @@ if {$round} {
     # New nets have no extracted parasitics (EST-0027), so slew and
     # capacitance are repaired with a margin.
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+    if {$round} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+    }
 
     # Legal placement
     # Cells that the repair left alone are locked, so that only new and
@@ -133,6 +165,12 @@ if {$round} {
             }
         }
     }
+    foreach name $carried {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set changed $name $net
+        }
+    }
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -141,9 +179,22 @@ if {$round} {
     }
     puts "eco: [llength $moved] cells changed, [dict size $changed] nets to route again"
 
-    # Incremental routing
-    # Should a pin still have no access point, its net loses its wires and
-    # the route starts again.
+    # Hand-over to the shift session
+    # The incremental global route is closed here, so that the nets that
+    # this session changed get route guides in the database that it hands
+    # over (without them the top's routing session left such nets unrouted,
+    # run top-merged-eco).
+    if {$hand_over} {
+        global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
+        write_db $::env(ODB_OUT)
+        write_changed_nets [dict keys $changed]
+    }
+}
+
+# Incremental routing
+# Should a pin still have no access point, its net loses its wires and the
+# route starts again.
+if {($round || [llength $carried]) && !$hand_over} {
     global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_congestion.rpt
     set attempts 0
     while {[catch {detailed_route -output_drc $reports/$::env(STAGE)_route_drc.rpt -verbose 1} message]} {
@@ -175,10 +226,14 @@ if {$round} {
     }
     write_db $::env(ODB_OUT)
     extract_routed $::env(SPEF_OUT)
-} else {
+} elseif {!$round && ![llength $carried]} {
     # Nothing to repair: the database passes on unchanged.
     file copy -force $::env(ODB_IN) $::env(ODB_OUT)
-    file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+    if {$hand_over} {
+        write_changed_nets {}
+    } else {
+        file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+    }
 }
 
 # Reports
