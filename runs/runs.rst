@@ -228,3 +228,15 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router, repair round's route)
      - 2,738; -
+   * - `fifth-make-signoff <fifth-make-signoff.rst>`_
+     - both
+     - ``make signoff`` of commit ``c9667e5`` from an empty folder at eight threads on 2.0 GHz cores:
+       partition SIGNOFF PASS at 3 h 38 min; stopped with the top in its route stage (the whole run
+       would have taken about eight and a half hours); the partition's one-route repair round on a
+       copy of its routed partition: SIGNOFF PASS with the record compared
+     - +62.0 (partition); +61.6 (one-route round)
+     - 0; 0
+     - +4.8 (partition); +4.2 (one-route round)
+     - 0
+     - 0 (router)
+     - 2,738; 2,738
