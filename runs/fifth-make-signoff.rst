@@ -4,11 +4,12 @@ Both levels: fifth make signoff
 ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a new clone of main at commit ``c9667e5``, whose
 build folder was a new, empty folder, meant as the run of record. It ran on a new machine with 15
 cores at 2.0 GHz, on which every stage took about twice as long as in run ``fourth-make-signoff``. It
-started at 18:30; the partition reached GDS at 21:36 and gave SIGNOFF PASS; the top had finished its
-clock trees and was in its route stage when the run was stopped at about 00:20, with the top's repair
+started at 18:30; the partition reached GDS at 21:36 and gave SIGNOFF PASS. The top's detailed route
+started at 22:54; at 23:59 it had finished only its first pass (9,262 markers), a route that took 33
+minutes in all in run ``fourth-make-signoff``. The run was stopped there, with the top's repair
 rounds, final stage and sign-off, the views and the own checks still to come. At the pace measured,
-they would have ended at about 03:00, eight and a half hours after the start, longer than a build may
-take. The run is therefore not the run of record. Slack is in ps, setup at SS and hold at FF.
+the whole run would have taken eight to nine hours, longer than a build may take. The run is
+therefore not the run of record. Slack is in ps, setup at SS and hold at FF.
 
 .. image:: fifth-make-signoff-port.png
    :width: 160px
@@ -52,8 +53,10 @@ A landing check (``.ci/run``, four threads) ran beside the partition from 18:31 
      - 21:36 to 21:37; 21:36 to 22:08
    * - top, clock trees
      - 22:06 to 22:37
-   * - top, route stage
-     - from 22:37 (stopped)
+   * - top, global route and repair
+     - 22:37 to 22:51 (setup +20.4 ps, hold +2.3 ps at the stage's own report)
+   * - top, detailed route
+     - from 22:54; first pass ended before 23:59 with 9,262 markers (stopped)
 
 Partition
 ---------

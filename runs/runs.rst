@@ -231,8 +231,8 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
    * - `fifth-make-signoff <fifth-make-signoff.rst>`_
      - both
      - ``make signoff`` of commit ``c9667e5`` from an empty folder at eight threads on 2.0 GHz cores:
-       partition SIGNOFF PASS at 3 h 38 min; stopped with the top in its route stage (the whole run
-       would have taken about eight and a half hours); the partition's one-route repair round on a
+       partition SIGNOFF PASS at 3 h 38 min; stopped with the top in its detailed route (the whole
+       run would have taken eight to nine hours); the partition's one-route repair round on a
        copy of its routed partition: SIGNOFF PASS with the record compared
      - +62.0 (partition); +61.6 (one-route round)
      - 0; 0

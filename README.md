@@ -51,8 +51,8 @@ Since then the flow has changed for the next `make signoff`, which has not been 
   replaced with the top in its final stage, and the build was lost.
 - Run `fifth-make-signoff` (commit `c9667e5`, eight threads, empty folder, a machine with 2.0 GHz
   cores) gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.8 ps) but was stopped with
-  the top in its route stage: the partition alone took 3 h 6 min and the top's first stages twice
-  their earlier time, so the whole run would have taken about eight and a half hours. Since then the
+  the top in its detailed route: the partition alone took 3 h 6 min and the top's stages twice their
+  earlier time or more, so the whole run would have taken eight to nine hours. Since then the
   partition's repair round routes once for both modes (80 to 57 min on that run's partition, which
   then gave `SIGNOFF PASS qfm_port: 28 passed`, hold +4.2 ps), and `make signoff` runs the layout on 12 threads.
 - The partition's abstract now gives its reset pins their slow-input setup values (16.4 ps later at
