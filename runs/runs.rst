@@ -240,3 +240,15 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (router)
      - 2,738; 2,738
+   * - `sixth-make-signoff <sixth-make-signoff.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit ``af91852`` from an empty folder at 12 threads
+       on 2.45 GHz cores, 4 h 59 min: SIGNOFF PASS at both levels in the run's own verdict lines;
+       every own check and simulation passed but flat timing, -24.2 ps on the raw reset into
+       ``u_port3``, which the top's view of the partition's reset pin hides
+     - +61.2 (partition); +11.1 (top); -24.2 (flat)
+     - 0; 0
+     - +4.0 (partition); +4.2 (top); +3.1 (flat, shift)
+     - 0
+     - 0 (sign-off's DRC and router)
+     - 2,738; 4,614
