@@ -118,12 +118,19 @@ The partition result below is from ``make sim-scan`` on the placed partition
 
 All 3,042 scan flops of the partition lie on the four chains, which matches the stitching report.
 
-The top has not been placed yet, so ``make sim-scan SCAN_LEVEL=top`` has not run. A trace of the top's
-netlist before scan (``build/qfm_top/3_pdn.odb``) finds every ``scan_out`` bit driven by a tie cell.
-For chains 16 to 19 the stitching replaces that driver. For chains 0 to 15 nothing does yet, because
-``qfm_top.sv`` leaves the partitions' ``scan_out`` open and ties the top's ``scan_out`` to 0, and the
-top's chain list holds only 16 to 19. Until the partitions' outputs are joined to ``scan_out[15:0]``,
-the top check will fail on those 16 chains.
+``make sim-scan SCAN_LEVEL=top SCAN_STAGE=9_final`` runs the same shift on the top's final netlist with
+the partitions' final netlists inside it. In run ``sixth-make-signoff`` (the ``scan-final-top`` step of
+``make signoff``) it traced 18,217 of 18,217 scan flops on 20 chains, and each chain returned its 96
+bits with none early or wrong::
+
+    chain 0: 927 flops, inverting, 96 bits compared, 0 early, 0 wrong
+    chain 3: 251 flops, inverting, 96 bits compared, 0 early, 0 wrong
+    chain 16: 1994 flops, not inverting, 96 bits compared, 0 early, 0 wrong
+    chain 19: 68 flops, not inverting, 96 bits compared, 0 early, 0 wrong
+    scan_shift_top: 20 passed, 0 failed
+
+Chains 0 to 15 are the partitions' four chains each, joined to the top's ``scan_out[15:0]``, and
+chains 16 to 19 are the top's own.
 
 ``make sim-scan-fault`` makes two bad copies of the partition netlist with
 ``tests/faults/scan_fault.py``. With one flop's ``SI`` left open, the trace stops on chain 1 at a net

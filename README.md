@@ -7,9 +7,9 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/third-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/third-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
+<img src="runs/sixth-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/sixth-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
 
-The routed top (run `third-make-signoff`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `sixth-make-signoff`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3. On the left the top's own standard
 cells by flavour (LVT blue, RVT green, SLVT red), with the partitions and SRAMs as outlines, so that the
 fill of each channel shows. On the right the clock nets by domain (core blue, rx green, cfg orange,
@@ -18,48 +18,30 @@ the registers grey.
 
 ## Status
 
-Both levels give SIGNOFF PASS. The latest `make signoff` (run `third-make-signoff`, commit `dc3877e`, eight threads)
-took both levels to GDS and ran the sign-off command on each. Its build folder kept every partition
-stage and the top's stages up to placement, whose stamps matched; the top was built again from its
-clock trees on, with the touch-up round's setup mend and the floor on the SRAM clock pins. The
-partition gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.2 ps). At the top every
-item of every check passed (setup +17.4 ps, hold +5.1 ps, IR 1.18%, no DRC or router violation), and
-the run's verdict was `SIGNOFF FAIL qfm_top: 28 passed; failed: slack, record` only because
-`signoff/pending` still held the two rows of the earlier setup miss, under which nothing failed. With
-the rows removed, the command ran again on the same top database and gave `SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults` (run `third-make-signoff`). The own checks pass except the skew within the top, 80.2 ps against 80 (listed in `signoff/pending`): flat timing (setup +12.2 ps, hold +4.2 ps in both modes), insertion (541.9 ps), the skew across the block and in every partition domain, the hold-buffer budgets (partition 7.60%, top 6.92%), the SLVT share, the four-state check and the scan shift on all chains pass.
+The latest `make signoff` is run `sixth-make-signoff`: `make signoff SIGNOFF_ARGS=--record` of commit
+`af91852` in a new clone with an empty build folder, 12 threads, `signoff/pending` empty, from 03:34
+to 08:33 (4 h 59 min). Both levels gave SIGNOFF PASS in the run's own verdict lines:
 
-After that run, the final stage trims the routed SRAM clock pins: an SRAM pin more than 76 ps before
-the top's latest register gets the slower flavour of its last repeater, which moves no wire. On the
-run's database it swapped one buffer and took the own skew within the top from 80.1 to 77.8 ps (run
-`top-sram-trim`, own checks and part of the sign-off command only; not yet through `make signoff`).
+    SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS qfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: ended 08:33, 6 passed, 1 failed
 
-Since then the flow has changed for the next `make signoff`, which has not been run yet:
+The four-state check, the scan shift on all 4 partition chains and all 20 chains of the top, the
+views and their read-back, the clock checks (insertion, skew within the top 71.0 ps, across the block
+71.0 ps, every partition domain), the hold-buffer budgets (partition 7.60%, top 8.23%), the SLVT share
+and the outline pass. Flat timing fails on one path: setup at SS in func is -24.2 ps from `rst_core_n`
+to `u_port3`'s core reset synchronizer. The top's sign-off passes that path with 161.0 ps to spare,
+because the partition's abstract gives its raw reset pins setup checks that count the partition's own
+clock insertion as credit, which the bound's `-ignore_clock_latency` removes in flat timing; the top's
+repair therefore never saw the path. The design is not yet signed off from one `make signoff`: the fix
+(the same bound at the top as in flat timing) and the next run remain. The record is
+`runs/sixth-make-signoff.rst`, and `runs/signoff.csv` holds the figures that this run's `--record` wrote.
 
-- The tree stage holds every SRAM clock pin within 58 ps of the top's latest register (was 70), from
-  the error of its estimate in three routed runs. Routed, the skew within the top's sinks came to 71.2
-  ps (run `top-merged-eco`, detailed route; it read 80.3 ps there in run `third-make-signoff`).
-- `make signoff` runs its steps side by side and builds the hand-off views (`make views`), and a top
-  touch-up round routes only below 2 ps of slack, on a slew miss or on router markers.
-- A top repair round routes once for both modes. Run `fourth-make-signoff` (commits `caf2814` to
-  `872477d`) routed the whole top again in that round with no marker left, but the new global route
-  moved every wire and took setup at SS from +18.4 to -27.1 ps, and the touch-up round's repeaters
-  gained nothing (-12.1 ps). Since commit `74d74fb` the routing session keeps every net's guides and
-  routes globally only the nets that changed, and since commit `f2e1380` the touch-up round sizes the
-  cells of paths still under the setup margin (-12.1 to +15.1 ps with five cells on that run's
-  database, func session only). Neither has been through a detailed route yet. In that run the
-  partition gave `SIGNOFF PASS qfm_port: 27 passed` and its release bars passed; the machine was then
-  replaced with the top in its final stage, and the build was lost.
-- Run `fifth-make-signoff` (commit `c9667e5`, eight threads, empty folder, a machine with 2.0 GHz
-  cores) gave `SIGNOFF PASS qfm_port: 27 passed` (setup +62.0 ps, hold +4.8 ps) but was stopped with
-  the top in its detailed route: the partition alone took 3 h 6 min and the top's stages twice their
-  earlier time or more, so the whole run would have taken eight to nine hours. Since then the
-  partition's repair round routes once for both modes (80 to 57 min on that run's partition, which
-  then gave `SIGNOFF PASS qfm_port: 28 passed`, hold +4.2 ps), and `make signoff` runs the layout on 12 threads.
-- The partition's abstract now gives its reset pins their slow-input setup values (16.4 ps later at
-  SS), which the views' read-back found, so the top is built again from its floorplan.
+The clean run took 4 h 59 min on 15 cores at 2.45 GHz, within the aim of about five hours. On the
+earlier machine's 2.0 GHz cores each stage took about twice as long, and no clean run fitted in eight
+hours there (run `fifth-make-signoff`).
 
-The design is therefore not signed off from one `make signoff` yet, and the skew within the top stays
-in `signoff/pending` until a run of it passes.
+Release 1.0 is not declared: `make release` has not run on a layout whose own checks all pass.
 
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
@@ -67,19 +49,19 @@ message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +62.0 ps; top +17.4 ps; flat +12.2 ps | `third-make-signoff` |
-| rx clock, setup at SS | 402.83 MHz | partition +283.7 ps, top +1,057.5 ps (sign-off's rx_clk path group at SS in func) | `third-make-signoff` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.2 ps; top +5.1 ps in func and shift; flat +4.2 ps in both modes | `third-make-signoff` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.2 ps; top +11.1 ps; flat -24.2 ps (one path, from `rst_core_n` into `u_port3`; missed) | `sixth-make-signoff` |
+| rx clock, setup at SS | 402.83 MHz | partition +250.0 ps, top +1,037.5 ps (sign-off's rx_clk path groups at SS in func) | `sixth-make-signoff` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.0 ps; top +4.2 ps in func and shift; flat +4.0 ps in func and +3.1 ps in shift | `sixth-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,545 placed | `third-make-signoff` |
-| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 30,605 placed | `third-make-signoff` |
-| SLVT share | <= 35% of cells | partition 3.7%, top 2.7%, block 3.4% | `third-make-signoff` |
-| core_clk insertion in a partition | <= 350 ps | 280.6 ps at most (flat, SS) | `third-make-signoff` |
-| core_clk insertion through the hierarchy | <= 595 ps | 541.9 ps in func, 541.0 ps in shift (SS) | `third-make-signoff` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 84.7 ps in both modes; top 80.2 ps in both (77.8 ps with the SRAM clock trim, run `top-sram-trim`); each partition 25.7 ps in its core domain and 26.1 to 26.4 ps in its rx domain in func, 27.7 to 44.6 ps in shift | `third-make-signoff` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 6.92% (314.8 of 4,548.5 um2, 197.3 um2 on SRAM inputs) | `third-make-signoff` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (8.3 mV) | `third-make-signoff` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `third-make-signoff` |
+| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,544 placed | `sixth-make-signoff` |
+| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 31,297 placed | `sixth-make-signoff` |
+| SLVT share | <= 35% of cells | partition 3.7%, top 2.5%, block 3.3% | `sixth-make-signoff` |
+| core_clk insertion in a partition | <= 350 ps | 270.8 ps at most (flat, SS) | `sixth-make-signoff` |
+| core_clk insertion through the hierarchy | <= 595 ps | 550.5 ps in func, 549.5 ps in shift (SS) | `sixth-make-signoff` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 71.0 ps in both modes; top 71.0 ps in both, with no SRAM clock trim needed; each partition 25.8 ps in its core domain and 25.3 to 25.7 ps in its rx domain in func, 28.7 to 41.6 ps in shift | `sixth-make-signoff` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 8.23% (379.6 of 4,613.9 um2, 250.8 um2 on SRAM inputs) | `sixth-make-signoff` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.193%; top 1.18% (8.28 mV) | `sixth-make-signoff` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `sixth-make-signoff` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
