@@ -108,7 +108,8 @@ Skew
 The project's own clock check (``tests/signoff/clock_tree.tcl``) on run ``third-make-signoff`` read 84.7
 ps of skew across the block in both modes (limit 100 ps), 25.7 ps in each partition's core domain and
 26.1 to 26.4 ps in each rx domain in ``func``, and 27.7 to 44.6 ps in each partition in ``shift`` (limit
-80 ps). Within the top it read 80.2 ps against 80 ps, which stands open (see Estimates and open items).
+80 ps). Within the top it read 80.2 ps against 80 ps in that run; in run ``sixth-make-signoff`` it read
+71.0 ps in both modes, and 71.0 ps across the block (see Estimates and open items).
 The spread between earliest and latest in the insertion table is the same skew per clock pin and corner.
 
 The partition was built on its own with ``shift`` constraints that give its ``rx_clk`` pin 0 to 80 ps of
@@ -265,11 +266,14 @@ typical view's. Every figure that passes through an SRAM is therefore an estimat
 paths, setup and hold at the SRAM inputs with their 1,934 hold buffers, the SRAMs' 101.8 mW and the IR
 drop that rests on it (run ``third-make-signoff``).
 
-``signoff/pending`` holds one row. The own clock check read 80.2 ps of skew within the top in both modes
-against 80 ps, from ``u_bank2.g_way[0]``'s SRAM clock pin at 457.1 ps to ``u_bank1.data_q[511]`` at 537.3
-ps (SS). The final stage's SRAM clock trim took it to 77.8 ps on this run's database (run
-``top-sram-trim``), which has not yet been through ``make signoff``. Sign-off's own clock figures for the
-top (70.0 ps of skew over its own registers) passed.
+``signoff/pending`` is empty. The latest ``make signoff`` (run ``sixth-make-signoff``, commit
+``af91852``) gave SIGNOFF PASS at both levels, and its own checks passed but one: flat timing missed
+setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of ``u_port3``.
+The top's own sign-off passes that path with 161.0 ps to spare, because the partition's view gives
+its raw reset pins setup checks that count the partition's clock insertion as credit, which the
+bound's ``-ignore_clock_latency`` removes in flat timing. Until a run closes it, the chip should take
+the reset bound to ``u_port3`` as missed by that amount. The tables in this document are still those
+of run ``third-make-signoff``.
 
 Sign-off's DRC deck ran on a sample of windows (219 of the top's 1,092 and 36 of the partition's 50), and
 sign-off traced LVS through the metal to the cells' pins, since the kit has no LVS deck.

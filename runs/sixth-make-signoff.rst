@@ -19,7 +19,7 @@ last verdict.
 Result
 ------
 
-The step lines of ``make signoff`` (``build/signoff/steps/*.verdict``, in the order written)::
+The lines of ``make signoff`` (its log and ``build/signoff/steps/*.verdict``, in the order in which the steps ended)::
 
     signoff: started 03:34 at commit af91852, 12 threads
     PASS  sim-four-state (03:34 to 03:34, see build/signoff/steps/sim-four-state.log)
