@@ -392,11 +392,22 @@ swept the whole die again for 646 and 43 changed nets. The top's sign-off took 1
 cores; its ``routing`` check ended last (5,301 s), after routing its tiles again one at a time on
 four threads from 07:32.
 
+Partition release bars
+----------------------
+
+After the run, the partition's command of ``make release`` ran on its own on this run's layout, in a
+folder of its own and against the figures that the run had recorded (``signoff run
+signoff/qfm_port.toml -j 3 --release --out build/signoff/qfm_port.release``, 08:29 to 08:58, beside
+the own checks and a landing check)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS qfm_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
-- ``make release``: the partition's release bars ran after this run on its layout, in a folder of
-  their own (below); the top's did not.
+- ``make release``: the partition's release bars ran after this run on its layout (above); the
+  top's did not, since the layout fails one own check.
 - ``make integration-tables``: the integration notes keep the tables of run ``third-make-signoff``.
   ``make integration-report`` ran only for the two pictures above.
 - A second run of the sign-off command on either level: the verdict lines above are the run's own.

@@ -41,7 +41,9 @@ The clean run took 4 h 59 min on 15 cores at 2.45 GHz, within the aim of about f
 earlier machine's 2.0 GHz cores each stage took about twice as long, and no clean run fitted in eight
 hours there (run `fifth-make-signoff`).
 
-Release 1.0 is not declared: `make release` has not run on a layout whose own checks all pass.
+Release 1.0 is not declared: `make release` has not run on a layout whose own checks all pass. The
+partition's release bars passed on this run's layout (`SIGNOFF PASS qfm_port: 28 passed`, with the
+record compared); the top's have not run.
 
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
