@@ -53,6 +53,9 @@ PORT_RTL := $(addprefix rtl/,qfm_pkg.sv qfm_sync.sv qfm_reset_sync.sv qfm_clock_
 	qfm_rec_fifo.sv qfm_port_stats.sv qfm_port_config.sv qfm_port.sv)
 PORT_FUNC_SDC := flow/sdc/qfm_port_func.sdc
 PORT_SHIFT_SDC := flow/sdc/qfm_port_shift.sdc
+# Raw reset inputs: the top bounds them to the partition's pins without the
+# clock latency, so the abstract and its read-back take their checks so too.
+PORT_RAW_RESETS := rst_rx_n rst_core_n
 
 # Synthesis settings
 # ABC maps the whole partition for the core period, which also covers rx_clk.

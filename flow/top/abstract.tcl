@@ -131,6 +131,76 @@ if {![dict size $ideal]} {
     error "abstract: no setup or recovery check found in the view"
 }
 
+# Raw resets
+# The top bounds each raw reset from its own port to the partitions' reset
+# pins with set_max_delay -ignore_clock_latency, and flat timing bounds it
+# the same way through to the partition's synchronizers. write_timing_model
+# takes a reset pin's setup value against the partition's clock pin, so the
+# value counts the partition's own clock insertion (about 180 ps at SS) as
+# credit that the bound does not give. In run sixth-make-signoff the top met
+# the bound into u_port3/rst_core_n by 161.0 ps while flat timing missed it
+# by 24.2 ps, and the top's repair never saw the path. Each raw reset pin's
+# value is therefore the delay from the pin to each check plus that check's
+# margin, with no clock latency, at the slow view's input slew: the bound
+# that the top applies at the pin is then the one that flat timing applies
+# at the check. Every end that a raw reset reaches must lie under its bound.
+# The values are taken without the SDC's derates, as write_timing_model
+# takes the view's other arcs and as the read-back measures them.
+if {![info exists ::env(RAW_RESETS)] || ![llength $::env(RAW_RESETS)]} {
+    error "abstract: RAW_RESETS names no reset input"
+}
+unset_timing_derate
+set reset_values [dict create]
+foreach name $::env(RAW_RESETS) {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+        error "abstract: no input $name"
+    }
+    foreach edge {rise fall} {
+        set ends [find_timing_paths -${edge}_from $port -path_delay max \
+            -group_path_count 1000000 -endpoint_path_count 4]
+        foreach end $ends {
+            set clock_edge [$end target_clk_edge]
+            if {$clock_edge eq "NULL"} {
+                continue
+            }
+            if {![$end is_path_delay]} {
+                error "abstract: $name reaches [get_full_name [$end pin]] outside a max delay bound"
+            }
+            set start [[[$end path] start_path] arrival]
+            set value [expr {([$end data_arrival_time] - $start + [$end margin]) * 1e12}]
+            set key $name,[get_full_name [$clock_edge clock]]
+            if {![dict exists $reset_values $key $edge] || [dict get $reset_values $key $edge] < $value} {
+                dict set reset_values $key $edge $value
+            }
+        }
+    }
+}
+set reset_checks 0
+set carried {}
+foreach key [dict keys $slow] {
+    lassign [split $key ,] pin related type
+    if {$pin ni $::env(RAW_RESETS)} {
+        continue
+    }
+    foreach edge [dict keys [dict get $slow $key]] {
+        if {![dict exists $reset_values $pin,$related $edge]} {
+            error "abstract: the view checks $pin $edge against $related, and no bounded path does"
+        }
+        dict set slow $key $edge [format %.5f [dict get $reset_values $pin,$related $edge]]
+        lappend carried $pin,$related,$edge
+        incr reset_checks
+    }
+}
+dict for {key edges} $reset_values {
+    foreach edge [dict keys $edges] {
+        if {"$key,$edge" ni $carried} {
+            error "abstract: [lindex [split $key ,] 0] $edge reaches a check on [lindex [split $key ,] 1] that the view does not carry"
+        }
+    }
+}
+puts "abstract: $reset_checks raw reset checks without the clock latency"
+
 # Input slew limit
 # The view's pins have no slew limit of their own, so the top would see none
 # on the wires into a partition (in run top-second-gds 46 inputs reached

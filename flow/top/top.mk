@@ -52,14 +52,14 @@ top: place-top image-top
 # top's shift mode times.
 $(ABSTRACT)/abstract.sha: $(PORT_ABSTRACT_SOURCE) $(PORT_ABSTRACT_SPEF) $(COMMON_TCL) flow/top/abstract.tcl \
 		$(PORT_FUNC_SDC) FORCE
-	$(call stamp,NO_DRIVING_CELL TEST_ARCS)
+	$(call stamp,NO_DRIVING_CELL TEST_ARCS $(PORT_RAW_RESETS))
 
 $(ABSTRACT)/qfm_port.lef $(ABSTRACT)/qfm_port_SS.lib $(ABSTRACT)/qfm_port_TT.lib \
 		$(ABSTRACT)/qfm_port_FF.lib &: $(ABSTRACT)/abstract.sha
 	@mkdir -p $(PORT_LOGS)
 	for corner in SS TT FF; do \
 	$(PORT_ENV) CORNERS=$$corner ODB_IN=$(PORT_ABSTRACT_SOURCE) SPEF_IN=$(PORT_ABSTRACT_SPEF) \
-	SDC=$(PORT_FUNC_SDC) NO_DRIVING_CELL=1 TEST_ARCS=1 \
+	SDC=$(PORT_FUNC_SDC) NO_DRIVING_CELL=1 TEST_ARCS=1 RAW_RESETS="$(PORT_RAW_RESETS)" \
 	ABSTRACT_DIR=$(ABSTRACT) REPORTS=$(PORT_REPORTS)/abstract \
 	$(OPENROAD_RUN) -log $(PORT_LOGS)/abstract_$$corner.log flow/top/abstract.tcl > /dev/null \
 	|| exit 1; done

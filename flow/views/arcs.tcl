@@ -13,7 +13,12 @@ set endpoint_ends 4
 # less data arrival plus the margin for hold. The largest of each kind is
 # kept. Ends under a max delay exception count with the clock of their
 # check, as in write_timing_model, although the bound itself is not in the
-# view. Arcs go into the dictionary as {kind port edge clock} -> ps.
+# view. The raw reset inputs in latency_free_inputs are the exception: the
+# abstract takes their setup values without the clock latency, the way the
+# top's -ignore_clock_latency bound times them (flow/top/abstract.tcl), so
+# their ends under a max delay exception are measured so too. Arcs go into
+# the dictionary as {kind port edge clock} -> ps.
+set latency_free_inputs {}
 proc input_arcs {arcs inputs kinds} {
     sta::set_use_default_arrival_clock 1
     foreach port $inputs {
@@ -34,7 +39,9 @@ proc input_arcs {arcs inputs kinds} {
                 }
                 set arrival [$end data_arrival_time]
                 set latency [$end target_clk_delay]
-                if {$kind eq "setup"} {
+                if {$kind eq "setup" && [$end is_path_delay] && $name in $::latency_free_inputs} {
+                    set value [expr {($arrival + [$end margin]) * 1e12}]
+                } elseif {$kind eq "setup"} {
                     set value [expr {($arrival - $latency + [$end margin]) * 1e12}]
                 } else {
                     set value [expr {($latency - $arrival + [$end margin]) * 1e12}]

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/views/arcs.tcl
 
 set design $::env(DESIGN)
+set latency_free_inputs $::env(RAW_RESETS)
 set corner $::env(CORNER)
 set failed 0
 

@@ -179,17 +179,18 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_check,qfm_top,$(VIEWS)/qfm_port/q
 
 # SPEF and Liberty of a level read back at a corner
 # $(1) design, $(2) its blocks' Liberty views at the corner, $(3) test
-# controls left free, $(4) where test_mode is left free, $(5) corner
+# controls left free, $(4) where test_mode is left free, $(5) corner, $(6)
+# raw reset inputs, measured without the clock latency
 define liberty_check
 $(VIEWS_STAMPS)/$(1)_liberty_$(5).sha: $(VIEWS)/$(1)/$(1)_$(5).lib $(VIEWS)/$(1)/$(1)_logical.v \
 		$(VIEWS)/$(1)/$(1).spef $(VIEWS)/$(1)/$(1)_func.sdc $(2) flow/common/kit.tcl flow/views/arcs.tcl \
 		flow/views/layout_arcs.tcl flow/views/check_liberty.tcl FORCE
-	$$(call stamp,$(3) $(4) $(VIEW_TOLERANCE))
+	$$(call stamp,$(3) $(4) $(6) $(VIEW_TOLERANCE))
 
 $(VIEWS_CHECK)/$(1)/liberty_$(5).verdict: $(VIEWS_STAMPS)/$(1)_liberty_$(5).sha
 	$$(call read_back,DESIGN=$(1) CORNER=$(5) EXTRA_LIBS="$(2)" \
 	NETLIST=$(VIEWS)/$(1)/$(1)_logical.v SPEF=$(VIEWS)/$(1)/$(1).spef SDC=$(VIEWS)/$(1)/$(1)_func.sdc \
-	VIEW=$(VIEWS)/$(1)/$(1)_$(5).lib TEST_FREE="$(3)" TEST_MODE_FREE_AT="$(4)" \
+	VIEW=$(VIEWS)/$(1)/$(1)_$(5).lib TEST_FREE="$(3)" TEST_MODE_FREE_AT="$(4)" RAW_RESETS="$(6)" \
 	ARCS_OUT=$(VIEWS_CHECK)/$(1)/arcs_$(5).tsv $(VIEWS_STA) flow/views/layout_arcs.tcl && \
 	DESIGN=$(1) CORNER=$(5) TOLERANCE=$(VIEW_TOLERANCE) VIEW=$(VIEWS)/$(1)/$(1)_$(5).lib \
 	NETLIST=$(VIEWS)/$(1)/$(1)_logical.v LAYOUT_ARCS=$(VIEWS_CHECK)/$(1)/arcs_$(5).tsv \
@@ -197,8 +198,8 @@ $(VIEWS_CHECK)/$(1)/liberty_$(5).verdict: $(VIEWS_STAMPS)/$(1)_liberty_$(5).sha
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,qfm_port,,\
-	$(PORT_VIEW_TEST_FREE),$(PORT_VIEW_TEST_MODE_FREE_AT),$(corner))))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,qfm_top,$(VIEWS)/qfm_port/qfm_port_$(corner).lib,,,$(corner))))
+	$(PORT_VIEW_TEST_FREE),$(PORT_VIEW_TEST_MODE_FREE_AT),$(corner),$(PORT_RAW_RESETS))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_check,qfm_top,$(VIEWS)/qfm_port/qfm_port_$(corner).lib,,,$(corner),)))
 
 view_verdicts = $(addprefix $(VIEWS_CHECK)/$(1)/,pins.verdict netlists.verdict \
 	$(foreach mode,$(VIEW_MODES),sdc_$(mode).verdict) \
@@ -224,8 +225,8 @@ views: views-port views-top
 VIEW_FAULTS := $(VIEWS_CHECK)/faults
 PORT_VIEWS := $(VIEWS)/qfm_port
 PORT_VIEW_ARCS = DESIGN=qfm_port CORNER=SS EXTRA_LIBS= TEST_FREE="$(PORT_VIEW_TEST_FREE)" \
-	TEST_MODE_FREE_AT="$(PORT_VIEW_TEST_MODE_FREE_AT)" NETLIST=$(PORT_VIEWS)/qfm_port_logical.v \
-	SDC=$(PORT_VIEWS)/qfm_port_func.sdc VIEW=$(PORT_VIEWS)/qfm_port_SS.lib
+	TEST_MODE_FREE_AT="$(PORT_VIEW_TEST_MODE_FREE_AT)" RAW_RESETS="$(PORT_RAW_RESETS)" \
+	NETLIST=$(PORT_VIEWS)/qfm_port_logical.v SDC=$(PORT_VIEWS)/qfm_port_func.sdc VIEW=$(PORT_VIEWS)/qfm_port_SS.lib
 
 define expect_view_failure
 	@if $(1) > $(2) 2>&1; then echo "$@: the check passed on the bad input, see $(2)"; exit 1; fi
