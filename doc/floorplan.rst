@@ -338,6 +338,19 @@ The second has every data input at 80 ps, and its setup and recovery values repl
 ``max_transition`` of 80 ps, which the top's ``repair_design`` and sign-off's slew check hold, and the
 clock inputs keep 200 ps, since their slew is the tree's.
 
+The raw resets ``rst_core_n`` and ``rst_rx_n`` are the exception to the setup values. The top bounds
+each raw reset from its own port to the partitions' reset pins with ``set_max_delay
+-ignore_clock_latency``, and flat timing bounds the same path through to the partition's
+synchronizers. ``write_timing_model`` takes a reset pin's setup value against the partition's clock
+pin, so it counts the partition's own clock insertion (about 180 ps at SS) as credit that the bound
+does not give. In run ``sixth-make-signoff`` the top met the bound into ``u_port3/rst_core_n`` by
+161.0 ps while flat timing missed it by 24.2 ps. The script therefore writes each raw reset pin's
+value as the delay from the pin to each of its checks plus that check's margin, without the clock
+latency or the SDC's derates, at the 80 ps input slew, and it stops if a named reset reaches a check
+outside a max delay bound. On that run's layout the new view made the same top read -44.8 ps into
+``u_port3/rst_core_n`` (the flow's parasitics at SS), where it read +151.5 ps on the old view; the
+top is then 20.6 ps more pessimistic than flat timing on that path.
+
 Placement
 ---------
 

@@ -332,6 +332,7 @@ GDS pins against the netlist's ports, both netlists against each other and the L
 ``sta`` against the figures of the layout in its mode, and each Liberty view in ``sta`` against the
 final layout with its SPEF at its corner. A port-to-register arc must agree with the layout within
 1 ps, which covers the rounding of the tables and still fails on a driving cell counted into the
-arcs, on a clock-to-output taken from the wrong corner, and on a load left in the delays.
+arcs, on a clock-to-output taken from the wrong corner, and on a load left in the delays. The
+partition's raw reset pins are measured without the clock latency, as the abstract writes them.
 ``make views-faults`` damages a copy of each partition view and shows each read-back check failing
 on it. The logs and verdicts are in ``build/views/check/``.
