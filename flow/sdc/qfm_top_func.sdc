@@ -140,10 +140,17 @@ set_max_delay 1000 -ignore_clock_latency -from $read_held -to $read_takers
 set_false_path -hold -from $read_held -to $read_takers
 
 # Resets
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports rst_cfg_n]
+# A raw reset is asynchronous and its bound below counts from the pin, as
+# the interface promises, so its input delay is 0 at the clock's ideal edge.
+# Counted from the clock's mean arrival at the registers, as the ports with
+# a budget are, the bound also took that arrival (0.52 to 0.59 ns of
+# core_clk at SS) from the 1.0 ns: in the run after sixth-make-signoff the
+# top's wire from the north edge to u_port3/rst_core_n then had 0.30 ns
+# and missed by 51.4 ps at global route.
+set_input_delay -clock core_clk 0 [get_ports rst_core_n]
+set_input_delay -clock cfg_clk 0 [get_ports rst_cfg_n]
 foreach port {0 1 2 3} {
-    set_input_delay {*}[at_mean_arrival rx_clk$port] 0 [get_ports rst_rx${port}_n]
+    set_input_delay -clock rx_clk$port 0 [get_ports rst_rx${port}_n]
 }
 
 # Each raw reset is asynchronous to every clock. It clears its reset
