@@ -252,3 +252,15 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (sign-off's DRC and router)
      - 2,738; 4,614
+   * - `seventh-make-signoff <seventh-make-signoff.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit ``b20b381`` from an empty folder at 12 threads:
+       partition SIGNOFF PASS as in run ``sixth-make-signoff``; the top stopped at its route gate,
+       with the raw reset into ``u_port3`` at -51.4 ps once the view's reset checks dropped the clock
+       latency; the input delay then still took core_clk's mean arrival from the bound
+     - +61.2 (partition); -51.4 (top, global route)
+     - 0; -51.4
+     - +4.0 (partition); +1.7 (top, global route report)
+     - 0
+     - 0 (partition's sign-off DRC and router); -
+     - 2,738; -
