@@ -271,9 +271,15 @@ drop that rests on it (run ``third-make-signoff``).
 setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of ``u_port3``.
 The top's own sign-off passes that path with 161.0 ps to spare, because the partition's view gives
 its raw reset pins setup checks that count the partition's clock insertion as credit, which the
-bound's ``-ignore_clock_latency`` removes in flat timing. Until a run closes it, the chip should take
-the reset bound to ``u_port3`` as missed by that amount. The tables in this document are still those
-of run ``third-make-signoff``.
+bound's ``-ignore_clock_latency`` removes in flat timing. Commit ``b20b381`` writes those checks
+without the clock latency (see the floorplan notes, Partition abstract). Its ``make signoff`` (run
+``seventh-make-signoff``) then stopped at the top's gate before detailed routing, with the same path at
+-51.4 ps, because the raw reset's input delay counted from ``core_clk``'s mean arrival at the top's
+registers (589 ps at global route) rather than from the pin. Commit ``a10afd7`` puts the raw resets'
+input delay at the clock's ideal edge, so the 1.0 ns bound counts from the pin as the interface table
+above states; on that run's global-route database the path reads +537.6 ps. No ``make signoff`` of
+these changes has finished. Until one does, the chip should take the reset bound to ``u_port3`` as
+open. The tables in this document are still those of run ``third-make-signoff``.
 
 Sign-off's DRC deck ran on a sample of windows (219 of the top's 1,092 and 36 of the partition's 50), and
 sign-off traced LVS through the metal to the cells' pins, since the kit has no LVS deck.

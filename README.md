@@ -33,9 +33,18 @@ and the outline pass. Flat timing fails on one path: setup at SS in func is -24.
 to `u_port3`'s core reset synchronizer. The top's sign-off passes that path with 161.0 ps to spare,
 because the partition's abstract gives its raw reset pins setup checks that count the partition's own
 clock insertion as credit, which the bound's `-ignore_clock_latency` removes in flat timing; the top's
-repair therefore never saw the path. The design is not yet signed off from one `make signoff`: the fix
-(the same bound at the top as in flat timing) and the next run remain. The record is
-`runs/sixth-make-signoff.rst`, and `runs/signoff.csv` holds the figures that this run's `--record` wrote.
+repair therefore never saw the path. The record is `runs/sixth-make-signoff.rst`, and
+`runs/signoff.csv` holds the figures that this run's `--record` wrote.
+
+Two changes followed. The partition abstract now writes the raw reset pins' setup values without the
+clock latency, as the bound takes them (commit `b20b381`). The next `make signoff` of that commit (run
+`seventh-make-signoff`) passed the partition as before, and the top then saw the reset path into
+`u_port3` at -51.4 ps and stopped at its gate before detailed routing. That path's input delay
+counted from `core_clk`'s mean arrival at the top's registers (589 ps), although the bound is meant to
+count from the pin, as the `rst_rx*_n` paths already did. Commit `a10afd7` sets the raw resets' input
+delay at the clock's ideal edge; on run `seventh-make-signoff`'s global-route database the path then
+reads +537.6 ps. No `make signoff` of these changes has finished, so the design is not yet signed off
+from one run, and the figures below are still those of run `sixth-make-signoff`.
 
 The clean run took 4 h 59 min on 15 cores at 2.45 GHz, within the aim of about five hours. On the
 earlier machine's 2.0 GHz cores each stage took about twice as long, and no clean run fitted in eight
