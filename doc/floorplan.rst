@@ -351,6 +351,16 @@ outside a max delay bound. On that run's layout the new view made the same top r
 ``u_port3/rst_core_n`` (the flow's parasitics at SS), where it read +151.5 ps on the old view; the
 top is then 20.6 ps more pessimistic than flat timing on that path.
 
+The two levels count a raw reset's input delay from different points. The top's SDC puts it at the
+clock's ideal edge, so that the 1.0 ns bound counts from the chip's pin as the interface table states.
+The partition's SDC keeps it at its clock's mean arrival at the partition's registers (``at_mean_arrival``),
+like its other inputs, and ``-reference_pin`` adds that arrival to the path even under
+``-ignore_clock_latency``. The partition's own timing of its raw resets is therefore stricter than the
+bound by its insertion, about 0.23 ns at SS, and still met: its final stage's ``max_delay`` group,
+which holds these paths and the synchronizers' first stages, read +601.0 ps in run
+``sixth-make-signoff``. The view does not carry this over to the top, since it writes
+the delay from the pin.
+
 Placement
 ---------
 
