@@ -264,3 +264,14 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (partition's sign-off DRC and router); -
      - 2,738; -
+   * - `eighth-make-signoff <eighth-make-signoff.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit ``fa8af7e`` from an empty folder at 12 threads,
+       4 h 27 min: SIGNOFF PASS at both levels in the run's own verdict lines, and every own check
+       and simulation passed; the raw reset into ``u_port3`` reads +452.6 ps flat (the closing run)
+     - +61.2 (partition); +12.0 (top); +11.9 (flat)
+     - 0; 0
+     - +4.0 (partition); +4.8 (top); +2.7 (flat, shift)
+     - 0
+     - 0 (sign-off's DRC and router)
+     - 2,738; 4,614

@@ -14,16 +14,16 @@ qfm_port,synth_cells,14103
 qfm_port,timed_endpoints,15666
 qfm_port,wire_length_um,91182.6
 qfm_top,bench_records_per_kcycle,804
-qfm_top,cell_area_um2,4613.9
+qfm_top,cell_area_um2,4613.55
 qfm_top,core_area_um2,101974
 qfm_top,die_area_um2,104834
 qfm_top,excepted_endpoints,206
 qfm_top,exceptions,19
-qfm_top,hold_slack_ns,0.004219
+qfm_top,hold_slack_ns,0.004774
 qfm_top,max_delays_ns,1
 qfm_top,period_ns,1
-qfm_top,power_mw,127.701
-qfm_top,setup_slack_ns,0.011129
+qfm_top,power_mw,127.703
+qfm_top,setup_slack_ns,0.012002
 qfm_top,synth_cells,24043
 qfm_top,timed_endpoints,31560
-qfm_top,wire_length_um,500982
+qfm_top,wire_length_um,501015
