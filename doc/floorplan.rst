@@ -349,7 +349,9 @@ value as the delay from the pin to each of its checks plus that check's margin, 
 latency or the SDC's derates, at the 80 ps input slew, and it stops if a named reset reaches a check
 outside a max delay bound. On that run's layout the new view made the same top read -44.8 ps into
 ``u_port3/rst_core_n`` (the flow's parasitics at SS), where it read +151.5 ps on the old view; the
-top is then 20.6 ps more pessimistic than flat timing on that path.
+top is then 20.6 ps more pessimistic than flat timing on that path. With the top's input delay at
+the clock's ideal edge as well (commit ``a10afd7``), flat timing read +452.6 ps on that path in run
+``eighth-make-signoff``.
 
 The two levels count a raw reset's input delay from different points. The top's SDC puts it at the
 clock's ideal edge, so that the 1.0 ns bound counts from the chip's pin as the interface table states.

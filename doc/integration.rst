@@ -4,12 +4,12 @@ Twinflower-QFM integration notes
 Twinflower-QFM (``qfm_top``) is a hard block of 254.772 by 411.480 um that watches four 100GbE receive
 taps, and the chip places four of them. Each block holds four port partitions (``qfm_port``, placed four
 times in a column along its west edge), sixteen table SRAMs standing on its south edge, the event FIFO
-SRAM and about 30,600 cells of its own logic. The chip sees only the top's pins. Tap streams come in on
+SRAM and about 31,300 cells of its own logic. The chip sees only the top's pins. Tap streams come in on
 the west edge, the time of day and the event stream use the east edge, and the register port, the clocks,
 the resets and the test pins use the north edge.
 
-The measured figures are from the final layout of run ``third-make-signoff`` (commit ``dc3877e``), and
-every table and paragraph that gives one names its run. The tables are written by ``make
+The measured figures are from the final layout of run ``eighth-make-signoff`` (commit ``fa8af7e``), the
+run that signed the design off, and every table and paragraph that gives one names its run. The tables are written by ``make
 integration-report`` and copied here by ``make integration-tables`` (see Rebuilding), so a later run
 replaces them without retyping. Limits are the specification's.
 
@@ -100,16 +100,17 @@ that much after the block's clock pin.
 .. include:: integration/budget_reference.inc
 
 For example, at SS a ``tod`` bit may reach its pin up to 500 ps after the ``core_clk`` edge reaches the
-block's port registers, which is 471.3 ps after that edge reaches the ``core_clk`` pin.
+block's port registers, which is 478.1 ps after that edge reaches the ``core_clk`` pin (run
+``eighth-make-signoff``).
 
 Skew
 ~~~~
 
-The project's own clock check (``tests/signoff/clock_tree.tcl``) on run ``third-make-signoff`` read 84.7
-ps of skew across the block in both modes (limit 100 ps), 25.7 ps in each partition's core domain and
-26.1 to 26.4 ps in each rx domain in ``func``, and 27.7 to 44.6 ps in each partition in ``shift`` (limit
-80 ps). Within the top it read 80.2 ps against 80 ps in that run; in run ``sixth-make-signoff`` it read
-71.0 ps in both modes, and 71.0 ps across the block (see Estimates and open items).
+The project's own clock check (``tests/signoff/clock_tree.tcl``) on run ``eighth-make-signoff`` read
+70.8 ps of skew across the block and within the top in both modes (limits 100 and 80 ps), 25.8 ps in
+each partition's core domain and 25.3 to 25.7 ps in each rx domain in ``func``, and 28.8 to 41.6 ps in
+each partition in ``shift`` (limit 80 ps). In run ``third-make-signoff`` the skew within the top had
+read 80.2 ps against 80 ps.
 The spread between earliest and latest in the insertion table is the same skew per clock pin and corner.
 
 The partition was built on its own with ``shift`` constraints that give its ``rx_clk`` pin 0 to 80 ps of
@@ -166,7 +167,7 @@ The block has 20 chains. Chains 0 to 15 run through the partitions, four through
 19 belong to the top. No chain crosses a clock domain. Every flop on them is an ``SDFH`` cell, whose only
 output is inverted, so a chain returns its pattern inverted when it holds an odd number of flops and
 inverters. The scan shift simulation shifted 96 bits through each chain of the final netlists of run
-``third-make-signoff`` with none wrong.
+``eighth-make-signoff`` with none wrong.
 
 .. include:: integration/chains.inc
 
@@ -225,16 +226,16 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - none, the block bounds its own path from the pin to each synchronizer to 1.0 ns
      - held at 1
 
-The tap streams are timed from the partitions' rx registers in flat timing, which passes (setup +12.2 ps,
-hold +4.2 ps in both modes, run ``third-make-signoff``). The top's own sign-off sees each partition as a
+The tap streams are timed from the partitions' rx registers in flat timing, which passes (setup +11.9 ps,
+hold +4.0 ps in ``func`` and +2.7 ps in ``shift``, run ``eighth-make-signoff``). The top's own sign-off sees each partition as a
 block and counts the tap budgets from the partition's ``rx_clk`` pin instead.
 
 Power and IR drop
 -----------------
 
 Sign-off computes power on the final netlist with the activity of the bench's sustained workload, which
-carries 0.804 records a core cycle, at TT with extracted parasitics. In run ``third-make-signoff`` the
-SRAMs take 79.8% of the block's 127.6 mW. Their typical views give 50.8 mW, and the sign-off
+carries 0.804 records a core cycle, at TT with extracted parasitics. In run ``eighth-make-signoff`` the
+SRAMs take 79.7% of the block's 127.7 mW. Their typical views give 50.8 mW, and the sign-off
 configuration adds the 3 mW that the specification's power plan takes for each of the 17.
 
 .. include:: integration/power.inc
@@ -263,23 +264,20 @@ Estimates and open items
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have typical Liberty views only. The SDC files derate
 their cell delays by 10% early and late in every mode and corner, and their setup and hold values are the
 typical view's. Every figure that passes through an SRAM is therefore an estimate. That covers the read
-paths, setup and hold at the SRAM inputs with their 1,934 hold buffers, the SRAMs' 101.8 mW and the IR
-drop that rests on it (run ``third-make-signoff``).
+paths, setup and hold at the SRAM inputs with their 2,458 hold buffers (250.2 um2), the SRAMs' 101.8 mW and
+the IR drop that rests on it (run ``eighth-make-signoff``).
 
-``signoff/pending`` is empty. The latest ``make signoff`` (run ``sixth-make-signoff``, commit
-``af91852``) gave SIGNOFF PASS at both levels, and its own checks passed but one: flat timing missed
-setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of ``u_port3``.
-The top's own sign-off passes that path with 161.0 ps to spare, because the partition's view gives
-its raw reset pins setup checks that count the partition's clock insertion as credit, which the
-bound's ``-ignore_clock_latency`` removes in flat timing. Commit ``b20b381`` writes those checks
-without the clock latency (see the floorplan notes, Partition abstract). Its ``make signoff`` (run
-``seventh-make-signoff``) then stopped at the top's gate before detailed routing, with the same path at
--51.4 ps, because the raw reset's input delay counted from ``core_clk``'s mean arrival at the top's
-registers (589 ps at global route) rather than from the pin. Commit ``a10afd7`` puts the raw resets'
-input delay at the clock's ideal edge, so the 1.0 ns bound counts from the pin as the interface table
-above states; on that run's global-route database the path reads +537.6 ps. No ``make signoff`` of
-these changes has finished. Until one does, the chip should take the reset bound to ``u_port3`` as
-open. The tables in this document are still those of run ``third-make-signoff``.
+``signoff/pending`` is empty. The latest ``make signoff`` (run ``eighth-make-signoff``, commit
+``fa8af7e``) gave SIGNOFF PASS at both levels, and every own check and simulation passed. Its tables
+are those of this document. The run before it that reached both verdicts (run ``sixth-make-signoff``)
+missed flat setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of
+``u_port3``, which the top's view of the partition hid: the view's reset checks counted the
+partition's clock insertion as credit, and the top's input delay took ``core_clk``'s mean arrival
+from the 1.0 ns bound. Commit ``b20b381`` writes those checks without the clock latency (see the
+floorplan notes, Partition abstract), and commit ``a10afd7`` puts the raw resets' input delay at the
+clock's ideal edge, so the bound counts from the pin as the interface table above states. In run
+``eighth-make-signoff`` the path reads +452.6 ps in flat timing, and the other raw resets into the
+partitions +547.8 to +782.9 ps.
 
 Sign-off's DRC deck ran on a sample of windows (219 of the top's 1,092 and 36 of the partition's 50), and
 sign-off traced LVS through the metal to the cells' pins, since the kit has no LVS deck.
