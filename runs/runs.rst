@@ -275,3 +275,13 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (sign-off's DRC and router)
      - 2,738; 4,614
+   * - `release-1.0 <release-1.0.rst>`_
+     - both
+     - ``make release`` on the layout of run ``eighth-make-signoff`` (commit ``fa8af7e``): SIGNOFF PASS
+       at both levels under the release bars, each level's record compared
+     - +61.2 (partition); +12.0 (top)
+     - 0; 0
+     - +4.0 (partition); +4.8 (top)
+     - 0
+     - 0 (sign-off's DRC and router)
+     - 2,738; 4,614
