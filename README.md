@@ -7,9 +7,9 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/sixth-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/sixth-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
+<img src="runs/eighth-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/eighth-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
 
-The routed top (run `sixth-make-signoff`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `eighth-make-signoff`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3. On the left the top's own standard
 cells by flavour (LVT blue, RVT green, SLVT red), with the partitions and SRAMs as outlines, so that the
 fill of each channel shows. On the right the clock nets by domain (core blue, rx green, cfg orange,
@@ -18,41 +18,69 @@ the registers grey.
 
 ## Status
 
-The latest `make signoff` is run `sixth-make-signoff`: `make signoff SIGNOFF_ARGS=--record` of commit
-`af91852` in a new clone with an empty build folder, 12 threads, `signoff/pending` empty, from 03:34
-to 08:33 (4 h 59 min). Both levels gave SIGNOFF PASS in the run's own verdict lines:
+The design is signed off from one run. The latest `make signoff` is run `eighth-make-signoff`:
+`make signoff SIGNOFF_ARGS=--record` of commit `fa8af7e` in a new clone with an empty build folder,
+12 threads, `signoff/pending` empty, from 15:36 to 20:03 (4 h 27 min). Both levels gave SIGNOFF PASS
+in the run's own verdict lines, and every step passed:
 
     SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS qfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    signoff: ended 08:33, 6 passed, 1 failed
+    signoff: ended 20:03, 7 passed, 0 failed
 
 The four-state check, the scan shift on all 4 partition chains and all 20 chains of the top, the
-views and their read-back, the clock checks (insertion, skew within the top 71.0 ps, across the block
-71.0 ps, every partition domain), the hold-buffer budgets (partition 7.60%, top 8.23%), the SLVT share
-and the outline pass. Flat timing fails on one path: setup at SS in func is -24.2 ps from `rst_core_n`
-to `u_port3`'s core reset synchronizer. The top's sign-off passes that path with 161.0 ps to spare,
-because the partition's abstract gives its raw reset pins setup checks that count the partition's own
-clock insertion as credit, which the bound's `-ignore_clock_latency` removes in flat timing; the top's
-repair therefore never saw the path. The record is `runs/sixth-make-signoff.rst`, and
-`runs/signoff.csv` holds the figures that this run's `--record` wrote.
+views and their read-back, flat timing (8 of 8), the clock checks (insertion, skew within the top
+70.8 ps, across the block 70.8 ps, every partition domain), the hold-buffer budgets (partition 7.60%,
+top 8.22%), the SLVT share and the outline pass. The raw reset from `rst_core_n` into `u_port3`,
+which missed flat setup by 24.2 ps in run `sixth-make-signoff`, reads +452.6 ps. The record is
+`runs/eighth-make-signoff.rst`, and `runs/signoff.csv` holds the figures that this run's `--record`
+wrote.
 
-Two changes followed. The partition abstract now writes the raw reset pins' setup values without the
-clock latency, as the bound takes them (commit `b20b381`). The next `make signoff` of that commit (run
-`seventh-make-signoff`) passed the partition as before, and the top then saw the reset path into
-`u_port3` at -51.4 ps and stopped at its gate before detailed routing. That path's input delay
-counted from `core_clk`'s mean arrival at the top's registers (589 ps), although the bound is meant to
-count from the pin, as the `rst_rx*_n` paths already did. Commit `a10afd7` sets the raw resets' input
-delay at the clock's ideal edge; on run `seventh-make-signoff`'s global-route database the path then
-reads +537.6 ps. No `make signoff` of these changes has finished, so the design is not yet signed off
-from one run, and the figures below are still those of run `sixth-make-signoff`.
+Two changes since run `sixth-make-signoff` closed that path. The partition abstract writes the raw
+reset pins' setup values without the clock latency, as the bound takes them (commit `b20b381`), and
+the top's SDC puts the raw resets' input delay at the clock's ideal edge, so that the 1.0 ns bound
+counts from the pin as the interface states (commit `a10afd7`). Run `seventh-make-signoff` of the
+first change alone stopped at the top's route gate; its record gives the cause.
 
-The clean run took 4 h 59 min on 15 cores at 2.45 GHz, within the aim of about five hours. On the
+The clean run took 4 h 27 min on 15 cores at 2.45 GHz, within the aim of about five hours. On the
 earlier machine's 2.0 GHz cores each stage took about twice as long, and no clean run fitted in eight
 hours there (run `fifth-make-signoff`).
 
-Release 1.0 is not declared: `make release` has not run on a layout whose own checks all pass. The
-partition's release bars passed on this run's layout (`SIGNOFF PASS qfm_port: 28 passed`, with the
-record compared); the top's have not run.
+## Release 1.0
+
+Release 1.0 is commit `fa8af7e`. A clean checkout of it, built from an empty folder by
+`make signoff SIGNOFF_ARGS=--record` with the views (run `eighth-make-signoff`), gave SIGNOFF PASS at
+both levels and passed every own check, and `make release` then ran the release bars of both levels
+on that layout against the figures that the run recorded (run `release-1.0`):
+
+    SIGNOFF PASS qfm_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    release: 19:53 to 21:09
+
+The commits after `fa8af7e` change only documents and run records; none of them changes what the
+flow builds.
+
+Closed: every requirement's target in the table below, measured on run `eighth-make-signoff`;
+`signoff/pending` has no row, so sign-off leaves nothing open at either level. Open, as estimates
+rather than misses (integration notes, Estimates and open items): the SRAMs have typical Liberty
+views only, so every figure through an SRAM rests on the 10% derate that covers them, the SRAMs'
+101.8 mW and the IR drop built on it included. Sign-off's DRC deck ran on a sample of windows (219
+of the top's 1,092 and 36 of the partition's 50), and LVS is sign-off's trace through the metal to
+the cells' pins, since the kit has no LVS deck.
+
+What a user takes (built by `make views` or `make signoff` under `build/views`, not committed):
+
+| view | `qfm_top` (what the chip takes) | `qfm_port` (the partition abstract) |
+|---|---|---|
+| GDS | `qfm_top.gds`, the partitions merged in | `qfm_port.gds` |
+| LEF | `qfm_top.lef`: pins with layers, obstructions, supply pins | `qfm_port.lef`, the abstract that the top is built on |
+| Liberty | `qfm_top_SS.lib`, `_TT.lib`, `_FF.lib`, one corner a session | the same for `qfm_port` |
+| netlist | `qfm_top.v` (final) and `qfm_top_logical.v` (no physical-only cells) | the same for `qfm_port` |
+| SPEF | `qfm_top.spef`, the one extraction that sign-off uses at every corner | `qfm_port.spef` |
+| SDC | `qfm_top_func.sdc`, `qfm_top_shift.sdc`, standing alone with plain numbers | the same for `qfm_port` |
+
+Each view is read back by `make views` (pins of LEF and GDS against the netlist ports, each Liberty
+in `sta` against the final layout at its corner), and the integration notes (`doc/integration.rst`)
+give the outline, pins, supply, clocks, resets, scan, port budgets, power and IR drop for the chip.
 
 RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
 two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
@@ -60,19 +88,19 @@ message). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.2 ps; top +11.1 ps; flat -24.2 ps (one path, from `rst_core_n` into `u_port3`; missed) | `sixth-make-signoff` |
-| rx clock, setup at SS | 402.83 MHz | partition +250.0 ps, top +1,037.5 ps (sign-off's rx_clk path groups at SS in func) | `sixth-make-signoff` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.0 ps; top +4.2 ps in func and shift; flat +4.0 ps in func and +3.1 ps in shift | `sixth-make-signoff` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.2 ps; top +12.0 ps; flat +11.9 ps (raw reset into `u_port3` +452.6 ps) | `eighth-make-signoff` |
+| rx clock, setup at SS | 402.83 MHz | partition +250.0 ps, top +1,036.8 ps (sign-off's rx_clk path groups at SS in func) | `eighth-make-signoff` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +4.0 ps; top +4.8 ps in func and shift; flat +4.0 ps in func and +2.7 ps in shift | `eighth-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,544 placed | `sixth-make-signoff` |
-| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 31,297 placed | `sixth-make-signoff` |
-| SLVT share | <= 35% of cells | partition 3.7%, top 2.5%, block 3.3% | `sixth-make-signoff` |
-| core_clk insertion in a partition | <= 350 ps | 270.8 ps at most (flat, SS) | `sixth-make-signoff` |
-| core_clk insertion through the hierarchy | <= 595 ps | 550.5 ps in func, 549.5 ps in shift (SS) | `sixth-make-signoff` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 71.0 ps in both modes; top 71.0 ps in both, with no SRAM clock trim needed; each partition 25.8 ps in its core domain and 25.3 to 25.7 ps in its rx domain in func, 28.7 to 41.6 ps in shift | `sixth-make-signoff` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 8.23% (379.6 of 4,613.9 um2, 250.8 um2 on SRAM inputs) | `sixth-make-signoff` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.193%; top 1.18% (8.28 mV) | `sixth-make-signoff` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `sixth-make-signoff` |
+| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,544 placed | `eighth-make-signoff` |
+| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 31,290 placed | `eighth-make-signoff` |
+| SLVT share | <= 35% of cells | partition 3.7%, top 2.5%, block 3.3% | `eighth-make-signoff` |
+| core_clk insertion in a partition | <= 350 ps | 270.8 ps at most (flat, SS) | `eighth-make-signoff` |
+| core_clk insertion through the hierarchy | <= 595 ps | 550.0 ps in func, 548.9 ps in shift (SS) | `eighth-make-signoff` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 70.8 ps in both modes; top 70.8 ps in both, with no SRAM clock trim needed; each partition 25.8 ps in its core domain and 25.3 to 25.7 ps in its rx domain in func, 28.8 to 41.6 ps in shift | `eighth-make-signoff` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 8.22% (379.0 of 4,613.5 um2, 250.2 um2 on SRAM inputs) | `eighth-make-signoff` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.193%; top 1.18% (8.28 mV) | `eighth-make-signoff` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `eighth-make-signoff` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
@@ -94,6 +122,7 @@ the floorplan and scan targets, shows each of the project's own checks failing o
 | `make integration-report REPORT_RUN=...`, `make integration-tables` | the measured figures of the integration notes from a sign-off run, and their tables |
 | `make clock-plan-top CLOCK_PLAN_STAGE=...` | the top's clock arrivals at registers, gated groups, SRAM and partition clock pins for one stage |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command, the views and the own checks (hours) |
+| `make release` | the sign-off command's release bars on both levels (`signoff run --release`, each in its own folder), after a `make signoff SIGNOFF_ARGS=--record` of the same commit (about 1.5 h) |
 | `make views`, `make views-faults` | the hand-off views of both levels under `build/views`, each read back, and each read-back check failing once on a damaged view |
 | `make sim-monitors`, `make sim-counter-wrap` | the bench with monitors inside the design (in CI), and the counter run past bit 29 (50 minutes, outside CI) |
 
