@@ -6,7 +6,7 @@ folder was a new, empty folder, with the defaults of that commit: the layout sta
 the partition's sign-off on 3 cores beside the top's stages, the top's on 10 beside the views and the
 scan simulation, and the own checks two at a time. ``signoff/pending`` was empty when it started.
 Nothing was committed to the clone during the run, and no stage was built twice. Two other jobs
-shared the machine: the partition's release bars (``signoff run signoff/qfm_port.toml -j 3 --release``
+ran beside it: the partition's release bars (``signoff run signoff/qfm_port.toml -j 3 --release``
 in a folder of their own, 17:07 to 17:29, during the top's detailed route) and ``make release`` (from
 19:53, during the own checks); see Release bars. It ran on the
 machine of run ``sixth-make-signoff`` (15 cores at 2.45 GHz). Slack is in ps, setup at SS and hold at
