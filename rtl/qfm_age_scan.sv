@@ -20,8 +20,8 @@ module qfm_age_scan (
   output logic [3:0]  bank_behind
 );
 
-  logic        tick_sample;
-  logic        tick_previous;
+  logic [14:0] tod_now;
+  logic [14:0] tod_before;
   logic        tick;
   logic [14:0] tick_select;
 
@@ -47,16 +47,16 @@ module qfm_age_scan (
   assign clear_write = clear_active && reset_n;
 
   // Tick
-  // AGE_TICK is held within 12 to 26, so only that slice of tod reaches the mux. The select is
-  // decoded into a register because tod arrives late in the cycle, which delays a new AGE_TICK
-  // by one cycle.
+  // AGE_TICK is held within 12 to 26, so only that slice of tod is kept. Both cycles of an edge are
+  // read through the same select, so a new AGE_TICK makes no tick, and it takes effect one cycle
+  // after it is written.
   always_ff @(posedge clk) begin
     tick_select <= 15'(1 << (age_tick - 5'd12));
-    tick_sample <= (tick_source & tick_select) != 15'd0;
-    tick_previous <= tick_sample;
+    tod_now <= tick_source;
+    tod_before <= tod_now;
   end
 
-  assign tick = tick_sample && !tick_previous && reset_n;
+  assign tick = (tod_now & ~tod_before & tick_select) != 15'd0 && reset_n;
 
   // Sweeps
   for (genvar bank = 0; bank < 4; bank++) begin : g_sweep

@@ -35,7 +35,7 @@ module qfm_arbiter (
   output logic         op_square,
   output logic         op_loss,
   output logic [23:0]  op_time,
-  output logic [2:0]   op_epoch,
+  output logic         op_drop,
   output logic         op_behind,
   output logic [2:0]   op_step,
 
@@ -175,7 +175,7 @@ module qfm_arbiter (
     op_square <= record[36];
     op_loss <= record[37];
     op_time <= time_now;
-    op_epoch <= epoch + 3'(drops_seen);
+    op_drop <= drops_seen;
     op_behind <= (read_select & bank_behind) != 4'd0;
     op_step <= ({3{visit_choice[0]}} & visit_step[2:0])
                | ({3{visit_choice[1]}} & visit_step[5:3])

@@ -2,11 +2,13 @@
 // A request is taken only while the acknowledgment level is seen low, and its address and data are
 // held in flops until the level is dropped. The level is dropped only after the acknowledgment has
 // been seen high, even when reg_req falls early, so a late acknowledgment can never be taken for the
-// next request. reg_ack follows the seen acknowledgment while the same request is held, which makes
-// it fall during a core reset and rise again once the repeated access is done.
+// next request. core_reset_n is the core reset seen in this domain, asserted at once: reg_ack is 0
+// while it is low, and a request still held keeps its level up, so the core carries it out after
+// the reset and reg_ack rises then.
 module qfm_cfg_bridge (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        core_reset_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -35,11 +37,13 @@ module qfm_cfg_bridge (
   );
 
   assign start = !request_level && reg_req && !ack_seen && !reg_ack;
-  assign answer = request_level && ack_seen && held && reg_req;
+  assign answer = request_level && ack_seen && held && reg_req && core_reset_n;
 
   // Handshake
   // held falls as soon as reg_req does, so a request given up before its acknowledgment is
-  // finished without one, even if the requester has already raised reg_req again.
+  // finished without one, even if the requester has already raised reg_req again. An
+  // acknowledgment still seen after the core reset has cleared it must not drop a held request,
+  // which would then never be acknowledged.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_level <= 1'b0;
@@ -49,7 +53,7 @@ module qfm_cfg_bridge (
     end else begin
       if (start) begin
         request_level <= 1'b1;
-      end else if (request_level && ack_seen && !answer) begin
+      end else if (request_level && ack_seen && !answer && !(!core_reset_n && held && reg_req)) begin
         request_level <= 1'b0;
       end
       if (start) begin

@@ -18,7 +18,7 @@ module qfm_table_pipe (
   input  logic          op_square,
   input  logic          op_loss,
   input  logic [23:0]   op_time,
-  input  logic [2:0]    op_epoch,
+  input  logic          op_drop,
   input  logic          op_behind,
   input  logic [2:0]    op_step,
   input  logic [6:0]    expiry_age,
@@ -43,7 +43,6 @@ module qfm_table_pipe (
   localparam int Direction0 = 10;
   localparam int Direction1 = 53;
   localparam int Seen0 = 8;
-  localparam int EpochTop = 7;
   localparam int PacketsTop = 4;
 
   // Direction fields, relative to the direction's base bit
@@ -126,7 +125,7 @@ module qfm_table_pipe (
   logic        r_square;
   logic        r_loss;
   logic [23:0] r_time;
-  logic [2:0]  r_epoch;
+  logic        r_restart;
   logic        r_behind;
   logic [2:0]  r_step;
   logic        r_expire_on;
@@ -143,7 +142,7 @@ module qfm_table_pipe (
   logic         d_square;
   logic         d_loss;
   logic [23:0]  d_time;
-  logic [2:0]   d_epoch;
+  logic         d_restart;
   logic         d_behind;
   logic [2:0]   d_step;
   logic         d_expire_on;
@@ -164,7 +163,6 @@ module qfm_table_pipe (
   logic         c_square;
   logic         c_loss;
   logic [23:0]  c_time;
-  logic [2:0]   c_epoch;
   logic         c_behind;
   logic [2:0]   c_step;
   logic         c_expire_on;
@@ -186,6 +184,33 @@ module qfm_table_pipe (
   logic [511:0] s_data;
   logic [511:0] w_data;
 
+  // Rows behind a drop
+  // A drop marks every row, and the next operation on a row restarts the square counts of its four
+  // ways in C and clears the mark, however many drops came in between. The operation that carries
+  // the drop restarts its own row too.
+  logic [1023:0] row_dropped;
+  logic [63:0]   row_group;
+  logic [15:0]   row_member;
+
+  always_comb begin
+    for (int group = 0; group < 64; group++) begin
+      row_group[group] = op_valid && {op_bank, op_row[7:4]} == 6'(group);
+    end
+    for (int member = 0; member < 16; member++) begin
+      row_member[member] = op_row[3:0] == 4'(member);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 1024; row++) begin
+      if (!reset_n || (row_group[row / 16] && row_member[row % 16])) begin
+        row_dropped[row] <= 1'b0;
+      end else if (op_valid && op_drop) begin
+        row_dropped[row] <= 1'b1;
+      end
+    end
+  end
+
   // Stage R
   // The expiry test after aging is age + step >= EXPIRY_AGE, which we turn into a threshold on
   // the stored age here so that U compares without adding first.
@@ -204,7 +229,7 @@ module qfm_table_pipe (
     r_square <= op_square;
     r_loss <= op_loss;
     r_time <= op_time;
-    r_epoch <= op_epoch;
+    r_restart <= op_valid && (op_drop || row_dropped[{op_bank, op_row}]);
     r_behind <= op_behind;
     r_step <= op_step;
     r_expire_on <= expiry_age != 7'd0;
@@ -227,7 +252,7 @@ module qfm_table_pipe (
     d_square <= r_square;
     d_loss <= r_loss;
     d_time <= r_time;
-    d_epoch <= r_epoch;
+    d_restart <= r_restart;
     d_behind <= r_behind;
     d_step <= r_step;
     d_expire_on <= r_expire_on;
@@ -267,6 +292,20 @@ module qfm_table_pipe (
     end
   end
 
+  logic [511:0] restarted_data;
+
+  always_comb begin
+    restarted_data = forward_data;
+    if (d_restart) begin
+      for (int way = 0; way < 4; way++) begin
+        restarted_data[128*way + Direction0 + SquareArmed] = 1'b0;
+        restarted_data[128*way + Direction0 + CountTop -: 7] = 7'd0;
+        restarted_data[128*way + Direction1 + SquareArmed] = 1'b0;
+        restarted_data[128*way + Direction1 + CountTop -: 7] = 7'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       c_valid <= 1'b0;
@@ -282,12 +321,11 @@ module qfm_table_pipe (
     c_square <= d_square;
     c_loss <= d_loss;
     c_time <= d_time;
-    c_epoch <= d_epoch;
     c_behind <= d_behind;
     c_step <= d_step;
     c_expire_on <= d_expire_on;
     c_expire_min <= d_expire_min;
-    c_data <= forward_data;
+    c_data <= restarted_data;
     c_hit <= found[2];
     c_way <= found[1:0];
     for (int way = 0; way < 4; way++) begin
@@ -332,16 +370,7 @@ module qfm_table_pipe (
     if (c_hit) begin
       way_base = way_old;
     end else begin
-      way_base = {1'b1, c_fingerprint, 7'd0, 43'd1, 43'd1, 2'b00, c_epoch, 5'd0};
-    end
-
-    // Drop epoch
-    if (way_base[EpochTop -: 3] != c_epoch) begin
-      way_base[Direction0 + SquareArmed] = 1'b0;
-      way_base[Direction0 + CountTop -: 7] = 7'd0;
-      way_base[Direction1 + SquareArmed] = 1'b0;
-      way_base[Direction1 + CountTop -: 7] = 7'd0;
-      way_base[EpochTop -: 3] = c_epoch;
+      way_base = {1'b1, c_fingerprint, 7'd0, 43'd1, 43'd1, 2'b00, 3'd0, 5'd0};
     end
 
     state = c_direction ? way_base[Direction1 +: 43] : way_base[Direction0 +: 43];

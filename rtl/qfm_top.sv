@@ -66,6 +66,7 @@ module qfm_top (
   logic [3:0]    rx_clock;
   logic          core_reset_n;
   logic          cfg_reset_n;
+  logic          cfg_core_reset_n;
 
   logic [3:0]    head_valid;
   logic [167:0]  head_data;
@@ -104,7 +105,7 @@ module qfm_top (
   logic          op_square;
   logic          op_loss;
   logic [23:0]   op_time;
-  logic [2:0]    op_epoch;
+  logic          op_drop;
   logic          op_behind;
   logic [2:0]    op_step;
   logic          record_taken;
@@ -177,6 +178,14 @@ module qfm_top (
     .rst_in_n  (rst_cfg_n),
     .test_mode (test_mode),
     .rst_out_n (cfg_reset_n)
+  );
+
+  // The core reset in the cfg domain holds reg_ack low
+  qfm_reset_sync u_cfg_core_reset_sync (
+    .clk       (cfg_clock),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_core_reset_n)
   );
 
   // Port partitions
@@ -308,7 +317,7 @@ module qfm_top (
     .op_square      (op_square),
     .op_loss        (op_loss),
     .op_time        (op_time),
-    .op_epoch       (op_epoch),
+    .op_drop        (op_drop),
     .op_behind      (op_behind),
     .op_step        (op_step),
     .record_taken   (record_taken),
@@ -391,7 +400,7 @@ module qfm_top (
     .op_square        (op_square),
     .op_loss          (op_loss),
     .op_time          (op_time),
-    .op_epoch         (op_epoch),
+    .op_drop          (op_drop),
     .op_behind        (op_behind),
     .op_step          (op_step),
     .expiry_age       (expiry_age),
@@ -445,6 +454,7 @@ module qfm_top (
   qfm_cfg_bridge u_cfg_bridge (
     .clk             (cfg_clock),
     .reset_n         (cfg_reset_n),
+    .core_reset_n    (cfg_core_reset_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),

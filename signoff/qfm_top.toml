@@ -40,8 +40,8 @@ lib = { slow = "build/qfm_port/abstract/qfm_port_SS.lib", typical = "build/qfm_p
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_cfg_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
-reason = "each raw reset clears its own domain's reset synchronizer at once and is released through it"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage", "u_cfg_core_reset_sync.first_stage", "u_cfg_core_reset_sync.second_stage"]
+reason = "each raw reset clears its reset synchronizers at once and is released through them; rst_core_n has one in the core domain and one in the cfg domain, which holds reg_ack low during a core reset"
 
 [[crossing]]
 scheme = "other"

@@ -154,10 +154,11 @@ foreach port {0 1 2 3} {
 }
 
 # Each raw reset is asynchronous to every clock. It clears its reset
-# synchronizer at once and enters the partitions, where each side
-# synchronizes it again. Each path is bounded to one core cycle and has no
-# hold check.
-set core_reset_pins [get_pins {u_core_reset_sync.*/RESETN u_port*/rst_core_n}]
+# synchronizers at once and enters the partitions, where each side
+# synchronizes it again. rst_core_n also clears a synchronizer in the cfg
+# domain, which holds reg_ack low during a core reset. Each path is bounded
+# to one core cycle and has no hold check.
+set core_reset_pins [get_pins {u_core_reset_sync.*/RESETN u_cfg_core_reset_sync.*/RESETN u_port*/rst_core_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_pins
 set cfg_reset_pins [get_pins {u_cfg_reset_sync.*/RESETN}]
