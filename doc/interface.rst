@@ -128,10 +128,12 @@ Tap streams
 
 Each tap port is an AXI4-Stream without ``tready``: a beat is taken in every ``rx_clkN`` cycle in which
 ``tvalid`` is high. A frame is the beats up to and including the one with ``tlast``. Every beat but the
-last carries 32 bytes. The frame's length is 32 times the number of beats before the last, plus the
-index of the highest set bit of the last beat's ``tkeep`` plus one. Bytes beyond the frame's length
-read as 0, so a frame that ends before the QUIC header's first byte fails condition 4 below. A new frame
-may start on the beat after ``tlast``.
+last carries 32 bytes, with ``tkeep`` all ones. On the last beat ``tkeep`` is contiguous from bit 0, and
+a last beat with ``tkeep`` at 0 adds no bytes. The frame's length is 32 times the number of beats before
+the last, plus the index of the highest set bit of the last beat's ``tkeep`` plus one. Bytes beyond the
+frame's length read as 0, so a frame that ends before the QUIC header's first byte fails condition 4
+below. A new frame may start on the beat after ``tlast``. A frame may be a single beat, and such frames
+may follow each other back to back.
 
 Only the first 96 bytes (three beats) of a frame are parsed. The frame makes a *record* when all of the
 following hold, and makes no record otherwise:
@@ -204,9 +206,10 @@ Drops in a port
 ~~~~~~~~~~~~~~~
 
 Each port holds up to 16 records on their way to the table. A record that finds the port's queue full,
-or that is made while the queue is being reset, is dropped and counted in the port's ``DROPS`` counter. A record dropped in any port advances the table's
-*drop epoch* when the port's next record reaches the table, and that restarts every square-bit count in
-the table that the dropped records could have shortened (see the flow table below).
+or that is made while the queue is being reset, is dropped and counted in the port's ``DROPS`` counter.
+A record dropped in any port advances the table's *drop epoch* when the port's next record reaches the
+table, and that restarts every square-bit count in the table that the dropped records could have
+shortened (see the flow table below).
 
 Flow table
 ----------
@@ -214,7 +217,8 @@ Flow table
 Records from the four ports are taken into the table round-robin, at up to one record a core cycle in all
 and one every two cycles for each bank. Records of one port are taken in their arrival order. The order
 between ports is free. Each record is stamped with ``tod`` when it is taken. The entry's time fields use
-``tod[29:6]``, a 24-bit time in 64 ns units.
+``tod[29:6]``, a 24-bit time in 64 ns units. ``tod`` may stand still or advance by any amount from one
+core cycle to the next, and must not step back.
 
 A record *hits* when its bucket holds a valid entry with its fingerprint. Otherwise it makes a new entry
 in that bucket: in the lowest free way if there is one, else in the way with the highest age (the lowest
@@ -222,7 +226,8 @@ way among equals), evicting it.
 
 An entry keeps, for each direction, the last spin value and the time of the last spin edge, the last
 square value and a count of packets since the last square flip, and the last loss bits. A direction's
-first record after the entry is made only sets its spin and square values. A direction's first spin edge
+first record after the entry is made only sets its spin and square values, after the drop-epoch check
+that every record makes. A direction's first spin edge
 and its first square flip after that only arm the measurement, because the interval before them is
 partial.
 
@@ -232,11 +237,12 @@ Each record of a direction, in this order:
   the record's time minus the edge time, modulo 2^24. It is reported as an ``RTT`` word when it is below
   2^23 (0.537 s) and the bank's sweep is not behind (see aging). At every edge the edge time becomes
   the record's time and the measurement is armed.
-* Square. If the table's drop epoch has changed since the entry last saw it, both directions' square
-  measurements are disarmed and their counts cleared first. When the square bit differs from the last
-  one, that is a flip: at an armed flip a ``SQUARE`` word reports the count, which then restarts at 1,
-  and the measurement is armed. Otherwise the count adds one, saturating at 127. A sender toggles the
-  square bit every 64 packets, so 64 minus the count is the loss in that period.
+* Square. If the table's drop epoch has advanced since the entry's last record, however many times,
+  both directions' square measurements are disarmed and their counts cleared first. When the square bit
+  differs from the last one, that is a flip. At an armed flip a ``SQUARE`` word reports the count. At
+  every flip the count restarts at 1 and the measurement is armed. Otherwise the count adds one,
+  saturating at 127. A sender toggles the square bit every 64 packets, so 64 minus the count is the
+  loss in that period.
 * Loss. The loss bit joins a bitmap of the direction's last loss bits. Every seventh record of the
   direction, counting from the entry's first record in that direction, closes the bitmap, and if any of
   its seven bits is 1 a ``LOSS`` word reports them, the oldest in bit 6.
@@ -250,7 +256,10 @@ A *tick* is a rising edge of ``tod[k]``, with k set by ``AGE_TICK``: a cycle in 
 and was 0 one cycle before. At each tick every bank starts a sweep over its 256 rows, visiting them in
 idle slots, which adds one to the age of each valid way of the row, saturating at 127. A bank whose sweep
 is still running at a tick owes that tick, and the next sweep adds every tick owed (up to 7). Each
-bank sweeps on its own, so a busy bank delays no other.
+bank sweeps on its own, so a busy bank delays no other. With no records a sweep ends 1,024 core cycles
+after its tick, one row of each bank every fourth cycle. Each record taken meanwhile lengthens it by
+one or two cycles, and records that keep one bank busy every second cycle hold that bank's sweep until
+they ease. A tick within a few cycles of a sweep's last row may be owed or start a new sweep.
 
 A bank is *behind* from a tick that finds its sweep running until a sweep ends with no tick having
 arrived during it. While a bank is behind, its visits disarm every spin measurement and its records
@@ -272,13 +281,17 @@ Requests that meet
 * The clear after a core reset and arriving records: no record is taken until the clear ends, 256 core
   cycles after the reset is released. Records that arrive meanwhile wait in their ports, which may drop
   some (about 22 a port at minimum frames).
-* Register writes during traffic: a new ``QUIC_PORT`` or ``CID_LENGTH`` applies to frames whose first
-  beat arrives 100 ns or more after ``reg_ack`` rises, and frames in between may use either value.
-  ``AGE_TICK`` and ``EXPIRY_AGE`` apply from the first tick or visit after ``reg_ack`` rises.
+* Register writes during traffic: a frame is parsed with the ``QUIC_PORT`` and ``CID_LENGTH`` that its
+  port holds when its 96-byte window is complete, so a frame that starts before the request can take the
+  new value. A frame whose third beat (or last beat, if it has fewer) arrives before ``reg_req`` rises
+  uses the old values. A frame whose first beat arrives 100 ns or more after ``reg_ack`` rises uses the
+  new ones, and frames in between may use either. ``AGE_TICK`` and ``EXPIRY_AGE`` apply from the first
+  tick or visit after ``reg_ack`` rises, and may apply from ``reg_req`` rising.
 * A core reset and the parse settings: while ``rst_core_n`` is low, a port keeps parsing with the
   ``QUIC_PORT`` and ``CID_LENGTH`` that it had before, and a port whose own reset ends meanwhile parses
-  with their reset values (443 and 0). The registers' values apply again to frames whose first beat
-  arrives 100 ns or more after the core reset ends.
+  with their reset values (443 and 0). A frame whose third beat (or last beat, if it has fewer) arrives
+  before ``rst_core_n`` rises uses the old values. The registers' values apply again to frames whose
+  first beat arrives 100 ns or more after the core reset ends.
 
 Events
 ------
@@ -325,6 +338,8 @@ Every event is one 64-bit word. One table operation gives at most three words, i
 
 The output follows AXI4-Stream: a word is held with ``ev_tvalid`` high until ``ev_tready`` takes it.
 Words wait in an 8-word staging queue and then a 128-word queue, each of which takes one word a cycle.
+Behind a stalled ``ev_tready`` up to 138 words wait: 8 staged, 128 in the queue, one in its read latch
+and one in the output register.
 The table never stops for them: an operation whose words do not all fit in the staging queue loses all
 of them, and ``EVENT_DROPS`` counts each lost word. This happens when ``ev_tready`` stays low until the
 queues are full, and also with ``ev_tready`` high when operations of two or three words follow each
@@ -336,10 +351,10 @@ Registers
 The register port is a four-phase handshake in ``cfg_clk``. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` rises. It then drops
 ``reg_req``, and ``reg_ack`` falls after it. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
-high. The next request may start once ``reg_ack`` is low. A request that drops ``reg_req`` before
-``reg_ack`` rises gets no acknowledgment and may or may not be carried out. A core reset that arrives
-while ``reg_req`` is still high after ``reg_ack`` has risen can drop ``reg_ack`` and raise it again once
-the access has been repeated.
+high. The next request may start once ``reg_ack`` is low. When no reset intervenes, ``reg_ack`` rises
+within 16 ``cfg_clk`` cycles of ``reg_req`` rising. A request that drops ``reg_req`` before ``reg_ack``
+rises gets no acknowledgment and may or may not be carried out. Resets below gives what a reset does to
+a request.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Reads of other addresses
 return 0, and writes to them or to read-only registers do nothing. Bits of a register beyond its field
@@ -398,7 +413,7 @@ released may return the value from before the reset or the reset value.
      - ``DROP_EPOCH``
      - R
      - 0
-     - bits 2:0, the table's drop epoch
+     - bits 2:0, the number of drop epoch advances, modulo 8
    * - 0x100 + 0x10N
      - ``FRAMES`` of port N
      - R
@@ -420,7 +435,8 @@ released may return the value from before the reset or the reset value.
      - 0
      - records dropped at a full port queue
 
-A port counter read returns a value that the counter held within the 200 ns before ``reg_ack`` rose.
+A port counter read counts every frame that ended 300 ns or more before ``reg_ack`` rose, and none that
+ended after it rose.
 ``RECORDS`` counts at the table. With the 1.07 s range of the 24-bit time, an ``AGE_TICK`` of 24 gives a
 sweep every 33.6 ms, and an ``EXPIRY_AGE`` of 120 removes a connection about 4.0 s after its last packet.
 
@@ -458,12 +474,17 @@ A reset of one domain alone has these effects:
   reach the queue's core side. The other ports, the table and the registers carry on. After the
   release, port N ignores every beat up to and including the first ``tlast``, so a frame cut by the
   reset makes no record. The first frame after the release is ignored even when no frame was cut, at
-  power-up too, and it is not counted in ``FRAMES``.
+  power-up too, and it is not counted in ``FRAMES``. A ``tlast`` within the 16 ``rx_clkN`` cycles after
+  the release may end the ignored frame, or be ignored with the beats before it, in which case the next
+  frame is the ignored one. After its own reset the port parses with the registers' values, except that
+  a frame whose window completes within those 16 cycles may still be parsed with the reset values (443
+  and 0).
 * ``rst_core_n`` clears the table, the event queue, the registers and the drop epoch, and empties every
   port's queue, since a queue's two sides are reset together. Port counters are kept. ``ev_tvalid`` is
-  0 during the reset. A register request held on ``reg_req`` during the reset is carried out after it
-  and then acknowledged, so an access that had been done before the reset but not yet acknowledged is
-  done twice.
+  0 during the reset, and so is ``reg_ack``. A register request still held on ``reg_req`` during the
+  reset is carried out after it and then acknowledged, so an access that had been done before the reset
+  is done twice, and a ``reg_ack`` that was high falls and rises again. A request given up during the
+  reset is, like any request given up before its acknowledgment, carried out or not.
 * ``rst_cfg_n`` ends a pending request without an acknowledgment. ``reg_ack`` is 0 during the reset,
   and no stale acknowledgment can complete a later request.
 

@@ -190,16 +190,19 @@ level. ``qfm_regs`` sees it through a synchronizer and carries out the access in
 first does the write and decodes the address into one read select a register, and the second takes the
 read data from the selects, so that the crossing's bound covers only the decode and the read mux is a
 path of ``core_clk``. It then holds the read data and raises an acknowledgment level, which falls when
-the request level falls. The bridge raises
-``reg_ack`` when it sees the acknowledgment while the same request is held. It keeps its request level up
-until it has seen the acknowledgment, drops it once ``reg_req`` has fallen, and takes a new request only
-once it sees the acknowledgment low, so a late acknowledgment can never complete the next request.
-The message model shows that this holds only with each reset held for its minimum length while the
-other clock runs: a shorter cfg reset lets a stale acknowledgment complete a new request, and a shorter
-core reset can repeat an access while ``reg_ack`` is high. A core reset clears the acknowledgment level. The
-request level is still high after it, so the access is carried out again and acknowledged. A cfg reset
-drops the request level and ``reg_ack``, and the wait for a low acknowledgment keeps a stale one from
-completing the next request.
+the request level falls. The bridge raises ``reg_ack`` when it sees the acknowledgment while the same
+request is held. It drops its request level only once it has seen the acknowledgment and ``reg_req``
+has fallen, and takes a new request only once it sees the acknowledgment low, so a late acknowledgment
+can never complete the next request.
+
+A core reset clears the acknowledgment level, and it also reaches the ``cfg_clk`` side through a reset
+synchronizer of its own (``u_cfg_core_reset_sync``), which asserts at once. While that reset is low the
+bridge holds ``reg_ack`` at 0 and keeps the request level up as long as ``reg_req`` is held, so the
+acknowledgment that is still seen for two or three edges after the core has cleared it does not end the
+request. After the release the core carries the held request out again and the bridge
+acknowledges it. A cfg reset drops the request level and ``reg_ack``, and the wait for a low
+acknowledgment keeps a stale one from completing the next request. The message model shows that this
+holds only with each reset held for its minimum length while the other clock runs.
 
 Port partition
 --------------
@@ -228,7 +231,8 @@ Port partition
 Every header offset of interest is 2 modulo 4 bytes (14, plus 4 per VLAN tag, plus 4 per IPv4 header
 word, or 62 for IPv6 with two tags), so the QUIC header starts at one of 13 offsets between byte 42 and
 byte 90, and each field mux has at most 13 inputs. The parser runs as a pipeline behind the capture and
-takes a new window every second ``rx_clk`` cycle, which is the fastest rate at which frames can end. The
+takes a new window every second ``rx_clk`` cycle, which is the fastest rate at which frames that can
+make a record end. The
 record is written when both the pipeline's result and the frame's end have arrived.
 
 ``CID_PREFIX_BYTES`` (P) sets how many connection-ID bytes can enter the hash. It was fixed at the first
@@ -317,7 +321,8 @@ Top
    * - ``qfm_arbiter``
      - stage A: the choice among the four FIFO heads and the aging visit, the time stamp and drop epoch
    * - ``qfm_table_pipe``
-     - stages D, C, U and S with forwarding, the update of one way and the forming of events
+     - stages D, C, U and S with forwarding, the rows' drop marks, the update of one way and the forming
+       of events
    * - ``qfm_age_scan``
      - the clear after reset, the tick and the per-bank sweeps
    * - ``qfm_table_bank``
@@ -352,7 +357,7 @@ A row of a bank is four ways of 128 bits, one in each SRAM of the bank.
    * - 9:8
      - direction 1 and direction 0 seen
    * - 7:5
-     - drop epoch
+     - unused, 0
    * - 4:0
      - packet count
 
@@ -373,7 +378,7 @@ Pipeline
      - choose a FIFO head or a visit, stamp ``tod`` and the drop epoch
      - the bank's SRAM input flops (address, enable) and the operation
    * - R
-     - the bank's SRAMs read
+     - the bank's SRAMs read, the row's drop mark read and cleared
      - the SRAMs' output latches
    * - D
      - bank mux
@@ -410,8 +415,14 @@ parities, and takes them round-robin from the port after the last grant. When no
 slot goes to a pending visit of a bank that is free in this cycle, round-robin over the banks. Nothing
 is granted during the clear.
 
-The drop epoch (3 bits) advances at each grant of a record whose drop count is non-zero, and the record
-carries the advanced epoch.
+The drop epoch (3 bits, read as ``DROP_EPOCH``) advances at each grant of a record whose drop count is
+non-zero, and the operation carries a drop flag to the pipeline. There each of the 1,024 rows has a
+drop mark, which every drop flag sets. An operation reads its row's mark in R and clears it, and when
+the mark or its own drop flag is set, C clears the square armed bit and count of both directions in all
+four ways of the row before the update. A way is thus restarted at its next record after any number of
+drops, and an aging visit in between only brings the restart forward. The marks cost 1,024 flops with
+their decode and read mux, for a restart that does not depend on how many drops fall between two
+records of one entry.
 
 Aging and clear
 ~~~~~~~~~~~~~~~
@@ -422,6 +433,8 @@ the ticks owed (saturating at 7), and the behind flag. A tick starts an idle ban
 1, or is owed by a running one. When a sweep issues its last row, it ends, or starts again at row 0 with
 the owed ticks as its step. The behind flag is set by a tick that finds the sweep running, and cleared
 when a sweep ends with no tick having arrived during it. The flag is stamped with each operation at A.
+The tick is taken from ``tod[26:12]`` in two successive cycles, both read through the select that
+``AGE_TICK`` sets, so a new ``AGE_TICK`` makes no tick.
 
 Events
 ~~~~~~

@@ -41,9 +41,9 @@ module qfm_cfg_bridge (
 
   // Handshake
   // held falls as soon as reg_req does, so a request given up before its acknowledgment is
-  // finished without one, even if the requester has already raised reg_req again. An
-  // acknowledgment still seen after the core reset has cleared it must not drop a held request,
-  // which would then never be acknowledged.
+  // finished without one, even if the requester has already raised reg_req again. In a core
+  // reset the level of a held request stays up, so the acknowledgment still seen for two or three
+  // edges after the reset cleared it does not end the request.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_level <= 1'b0;
