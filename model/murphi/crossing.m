@@ -13,10 +13,21 @@ const
 
   -- Rules of the RTL that the Makefile can turn off one at a time, to see whether the model needs
   -- them: the write half waits in CLEAR for the read half, the rx reset synchronizer asserts at
-  -- once, and the cfg reset synchronizer releases after its second stage.
+  -- once, the cfg reset synchronizer releases after its second stage, and the bridge keeps a
+  -- held request's level up while it sees the core in reset.
   WRITE_WAITS_IN_CLEAR: true;
   RX_RESET_AT_ONCE: true;
   CFG_RESET_STAGES: 2;
+  KEEP_LEVEL_IN_CORE_RESET: true;
+
+  -- Register rules that the Makefile breaks one at a time, each of which a check must catch: the
+  -- bridge sees the core reset, the core reset clears the acknowledgment, the bridge keeps its
+  -- level only for a request that is still held, and it takes a request only with the
+  -- acknowledgment seen low.
+  BRIDGE_SEES_CORE_RESET: true;
+  CORE_RESET_CLEARS_ACK: true;
+  KEEP_ONLY_HELD: true;
+  TAKE_AFTER_ACK_LOW: true;
 
   -- response bounds, counted in edges of the slower clock after the last reset release
   READY_RX_EDGES: 16;
@@ -54,6 +65,7 @@ var
   -- raw resets (1 asserted) and their synchronizers, released at 2
   rx_reset, core_reset, cfg_reset: bit_t;
   rx_reset_sync, core_reset_sync, cfg_reset_sync: 0..2;
+  cfg_core_reset_sync: 0..2;
 
   -- slow clock edges seen during each reset, undefined while it is released
   rx_reset_edges, core_reset_edges, cfg_reset_edges: held_t;
@@ -77,16 +89,28 @@ var
   written: count_t;
   taken: count_t;
 
-  -- register requester and the cfg side of the bridge
+  -- Register requester. Its request is done once the core has carried it out, and owes an access
+  -- when a core reset came before its reg_ack.
   requester: requester_t;
   request_done: boolean;
+  access_owed: boolean;
+
+  -- cfg side of the bridge, as in the RTL
   req_level: bit_t;
-  held_current: boolean;
-  held_epoch: bit_t;
+  held: boolean;
   ack_out: boolean;
   ack_at_cfg: sync_t;
 
-  -- register file side
+  -- The bridge's address and data. The epoch flips at each load, so that the core can be caught
+  -- sampling them while they change. A loaded request ends without reg_ack when the requester
+  -- gives it up or rst_cfg_n is asserted.
+  loaded_current: boolean;
+  loaded_epoch: bit_t;
+  loaded_done: boolean;
+  loaded_ended: boolean;
+
+  -- register file side, with the access cycle's flag
+  selected: bit_t;
   ack_level: bit_t;
   req_at_core: sync_t;
 
@@ -234,10 +258,14 @@ begin
   return requester = WAITING;
 end;
 
--- reg_ack is gated by the reset synchronizer so that it is low for the whole reset
 function reg_ack(): boolean;
 begin
-  return ack_out & cfg_reset_sync = 2;
+  return ack_out;
+end;
+
+function bridge_core_reset(): boolean;
+begin
+  return BRIDGE_SEES_CORE_RESET & cfg_core_reset_sync < 2;
 end;
 
 procedure count_edge(var edges: held_t);
@@ -319,9 +347,11 @@ begin
     cfg_reset := 1;
     cfg_reset_sync := 0;
     cfg_reset_edges := 0;
+    cfg_core_reset_sync := 0;
   else
     cfg_reset := 0;
     cfg_reset_sync := 2;
+    undefine cfg_core_reset_sync;
   end;
 
   if CHECK_FIFO then
@@ -347,11 +377,16 @@ begin
 
   requester := IDLE;
   request_done := false;
+  access_owed := false;
   req_level := 0;
-  held_current := false;
-  held_epoch := 0;
+  held := false;
   ack_out := false;
   settle_sync(ack_at_cfg, 0);
+  loaded_current := false;
+  loaded_epoch := 0;
+  loaded_done := false;
+  loaded_ended := false;
+  selected := 0;
   ack_level := 0;
   settle_sync(req_at_core, 0);
 
@@ -394,6 +429,12 @@ begin
   core_reset := 1;
   core_reset_sync := 0;
   core_reset_edges := 0;
+  if CHECK_REGISTERS then
+    cfg_core_reset_sync := 0;
+    if requester = WAITING & !reg_ack() then
+      access_owed := true;
+    end;
+  end;
 end;
 
 rule "assert rst_cfg_n"
@@ -406,7 +447,11 @@ begin
   cfg_reset_edges := 0;
   requester := IDLE;
   request_done := false;
-  held_current := false;
+  access_owed := false;
+  if loaded_current then
+    loaded_ended := true;
+  end;
+  loaded_current := false;
 end;
 
 -- A release either leaves more resets to come or is the last one, after which both clocks run
@@ -536,7 +581,7 @@ rule "core_clk edge"
   & late_ok(rx_phase_at_core, rx_phase, late_phase)
   & late_ok(rx_reset_at_core, rx_reset, late_reset)
   & late_ok(rx_ptr_at_core, rx_ptr, late_ptr)
-  & late_ok(req_at_core, req_level + 2 * held_epoch, late_req)
+  & late_ok(req_at_core, req_level + 2 * loaded_epoch, late_req)
   & late_req != 2
   & (pop -> CHECK_FIFO)
 ==>
@@ -548,7 +593,6 @@ var
   index: 0..FIFO_DEPTH - 1;
   level_seen: bit_t;
   epoch_seen: bit_t;
-  next_ack: bit_t;
 begin
   core_in_reset := core_reset_sync < 2;
 
@@ -586,24 +630,36 @@ begin
     clock_sync(rx_ptr_at_core, rx_ptr, late_ptr);
   end;
 
-  -- register access, or the acknowledgment falling
+  -- Register access in two cycles. The first writes and decodes the address, the second takes
+  -- the read data and raises the acknowledgment level.
   if CHECK_REGISTERS then
     level_seen := req_at_core.seen % 2;
     epoch_seen := req_at_core.seen / 2;
-    next_ack := ack_level;
     if core_in_reset then
-      next_ack := 0;
-    elsif level_seen = 1 & ack_level = 0 then
-      assert epoch_seen = held_epoch "held request sampled while it may change";
-      assert !reg_ack() "access repeated under reg_ack";
-      request_done := held_current;
-      next_ack := 1;
-    elsif level_seen = 0 & ack_level = 1 then
-      next_ack := 0;
+      if CORE_RESET_CLEARS_ACK then
+        selected := 0;
+        drive(ack_at_cfg, ack_level, 0);
+        ack_level := 0;
+      end;
+    else
+      if level_seen = 1 & selected = 0 then
+        assert epoch_seen = loaded_epoch "held request sampled while it may change";
+        assert !reg_ack() "access repeated under reg_ack";
+        -- A request that ended without reg_ack can be carried out twice. A core reset can clear
+        -- its acknowledgment before the bridge sees it, and the level stays up until it does.
+        assert !loaded_done | (loaded_current & requester = WAITING) | loaded_ended
+               "access repeated after its reg_ack";
+        loaded_done := true;
+        if loaded_current then
+          request_done := true;
+          access_owed := false;
+        end;
+      end;
+      drive(ack_at_cfg, ack_level, level_seen * selected);
+      ack_level := level_seen * selected;
+      selected := level_seen;
     end;
-    drive(ack_at_cfg, ack_level, next_ack);
-    ack_level := next_ack;
-    clock_sync(req_at_core, req_level + 2 * held_epoch, late_req);
+    clock_sync(req_at_core, req_level + 2 * loaded_epoch, late_req);
   end;
 
   advance_reset_sync(core_reset_sync, core_reset);
@@ -620,43 +676,59 @@ end;
 end;
 
 -- cfg_clk: requester and bridge
+-- The requester may drop reg_req before reg_ack, but only before the last release, so that the
+-- response bound after it counts a request that is held to its end.
 
-ruleset late_ack: bit_t; start: boolean do
+ruleset late_ack: bit_t; start: boolean; give_up: boolean do
 rule "cfg_clk edge"
   CHECK_REGISTERS & !halted()
   & (paced() -> core_since_cfg >= 4)
   & late_ok(ack_at_cfg, ack_level, late_ack)
   & (start -> requester = IDLE & cfg_reset = 0)
+  & (give_up -> requester = WAITING & cfg_reset = 0 & !quiet)
 ==>
 var
   req_pin: boolean;
   ack_pin: boolean;
   ack_seen: boolean;
-  next_ack: boolean;
+  core_reset_seen: boolean;
+  take: boolean;
+  answer: boolean;
+  keep: boolean;
   old_word: word_t;
 begin
   req_pin := reg_req();
   ack_pin := reg_ack();
   ack_seen := ack_at_cfg.seen = 1;
-  old_word := req_level + 2 * held_epoch;
+  core_reset_seen := bridge_core_reset();
+  old_word := req_level + 2 * loaded_epoch;
 
-  -- requester
-  if requester = WAITING & ack_pin then
-    assert request_done "false acknowledgment";
-    requester := DONE;
-    if quiet then
-      quiet_request_done := true;
-    end;
-  elsif requester = DONE & !ack_pin then
-    requester := IDLE;
-  elsif requester = IDLE then
-    assert !ack_pin "acknowledgment without a request";
-    if start then
-      requester := WAITING;
-      request_done := false;
-      held_current := false;
+  -- requester, idle while rst_cfg_n is asserted
+  if cfg_reset = 0 then
+    if requester = WAITING & ack_pin then
+      assert request_done "false acknowledgment";
+      assert !access_owed "request acknowledged without an access after the core reset";
+      requester := DONE;
       if quiet then
-        cfg_edges := 0;
+        quiet_request_done := true;
+      end;
+    elsif requester = WAITING & give_up then
+      requester := DONE;
+      if loaded_current then
+        loaded_ended := true;
+      end;
+    elsif requester = DONE & !ack_pin then
+      requester := IDLE;
+    elsif requester = IDLE then
+      assert !ack_pin "acknowledgment without a request";
+      if start then
+        requester := WAITING;
+        request_done := false;
+        access_owed := false;
+        loaded_current := false;
+        if quiet then
+          cfg_edges := 0;
+        end;
       end;
     end;
   end;
@@ -664,22 +736,37 @@ begin
   -- bridge, from the pins as they were before the edge
   if cfg_reset_sync < 2 then
     req_level := 0;
+    held := false;
     ack_out := false;
   else
-    next_ack := req_level = 1 & ack_seen;
-    if req_level = 1 & !req_pin then
-      req_level := 0;
-    elsif req_level = 0 & req_pin & !ack_seen & !ack_out then
-      req_level := 1;
-      held_current := true;
-      held_epoch := 1 - held_epoch;
+    take := req_level = 0 & req_pin & (!TAKE_AFTER_ACK_LOW | !ack_seen) & !ack_out;
+    answer := req_level = 1 & ack_seen & held & req_pin & !core_reset_seen;
+    if KEEP_ONLY_HELD then
+      keep := KEEP_LEVEL_IN_CORE_RESET & core_reset_seen & held & req_pin;
+    else
+      keep := KEEP_LEVEL_IN_CORE_RESET & core_reset_seen;
     end;
-    ack_out := next_ack;
+    if take then
+      req_level := 1;
+      loaded_current := requester = WAITING;
+      loaded_epoch := 1 - loaded_epoch;
+      loaded_done := false;
+      loaded_ended := requester != WAITING;
+    elsif req_level = 1 & ack_seen & !answer & !keep then
+      req_level := 0;
+    end;
+    if take then
+      held := true;
+    elsif !req_pin then
+      held := false;
+    end;
+    ack_out := answer;
   end;
 
-  drive(req_at_core, old_word, req_level + 2 * held_epoch);
+  drive(req_at_core, old_word, req_level + 2 * loaded_epoch);
   clock_sync(ack_at_cfg, ack_level, late_ack);
   advance_reset_sync(cfg_reset_sync, cfg_reset);
+  advance_reset_sync(cfg_core_reset_sync, core_reset);
   if CFG_RESET_STAGES = 1 & cfg_reset = 0 then
     cfg_reset_sync := 2;
   end;
@@ -695,6 +782,12 @@ begin
   end;
 end;
 end;
+
+-- reg_ack falls at the first cfg_clk edge of a reset
+invariant "reg_ack low in a reset"
+  CHECK_REGISTERS
+  & ((core_reset = 1 & core_reset_edges > 0) | (cfg_reset = 1 & cfg_reset_edges > 0))
+  -> !reg_ack();
 
 -- Everything settled after the last release. Later states are those of a run without resets,
 -- which the exploration before the release already covers.
