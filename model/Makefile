@@ -11,7 +11,7 @@ MODELS := crossing_fifo crossing_registers pipeline_data pipeline_arbiter
 
 .PHONY: all model clean
 .SECONDARY:
-all model: $(MODELS:%=$(BUILD)/%.pass)
+all model: $(MODELS:%=$(BUILD)/%.pass) broken
 
 $(BUILD):
 	mkdir -p $@
@@ -35,7 +35,8 @@ $(BUILD)/pipeline_arbiter.m: murphi/pipeline.m | $(BUILD)
 
 # Rules of the RTL that surviving mutants take away, each taken out of the model on its own. The
 # model passes without each of them, so under the minimum reset lengths it does not need them.
-RULES := crossing_fifo_early_ready crossing_fifo_late_rx_reset crossing_registers_early_cfg
+RULES := crossing_fifo_early_ready crossing_fifo_late_rx_reset crossing_registers_early_cfg \
+	crossing_registers_no_keep
 
 .PHONY: rules
 rules: $(RULES:%=$(BUILD)/%.pass)
@@ -52,6 +53,40 @@ $(BUILD)/crossing_registers_early_cfg.m: $(BUILD)/crossing_registers.m
 	sed 's/^  CFG_RESET_STAGES: 2;/  CFG_RESET_STAGES: 1;/' $< > $@
 	grep -q '^  CFG_RESET_STAGES: 1;' $@
 
+$(BUILD)/crossing_registers_no_keep.m: $(BUILD)/crossing_registers.m
+	sed 's/^  KEEP_LEVEL_IN_CORE_RESET: true;/  KEEP_LEVEL_IN_CORE_RESET: false;/' $< > $@
+	grep -q '^  KEEP_LEVEL_IN_CORE_RESET: false;' $@
+
+# Copies with one register rule broken, each of which must fail on the check named beside it.
+# Their verifiers go on past the first error, since a broken rule can trip another check first.
+BROKEN := crossing_registers_old_bridge crossing_registers_ack_kept crossing_registers_keep_all \
+	crossing_registers_early_take
+
+.PHONY: broken
+broken: $(BROKEN:%=$(BUILD)/%.fail)
+
+$(BROKEN:%=$(BUILD)/%.c): RUMUR_FLAGS += --max-errors 100 --counterexample-trace off
+
+$(BUILD)/crossing_registers_old_bridge.m: $(BUILD)/crossing_registers.m
+	sed 's/^  BRIDGE_SEES_CORE_RESET: true;/  BRIDGE_SEES_CORE_RESET: false;/' $< > $@
+	grep -q '^  BRIDGE_SEES_CORE_RESET: false;' $@
+FAILS_ON_crossing_registers_old_bridge := reg_ack low in a reset
+
+$(BUILD)/crossing_registers_ack_kept.m: $(BUILD)/crossing_registers.m
+	sed 's/^  CORE_RESET_CLEARS_ACK: true;/  CORE_RESET_CLEARS_ACK: false;/' $< > $@
+	grep -q '^  CORE_RESET_CLEARS_ACK: false;' $@
+FAILS_ON_crossing_registers_ack_kept := request acknowledged without an access after the core reset
+
+$(BUILD)/crossing_registers_keep_all.m: $(BUILD)/crossing_registers.m
+	sed 's/^  KEEP_ONLY_HELD: true;/  KEEP_ONLY_HELD: false;/' $< > $@
+	grep -q '^  KEEP_ONLY_HELD: false;' $@
+FAILS_ON_crossing_registers_keep_all := access repeated after its reg_ack
+
+$(BUILD)/crossing_registers_early_take.m: $(BUILD)/crossing_registers.m
+	sed 's/^  TAKE_AFTER_ACK_LOW: true;/  TAKE_AFTER_ACK_LOW: false;/' $< > $@
+	grep -q '^  TAKE_AFTER_ACK_LOW: false;' $@
+FAILS_ON_crossing_registers_early_take := false acknowledgment
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -63,6 +98,13 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -60 $(BUILD)/$*.log; echo "$*: failed or timed out"; exit 1; }
 	grep -q 'No error found' $(BUILD)/$*.log
 	@echo "$*: $$(grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*//')"
+	touch $@
+
+$(BUILD)/%.fail: $(BUILD)/%.verifier
+	rm -f $@
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; test $$? != 124 || { echo "$*: timed out"; exit 1; }
+	grep -q '$(FAILS_ON_$*)' $(BUILD)/$*.log || { grep -i 'failed\|found' $(BUILD)/$*.log | sort | uniq -c; echo "$*: no failure of \"$(FAILS_ON_$*)\""; exit 1; }
+	@echo "$*: fails on \"$(FAILS_ON_$*)\", $$(grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*//')"
 	touch $@
 
 clean:
