@@ -353,8 +353,8 @@ The register port is a four-phase handshake in ``cfg_clk``. The requester raises
 ``reg_req``, and ``reg_ack`` falls after it. For a read, ``reg_rdata`` is valid while ``reg_ack`` is
 high. The next request may start once ``reg_ack`` is low. When no reset intervenes, ``reg_ack`` rises
 within 16 ``cfg_clk`` cycles of ``reg_req`` rising. A request that drops ``reg_req`` before ``reg_ack``
-rises gets no acknowledgment and may or may not be carried out. Resets below gives what a reset does to
-a request.
+rises gets no acknowledgment and may or may not be carried out, and twice if a core or cfg reset falls
+before its acknowledgment is seen. Resets below gives what a reset does to a request.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. Reads of other addresses
 return 0, and writes to them or to read-only registers do nothing. Bits of a register beyond its field
@@ -483,8 +483,7 @@ A reset of one domain alone has these effects:
   port's queue, since a queue's two sides are reset together. Port counters are kept. ``ev_tvalid`` is
   0 during the reset, and so is ``reg_ack``. A register request still held on ``reg_req`` during the
   reset is carried out after it and then acknowledged, so an access that had been done before the reset
-  is done twice, and a ``reg_ack`` that was high falls and rises again. A request given up during the
-  reset is, like any request given up before its acknowledgment, carried out or not.
+  is done twice, and a ``reg_ack`` that was high falls and rises again.
 * ``rst_cfg_n`` ends a pending request without an acknowledgment. ``reg_ack`` is 0 during the reset,
   and no stale acknowledgment can complete a later request.
 
