@@ -107,16 +107,13 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=linerate",
+      "+test=linerate,core_reset",
       "+test=banks",
-      "+test=parse",
-      "+test=cid",
+      "+test=parse,cid",
       "+test=events",
       "+test=aging",
-      "+test=rtt",
-      "+test=samebucket",
+      "+test=rtt,samebucket",
       "+test=resets",
-      "+test=core_reset",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"

@@ -2707,8 +2707,36 @@ module qfm_tb;
       check_drained("reset sweep");
     endtask
 
-    // Run selection
-    task automatic run_test(string name);
+    // Every reset low again, and the bench's settings as at time zero
+    task automatic restart();
+      drain();
+      monitor_on = 0;
+      rst_core_n = 0;
+      rst_cfg_n = 0;
+      for (int p = 0; p < 4; p++) begin
+        rst_rx_n[p] = 0;
+        clear_port_counts(p);
+        next_start[p] = 0.0;
+      end
+      core_reset_effects();
+      test_mode = 0;
+      tod_step = 0;
+      rtt_tolerance = 0;
+      strict_event_loss = 0;
+      square_must_be = 0;
+      square_seen = 0;
+      ready_percent = 100;
+      auto_visits = 0;
+      log_words = 0;
+      word_log.delete();
+      skipped_words = 0;
+      first_skip = "";
+      window_flows = 0;
+      set_pace(0.0);
+    endtask
+
+    task automatic run_one(string name);
+      $display("%0.1f ns run %s", $realtime, name);
       case (name)
         "workload": run_workload();
         "linerate": run_linerate();
@@ -2724,6 +2752,19 @@ module qfm_tb;
         "reset_sweep": run_reset_sweep();
         default: fail($sformatf("no run named %s", name));
       endcase
+    endtask
+
+    // Runs named together with commas follow each other in one simulation, with every reset asserted
+    // between them, because sign-off takes at most twelve runs.
+    task automatic run_test(string names);
+      int from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names.getc(i) == ",") begin
+          if (from > 0)
+            restart();
+          run_one(names.substr(from, i - 1));
+          from = i + 1;
+        end
     endtask
 
   endclass
