@@ -114,7 +114,8 @@
       "+test=aging",
       "+test=rtt,samebucket",
       "+test=resets",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=drop_epoch"
     ],
     "timescale": "1ns/1ps"
   },

@@ -314,7 +314,7 @@ package qfm_ref_pkg;
     bit [6:0] age;
     direction_state_t [1:0] direction;
     bit [1:0] seen;
-    bit [2:0] epoch;
+    bit [31:0] epoch;
     bit [4:0] packets;
   } way_t;
 
@@ -330,7 +330,7 @@ package qfm_ref_pkg;
       table_ways[b][w] = '0;
   endfunction
 
-  function automatic way_t new_way(bit [23:0] fingerprint, bit [2:0] epoch);
+  function automatic way_t new_way(bit [23:0] fingerprint, bit [31:0] epoch);
     way_t entry = '0;
     entry.valid = 1;
     entry.fingerprint = fingerprint;
@@ -340,10 +340,12 @@ package qfm_ref_pkg;
     return entry;
   endfunction
 
-  // One record taken into the table. The words of the operation come back in order.
+  // One record taken into the table. The words of the operation come back in order. The epoch is a
+  // count of drop advances that does not wrap, unlike the table's 3-bit DROP_EPOCH, so that any number
+  // of advances between two records of an entry restarts its square counts.
   function automatic word_queue_t table_record(bit [9:0] bucket, bit [23:0] fingerprint, bit direction,
                                                bit spin, bit square, bit loss, bit [23:0] stamp,
-                                               bit [2:0] epoch, bit behind);
+                                               bit [31:0] epoch, bit behind);
     word_queue_t words;
     int hit = -1;
     int way;
@@ -464,7 +466,7 @@ package qfm_ref_pkg;
   endfunction
 
   // Entry made from a NEW or EVICT word seen at the output
-  function automatic void table_adopt(bit [63:0] word, bit spin, bit square, bit loss, bit [2:0] epoch);
+  function automatic void table_adopt(bit [63:0] word, bit spin, bit square, bit loss, bit [31:0] epoch);
     bit [9:0] bucket = word[57:48];
     int way = int'(word[59:58]);
     bit direction = word[60];

@@ -453,7 +453,9 @@ module qfm_tb;
 
   bit [64:0] expected[Buckets][$];
   bit bucket_loose[Buckets];
-  bit [2:0] model_epoch = '0;
+  bit [31:0] model_epoch = '0;
+  bit [2:0] drop_epoch_known = '0;
+  bit [31:0] drops_known[4] = '{0, 0, 0, 0};
   int rtt_tolerance = 0;
   bit allow_event_drops = 1;
   bit strict_event_loss = 0;
@@ -687,6 +689,7 @@ module qfm_tb;
   // Port counts
 
   function automatic void clear_port_counts(int p);
+    drops_known[p] = 0;
     sent_frames[p] = 0;
     sent_records[p] = 0;
     sent_misses[p] = 0;
@@ -700,6 +703,7 @@ module qfm_tb;
     flush_expected();
     cfg_defaults();
     model_epoch = '0;
+    drop_epoch_known = '0;
     records_total = 0;
     event_drops_known = '0;
     op_open = 0;
@@ -1255,7 +1259,7 @@ module qfm_tb;
       reg_read(RegDropEpoch, value);
       if (value != 4)
         fail($sformatf("DROP_EPOCH %0d after a record from each port that dropped some, expected 4", value));
-      model_epoch = value[2:0];
+      note_drop_advances();
     endtask
 
     // Aging ticks, with the whole table visited while no record is in flight
@@ -1332,6 +1336,26 @@ module qfm_tb;
         reg_read(RegDrops + 16'(p) * 16'h10, drops);
         total += drops;
       end
+    endtask
+
+    // The model's epoch moves on when DROP_EPOCH or a port's DROPS has changed since the last look. The
+    // drop counters show advances that took DROP_EPOCH round to its old value. Call it only once every
+    // port that dropped records has had a later record taken, since that record makes the advance.
+    task automatic note_drop_advances();
+      bit [31:0] value;
+      bit moved;
+      core_cycles(250);
+      reg_read(RegDropEpoch, value);
+      moved = value[2:0] != drop_epoch_known;
+      drop_epoch_known = value[2:0];
+      for (int p = 0; p < 4; p++) begin
+        reg_read(RegDrops + 16'(p) * 16'h10, value);
+        if (value != drops_known[p])
+          moved = 1;
+        drops_known[p] = value;
+      end
+      if (moved)
+        model_epoch++;
     endtask
 
     task automatic check_status(bit [31:0] value, string what);
@@ -2487,8 +2511,7 @@ module qfm_tb;
       quiet(400);
       set_pace(6.72);
       check_status(1, "after the core reset");
-      reg_read(RegDropEpoch, value);
-      model_epoch = value[2:0];
+      note_drop_advances();
 
       // New flows after the clear
       for (int p = 0; p < 4; p++) begin
@@ -2526,8 +2549,7 @@ module qfm_tb;
       reg_expect(RegExpiryAge, 120, "read in the first cycle after the core reset");
       quiet(400);
       check_status(1, "after the second core reset");
-      reg_read(RegDropEpoch, value);
-      model_epoch = value[2:0];
+      note_drop_advances();
       for (int p = 0; p < 4; p++)
         send_random(p, after[p], 50);
       drain();
@@ -2707,6 +2729,83 @@ module qfm_tb;
       check_drained("reset sweep");
     endtask
 
+    // Drop epoch
+    // One packet of a flow in direction 0, with spin and loss low
+    function automatic void send_square(int p, int index, bit square);
+      send_frame(p, build_frame(flow_fields(index, 0, 0, square, 0, 64)));
+    endfunction
+
+    // Drops between two records of one entry that take DROP_EPOCH round to its old value. The target
+    // entry shares bank 0 with a crowd of flows from all four ports, and only its bucket is checked
+    // word by word.
+    task automatic run_drop_epoch();
+      int crowd[4][$];
+      int carrier[4];
+      int target;
+      bit [2:0] epoch_before;
+      bit [31:0] port_drops_before;
+      bit [31:0] epoch;
+      int dropped;
+      int floods = 0;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_pace(0.0);
+      target = new_flow(10'h303, 10'h100);
+      for (int p = 0; p < 4; p++) begin
+        while (crowd[p].size() < 24) begin
+          int index = new_flow(10'h003, 10'h000);
+          if (flows[index].bucket != flows[target].bucket)
+            crowd[p].push_back(index);
+        end
+        carrier[p] = new_flow(10'h003, 10'h001);
+      end
+      set_loose(10'h000, 10'h000, 1);
+      bucket_loose[flows[target].bucket] = 0;
+
+      // Entry, the flip that arms, and a period of one packet
+      send_square(1, target, 0);
+      send_square(1, target, 1);
+      send_square(1, target, 0);
+      quiet();
+      note_drop_advances();
+      epoch_before = drop_epoch_known;
+      port_drops_before = drops_known[1];
+
+      // Floods until DROP_EPOCH reads its old value again. Each port then sends one more record after
+      // its queue has drained, so that no drop is left without its advance.
+      do begin
+        for (int p = 0; p < 4; p++)
+          send_random(p, crowd[p], (floods == 0) ? 80 : 48);
+        wait_ports_idle();
+        core_cycles(100);
+        for (int p = 0; p < 4; p++)
+          send_packet(p, carrier[p], 0);
+        quiet();
+        reg_read(RegDropEpoch, epoch);
+        floods++;
+      end while (epoch[2:0] != epoch_before && floods < 40);
+      note_drop_advances();
+      read_drops(dropped);
+      $display("%0.1f ns %0d floods, %0d records dropped, DROP_EPOCH %0d before and after", $realtime, floods,
+               dropped, epoch[2:0]);
+      if (epoch[2:0] != epoch_before)
+        fail($sformatf("DROP_EPOCH %0d after %0d floods, never back at %0d", epoch[2:0], floods, epoch_before));
+      if (drops_known[1] == port_drops_before)
+        fail("port 1 dropped no record in the floods");
+
+      // The period cut short by the drops gives no SQUARE word, and the next one counts again
+      send_square(1, target, 1);
+      quiet();
+      check_drained("first flip after the drops");
+      send_square(1, target, 0);
+      drain();
+      check_drained("second flip after the drops");
+      check_records("drop epoch", dropped);
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "drop epoch", 0);
+    endtask
+
     // Every reset low again, and the bench's settings as at time zero
     task automatic restart();
       drain();
@@ -2750,6 +2849,7 @@ module qfm_tb;
         "resets": run_resets();
         "core_reset": run_core_reset();
         "reset_sweep": run_reset_sweep();
+        "drop_epoch": run_drop_epoch();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask
