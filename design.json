@@ -115,7 +115,8 @@
       "+test=rtt,samebucket",
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=drop_epoch"
+      "+test=drop_epoch",
+      "+test=age_select"
     ],
     "timescale": "1ns/1ps"
   },

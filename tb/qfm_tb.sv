@@ -2806,6 +2806,44 @@ module qfm_tb;
         check_port_counters(p, "drop epoch", 0);
     endtask
 
+    // AGE_TICK written while tod stands still
+    task automatic run_age_select();
+      int resident[4][$];
+
+      start();
+      reg_write(RegAgeTick, 13);
+      reg_write(RegExpiryAge, 1);
+      set_pace(0.0);
+
+      // Bits 12 to 26 alternate, so tod[13] is 0 and tod[14] is 1
+      tod_set(48'h100_0555_5000);
+      for (int p = 0; p < 4; p++) begin
+        resident[p] = make_pool(p, 2);
+        foreach (resident[p][i])
+          send_packet(p, resident[p][i], 0);
+      end
+      quiet();
+
+      // Selected bit from 0 to 1, then back, with the entries refreshed after each
+      for (int round = 0; round < 2; round++) begin
+        reg_write(RegAgeTick, (round == 0) ? 14 : 13);
+        core_cycles(1500);
+        for (int p = 0; p < 4; p++)
+          foreach (resident[p][i])
+            send_packet(p, resident[p][i], 0);
+        quiet();
+        check_drained($sformatf("AGE_TICK %0d written with tod still", cfg_age_tick));
+      end
+
+      // A real edge of tod[13] afterwards ages every entry once, and the next one expires them
+      reg_write(RegExpiryAge, 2);
+      tick();
+      tick();
+      drain();
+      check_drained("ticks after the AGE_TICK writes");
+      check_records("AGE_TICK writes");
+    endtask
+
     // Every reset low again, and the bench's settings as at time zero
     task automatic restart();
       drain();
@@ -2850,6 +2888,7 @@ module qfm_tb;
         "core_reset": run_core_reset();
         "reset_sweep": run_reset_sweep();
         "drop_epoch": run_drop_epoch();
+        "age_select": run_age_select();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask
