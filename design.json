@@ -116,7 +116,8 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=drop_epoch",
-      "+test=age_select"
+      "+test=age_select",
+      "+test=reset_ack"
     ],
     "timescale": "1ns/1ps"
   },

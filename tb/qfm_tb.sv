@@ -686,6 +686,32 @@ module qfm_tb;
       fail("scan_out is not 0 outside test mode");
   end
 
+  // reg_ack in a core reset
+  // The level is read at the falling edge of cfg_clk, after the rising edge that it follows. A reset that
+  // falls exactly on an edge is not counted from that edge.
+  real core_reset_fall = 0;
+  real core_reset_first_edge = 0;
+  bit core_reset_at_edge = 0;
+
+  always @(negedge rst_core_n) begin
+    core_reset_fall = $realtime;
+    core_reset_first_edge = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    core_reset_at_edge = !rst_core_n && $realtime > core_reset_fall;
+    if (core_reset_at_edge && core_reset_first_edge == 0)
+      core_reset_first_edge = $realtime;
+  end
+
+  always @(negedge cfg_clk)
+    if (judged && !test_mode && core_reset_at_edge && reg_ack !== 1'b0)
+      fail("reg_ack is not 0 after a cfg_clk edge in the core reset");
+
+  always @(posedge reg_ack)
+    if (judged && !test_mode && !rst_core_n && $realtime > core_reset_fall)
+      fail("reg_ack rises during the core reset");
+
   // Port counts
 
   function automatic void clear_port_counts(int p);
@@ -2463,7 +2489,6 @@ module qfm_tb;
       int after[4][$];
       bit [31:0] value;
       bit completed;
-      real asserted;
       real released;
       bit [31:0] records;
 
@@ -2497,16 +2522,15 @@ module qfm_tb;
             @(posedge cfg_clk);
           for (int p = 0; p < 4; p++)
             port_queue[p].delete();
-          asserted = $realtime;
           core_reset(45.0, 90);
           released = $realtime;
         end
       join
       if (!completed)
         fail("read held during the core reset was not completed");
-      else if (last_ack_time < asserted && value != 100)
+      else if (last_ack_time <= core_reset_first_edge && value != 100)
         fail($sformatf("read acknowledged before the core reset gave %0d", value));
-      else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released))
+      else if (last_ack_time > core_reset_first_edge && (value != 120 || last_ack_time < released))
         fail($sformatf("read held during the core reset gave %0d, acknowledged at %0.1f ns", value, last_ack_time));
       quiet(400);
       set_pace(6.72);
@@ -2616,7 +2640,6 @@ module qfm_tb;
           bit reset_core = kind != 0;
           bit [31:0] value;
           bit completed;
-          real asserted;
           real released;
           bit [6:0] previous = 7'(40 + offset);
           reg_write(RegExpiryAge, previous);
@@ -2627,7 +2650,6 @@ module qfm_tb;
               repeat (offset)
                 @(posedge cfg_clk);
               #($urandom_range(4900) * 0.001);
-              asserted = $realtime;
               if (reset_core) begin
                 monitor_on = 0;
                 rst_core_n = 0;
@@ -2654,9 +2676,9 @@ module qfm_tb;
             end
           end else if (!completed) begin
             fail($sformatf("read held during the core reset at cycle %0d was not completed", offset));
-          end else if (last_ack_time < asserted && value != previous) begin
+          end else if (last_ack_time <= core_reset_first_edge && value != previous) begin
             fail($sformatf("read acknowledged before the core reset gave %0d", value));
-          end else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released)) begin
+          end else if (last_ack_time > core_reset_first_edge && (value != 120 || last_ack_time < released)) begin
             fail($sformatf("read held during the core reset at cycle %0d gave %0d at %0.1f ns", offset, value,
                            last_ack_time));
           end
@@ -2668,10 +2690,9 @@ module qfm_tb;
         end
     endtask
 
-    // A minimum-length core reset while reg_ack is high and reg_req is still held. The access may be
-    // carried out again, and reg_ack then falls and rises once more.
+    // A minimum-length core reset while reg_ack is high and reg_req is still held. reg_ack falls in the
+    // reset, and the access is carried out again after it and acknowledged once more.
     task automatic sweep_held_access();
-      int repeated = 0;
       for (int offset = 0; offset < 4; offset++)
         for (int write = 0; write < 2; write++) begin
           bit [31:0] value;
@@ -2699,23 +2720,19 @@ module qfm_tb;
           join
           if (!completed)
             fail($sformatf("access held through a core reset at cycle %0d was not completed", offset));
-          if (ack_falls != falls)
-            repeated++;
-          if (!write && ack_falls == falls && value != previous)
-            fail($sformatf("read held through a core reset at cycle %0d gave %0d", offset, value));
-          if (!write && ack_falls != falls && value != previous && value != 120)
+          if (ack_falls == falls)
+            fail($sformatf("reg_ack stayed high through a core reset at cycle %0d of a held access", offset));
+          if (!write && value != previous && value != 120)
             fail($sformatf("read repeated after a core reset at cycle %0d gave %0d", offset, value));
           core_cycles(320);
           if (write) begin
             reg_read(RegExpiryAge, value);
-            if (ack_falls != falls ? value != written : value != written && value != 120)
-              fail($sformatf("write held through a core reset at cycle %0d left EXPIRY_AGE at %0d, reg_ack %s",
-                             offset, value, ack_falls != falls ? "fell and rose again" : "stayed high"));
+            if (value != written)
+              fail($sformatf("write held through a core reset at cycle %0d left EXPIRY_AGE at %0d", offset, value));
           end
           cfg_expiry_age = 7'(value);
           check_status(1, $sformatf("core reset while reg_ack was high, cycle %0d", offset));
         end
-      $display("%0.1f ns %0d of 8 accesses held through a core reset were acknowledged again", $realtime, repeated);
     endtask
 
     task automatic run_reset_sweep();
@@ -2844,6 +2861,78 @@ module qfm_tb;
       check_records("AGE_TICK writes");
     endtask
 
+    // Core reset near the acknowledgment of a register access
+    task automatic reset_near_ack(bit write, real delay);
+      bit [31:0] value;
+      bit completed;
+      real released;
+      bit held;
+
+      fork
+        reg_access(write, write ? RegCidLength : RegId, 5, value, completed);
+        begin
+          @(posedge reg_req);
+          #(delay);
+          monitor_on = 0;
+          rst_core_n = 0;
+          core_reset_effects();
+          #(40.0);
+          rst_core_n = 1;
+          released = $realtime;
+          @(posedge core_clk);
+          monitor_on = 1;
+        end
+      join
+      held = last_ack_time > core_reset_first_edge;
+      if (!completed)
+        fail($sformatf("access with a core reset %0.2f ns after reg_req was not completed", delay));
+      else if (held && last_ack_time < released)
+        fail($sformatf("access acknowledged at %0.2f ns, inside the core reset from %0.2f to %0.2f ns",
+                       last_ack_time, core_reset_fall, released));
+      else if (!write && value != 32'h51464D31)
+        fail($sformatf("ID read with a core reset %0.2f ns after reg_req gave %08h", delay, value));
+
+      // A write acknowledged before the reset is cleared by it, and one held through it is done after it
+      if (write) begin
+        repeat (8)
+          @(posedge cfg_clk);
+        reg_expect(RegCidLength, held ? 5 : 0,
+                   $sformatf("write with a core reset %0.2f ns after reg_req, acknowledged at %0.2f ns", delay,
+                             last_ack_time));
+        cfg_cid_length = held ? 5 : 0;
+      end
+    endtask
+
+    task automatic run_reset_ack();
+      bit [31:0] value;
+      bit completed;
+      real raised;
+      real latency;
+
+      start();
+
+      // Time from reg_req to reg_ack with no reset
+      fork
+        reg_access(0, RegId, 0, value, completed);
+        begin
+          @(posedge reg_req);
+          raised = $realtime;
+          @(posedge reg_ack);
+          latency = $realtime - raised;
+        end
+      join
+      $display("%0.1f ns reg_ack %0.2f ns after reg_req", $realtime, latency);
+
+      // Resets from 13 ns before reg_ack rises to 3 ns after it. The 0.1 ns keeps every reset off the
+      // clock edges, where the order of reset and edge is not defined.
+      for (int step = 0; step < 64; step++)
+        reset_near_ack(1, latency - 12.9 + 0.25 * step);
+      for (int step = 0; step < 32; step++)
+        reset_near_ack(0, latency - 12.9 + 0.5 * step);
+      core_cycles(320);
+      check_status(1, "after the resets near an acknowledgment");
+    endtask
+
     // Every reset low again, and the bench's settings as at time zero
     task automatic restart();
       drain();
@@ -2889,6 +2978,7 @@ module qfm_tb;
         "reset_sweep": run_reset_sweep();
         "drop_epoch": run_drop_epoch();
         "age_select": run_age_select();
+        "reset_ack": run_reset_ack();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask
