@@ -2752,75 +2752,116 @@ module qfm_tb;
       send_frame(p, build_frame(flow_fields(index, 0, 0, square, 0, 64)));
     endfunction
 
-    // Drops between two records of one entry that take DROP_EPOCH round to its old value. The target
-    // entry shares bank 0 with a crowd of flows from all four ports, and only its bucket is checked
-    // word by word.
-    task automatic run_drop_epoch();
-      int crowd[4][$];
-      int carrier[4];
-      int target;
+    // A round of one packet for every target, at line rate so that no port drops
+    task automatic send_square_round(int targets[$], bit square);
+      set_pace(6.72);
+      foreach (targets[i])
+        send_square(i % 4, targets[i], square);
+      quiet();
+      set_pace(0.0);
+    endtask
+
+    // Floods of all four ports into the crowd's two buckets, and one more record a port once its
+    // queue has drained, so that no drop is left without its advance
+    task automatic flood(int crowd[$], int frames);
+      for (int p = 0; p < 4; p++)
+        send_random(p, crowd, frames);
+      wait_ports_idle();
+      core_cycles(100);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, crowd[p], 0);
+      quiet();
+    endtask
+
+    // Drops between two records of every target that take DROP_EPOCH round to its old value
+    task automatic drop_wrap(int targets[$], int crowd[$], string what);
       bit [2:0] epoch_before;
       bit [31:0] port_drops_before;
       bit [31:0] epoch;
       int dropped;
       int floods = 0;
 
-      start();
-      reg_write(RegAgeTick, 26);
-      set_pace(0.0);
-      target = new_flow(10'h303, 10'h100);
-      for (int p = 0; p < 4; p++) begin
-        while (crowd[p].size() < 24) begin
-          int index = new_flow(10'h003, 10'h000);
-          if (flows[index].bucket != flows[target].bucket)
-            crowd[p].push_back(index);
-        end
-        carrier[p] = new_flow(10'h003, 10'h001);
-      end
-      set_loose(10'h000, 10'h000, 1);
-      bucket_loose[flows[target].bucket] = 0;
-
       // Entry, the flip that arms, and a period of one packet
-      send_square(1, target, 0);
-      send_square(1, target, 1);
-      send_square(1, target, 0);
-      quiet();
+      send_square_round(targets, 0);
+      send_square_round(targets, 1);
+      send_square_round(targets, 0);
+      check_drained($sformatf("periods of one packet %s", what));
       note_drop_advances();
       epoch_before = drop_epoch_known;
       port_drops_before = drops_known[1];
 
-      // Floods until DROP_EPOCH reads its old value again. Each port then sends one more record after
-      // its queue has drained, so that no drop is left without its advance.
+      // Floods until DROP_EPOCH reads its old value again
       do begin
-        for (int p = 0; p < 4; p++)
-          send_random(p, crowd[p], (floods == 0) ? 80 : 48);
-        wait_ports_idle();
-        core_cycles(100);
-        for (int p = 0; p < 4; p++)
-          send_packet(p, carrier[p], 0);
-        quiet();
+        flood(crowd, (floods == 0) ? 80 : 48);
         reg_read(RegDropEpoch, epoch);
         floods++;
       end while (epoch[2:0] != epoch_before && floods < 40);
       note_drop_advances();
       read_drops(dropped);
-      $display("%0.1f ns %0d floods, %0d records dropped, DROP_EPOCH %0d before and after", $realtime, floods,
-               dropped, epoch[2:0]);
+      $display("%0.1f ns %s: %0d floods, %0d records dropped in all, DROP_EPOCH %0d before and after", $realtime,
+               what, floods, dropped, epoch[2:0]);
       if (epoch[2:0] != epoch_before)
-        fail($sformatf("DROP_EPOCH %0d after %0d floods, never back at %0d", epoch[2:0], floods, epoch_before));
+        fail($sformatf("%s: DROP_EPOCH %0d after %0d floods, never back at %0d", what, epoch[2:0], floods,
+                       epoch_before));
       if (drops_known[1] == port_drops_before)
-        fail("port 1 dropped no record in the floods");
+        fail($sformatf("%s: port 1 dropped no record in the floods", what));
 
-      // The period cut short by the drops gives no SQUARE word, and the next one counts again
-      send_square(1, target, 1);
-      quiet();
-      check_drained("first flip after the drops");
-      send_square(1, target, 0);
+      // The periods cut short by the drops give no SQUARE word, and the next ones count again
+      send_square_round(targets, 1);
+      check_drained($sformatf("first flip after the drops %s", what));
+      send_square_round(targets, 0);
       drain();
-      check_drained("second flip after the drops");
+      check_drained($sformatf("second flip after the drops %s", what));
+    endtask
+
+    // A target entry sits in every bucket but the crowd's two in bank 0, which alone are not checked
+    // word by word. The wrap is repeated after a core reset that follows more drops.
+    task automatic run_drop_epoch();
+      int crowd[$];
+      int targets[$];
+      bit [9:0] crowd_bucket[2];
+      bit taken[Buckets];
+      int dropped;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_pace(0.0);
+      crowd_bucket[0] = 10'($urandom_range(127)) << 2;
+      crowd_bucket[1] = crowd_bucket[0] | 10'h200;
+      for (int i = 0; i < 8; i++)
+        crowd.push_back(new_flow(10'h3FF, crowd_bucket[i % 2]));
+      bucket_loose[crowd_bucket[0]] = 1;
+      bucket_loose[crowd_bucket[1]] = 1;
+      foreach (taken[b])
+        taken[b] = bucket_loose[b];
+      while (targets.size() < Buckets - 2) begin
+        int index = new_flow(10'h000, 10'h000);
+        if (!taken[flows[index].bucket]) begin
+          taken[flows[index].bucket] = 1;
+          targets.push_back(index);
+        end
+      end
+
+      drop_wrap(targets, crowd, "after power-up");
+      read_drops(dropped);
       check_records("drop epoch", dropped);
       for (int p = 0; p < 4; p++)
         check_port_counters(p, "drop epoch", 0);
+
+      // Core reset just after more drops
+      flood(crowd, 80);
+      note_drop_advances();
+      monitor_on = 0;
+      rst_core_n = 0;
+      core_reset_effects();
+      #(40.0);
+      rst_core_n = 1;
+      @(posedge core_clk);
+      monitor_on = 1;
+      core_cycles(320);
+      foreach (crowd[i])
+        flow_state[flow_tag(flows[crowd[i]].bucket, flows[crowd[i]].fingerprint)] = FlowAllowed;
+      drop_wrap(targets, crowd, "after a core reset");
     endtask
 
     // AGE_TICK written while tod stands still
