@@ -107,17 +107,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=linerate",
+      "+test=linerate,core_reset",
       "+test=banks",
-      "+test=parse",
-      "+test=cid",
+      "+test=parse,cid",
       "+test=events",
       "+test=aging",
-      "+test=rtt",
-      "+test=samebucket",
+      "+test=rtt,samebucket",
       "+test=resets",
-      "+test=core_reset",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=drop_epoch",
+      "+test=age_select",
+      "+test=reset_ack"
     ],
     "timescale": "1ns/1ps"
   },

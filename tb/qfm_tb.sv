@@ -453,7 +453,9 @@ module qfm_tb;
 
   bit [64:0] expected[Buckets][$];
   bit bucket_loose[Buckets];
-  bit [2:0] model_epoch = '0;
+  bit [31:0] model_epoch = '0;
+  bit [2:0] drop_epoch_known = '0;
+  bit [31:0] drops_known[4] = '{0, 0, 0, 0};
   int rtt_tolerance = 0;
   bit allow_event_drops = 1;
   bit strict_event_loss = 0;
@@ -684,9 +686,36 @@ module qfm_tb;
       fail("scan_out is not 0 outside test mode");
   end
 
+  // reg_ack in a core reset
+  // The level is read at the falling edge of cfg_clk, after the rising edge that it follows. A reset that
+  // falls exactly on an edge is not counted from that edge.
+  real core_reset_fall = 0;
+  real core_reset_first_edge = 0;
+  bit core_reset_at_edge = 0;
+
+  always @(negedge rst_core_n) begin
+    core_reset_fall = $realtime;
+    core_reset_first_edge = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    core_reset_at_edge = !rst_core_n && $realtime > core_reset_fall;
+    if (core_reset_at_edge && core_reset_first_edge == 0)
+      core_reset_first_edge = $realtime;
+  end
+
+  always @(negedge cfg_clk)
+    if (judged && !test_mode && core_reset_at_edge && reg_ack !== 1'b0)
+      fail("reg_ack is not 0 after a cfg_clk edge in the core reset");
+
+  always @(posedge reg_ack)
+    if (judged && !test_mode && !rst_core_n && $realtime > core_reset_fall)
+      fail("reg_ack rises during the core reset");
+
   // Port counts
 
   function automatic void clear_port_counts(int p);
+    drops_known[p] = 0;
     sent_frames[p] = 0;
     sent_records[p] = 0;
     sent_misses[p] = 0;
@@ -700,6 +729,7 @@ module qfm_tb;
     flush_expected();
     cfg_defaults();
     model_epoch = '0;
+    drop_epoch_known = '0;
     records_total = 0;
     event_drops_known = '0;
     op_open = 0;
@@ -1255,7 +1285,7 @@ module qfm_tb;
       reg_read(RegDropEpoch, value);
       if (value != 4)
         fail($sformatf("DROP_EPOCH %0d after a record from each port that dropped some, expected 4", value));
-      model_epoch = value[2:0];
+      note_drop_advances();
     endtask
 
     // Aging ticks, with the whole table visited while no record is in flight
@@ -1332,6 +1362,26 @@ module qfm_tb;
         reg_read(RegDrops + 16'(p) * 16'h10, drops);
         total += drops;
       end
+    endtask
+
+    // The model's epoch moves on when DROP_EPOCH or a port's DROPS has changed since the last look. The
+    // drop counters show advances that took DROP_EPOCH round to its old value. Call it only once every
+    // port that dropped records has had a later record taken, since that record makes the advance.
+    task automatic note_drop_advances();
+      bit [31:0] value;
+      bit moved;
+      core_cycles(250);
+      reg_read(RegDropEpoch, value);
+      moved = value[2:0] != drop_epoch_known;
+      drop_epoch_known = value[2:0];
+      for (int p = 0; p < 4; p++) begin
+        reg_read(RegDrops + 16'(p) * 16'h10, value);
+        if (value != drops_known[p])
+          moved = 1;
+        drops_known[p] = value;
+      end
+      if (moved)
+        model_epoch++;
     endtask
 
     task automatic check_status(bit [31:0] value, string what);
@@ -2439,7 +2489,6 @@ module qfm_tb;
       int after[4][$];
       bit [31:0] value;
       bit completed;
-      real asserted;
       real released;
       bit [31:0] records;
 
@@ -2473,22 +2522,20 @@ module qfm_tb;
             @(posedge cfg_clk);
           for (int p = 0; p < 4; p++)
             port_queue[p].delete();
-          asserted = $realtime;
           core_reset(45.0, 90);
           released = $realtime;
         end
       join
       if (!completed)
         fail("read held during the core reset was not completed");
-      else if (last_ack_time < asserted && value != 100)
+      else if (last_ack_time <= core_reset_first_edge && value != 100)
         fail($sformatf("read acknowledged before the core reset gave %0d", value));
-      else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released))
+      else if (last_ack_time > core_reset_first_edge && (value != 120 || last_ack_time < released))
         fail($sformatf("read held during the core reset gave %0d, acknowledged at %0.1f ns", value, last_ack_time));
       quiet(400);
       set_pace(6.72);
       check_status(1, "after the core reset");
-      reg_read(RegDropEpoch, value);
-      model_epoch = value[2:0];
+      note_drop_advances();
 
       // New flows after the clear
       for (int p = 0; p < 4; p++) begin
@@ -2526,8 +2573,7 @@ module qfm_tb;
       reg_expect(RegExpiryAge, 120, "read in the first cycle after the core reset");
       quiet(400);
       check_status(1, "after the second core reset");
-      reg_read(RegDropEpoch, value);
-      model_epoch = value[2:0];
+      note_drop_advances();
       for (int p = 0; p < 4; p++)
         send_random(p, after[p], 50);
       drain();
@@ -2594,7 +2640,6 @@ module qfm_tb;
           bit reset_core = kind != 0;
           bit [31:0] value;
           bit completed;
-          real asserted;
           real released;
           bit [6:0] previous = 7'(40 + offset);
           reg_write(RegExpiryAge, previous);
@@ -2605,7 +2650,6 @@ module qfm_tb;
               repeat (offset)
                 @(posedge cfg_clk);
               #($urandom_range(4900) * 0.001);
-              asserted = $realtime;
               if (reset_core) begin
                 monitor_on = 0;
                 rst_core_n = 0;
@@ -2632,9 +2676,9 @@ module qfm_tb;
             end
           end else if (!completed) begin
             fail($sformatf("read held during the core reset at cycle %0d was not completed", offset));
-          end else if (last_ack_time < asserted && value != previous) begin
+          end else if (last_ack_time <= core_reset_first_edge && value != previous) begin
             fail($sformatf("read acknowledged before the core reset gave %0d", value));
-          end else if (last_ack_time > asserted + 20 && (value != 120 || last_ack_time < released)) begin
+          end else if (last_ack_time > core_reset_first_edge && (value != 120 || last_ack_time < released)) begin
             fail($sformatf("read held during the core reset at cycle %0d gave %0d at %0.1f ns", offset, value,
                            last_ack_time));
           end
@@ -2646,10 +2690,9 @@ module qfm_tb;
         end
     endtask
 
-    // A minimum-length core reset while reg_ack is high and reg_req is still held. The access may be
-    // carried out again, and reg_ack then falls and rises once more.
+    // A minimum-length core reset while reg_ack is high and reg_req is still held. reg_ack falls in the
+    // reset, and the access is carried out again after it and acknowledged once more.
     task automatic sweep_held_access();
-      int repeated = 0;
       for (int offset = 0; offset < 4; offset++)
         for (int write = 0; write < 2; write++) begin
           bit [31:0] value;
@@ -2677,23 +2720,19 @@ module qfm_tb;
           join
           if (!completed)
             fail($sformatf("access held through a core reset at cycle %0d was not completed", offset));
-          if (ack_falls != falls)
-            repeated++;
-          if (!write && ack_falls == falls && value != previous)
-            fail($sformatf("read held through a core reset at cycle %0d gave %0d", offset, value));
-          if (!write && ack_falls != falls && value != previous && value != 120)
+          if (ack_falls == falls)
+            fail($sformatf("reg_ack stayed high through a core reset at cycle %0d of a held access", offset));
+          if (!write && value != previous && value != 120)
             fail($sformatf("read repeated after a core reset at cycle %0d gave %0d", offset, value));
           core_cycles(320);
           if (write) begin
             reg_read(RegExpiryAge, value);
-            if (ack_falls != falls ? value != written : value != written && value != 120)
-              fail($sformatf("write held through a core reset at cycle %0d left EXPIRY_AGE at %0d, reg_ack %s",
-                             offset, value, ack_falls != falls ? "fell and rose again" : "stayed high"));
+            if (value != written)
+              fail($sformatf("write held through a core reset at cycle %0d left EXPIRY_AGE at %0d", offset, value));
           end
           cfg_expiry_age = 7'(value);
           check_status(1, $sformatf("core reset while reg_ack was high, cycle %0d", offset));
         end
-      $display("%0.1f ns %0d of 8 accesses held through a core reset were acknowledged again", $realtime, repeated);
     endtask
 
     task automatic run_reset_sweep();
@@ -2707,8 +2746,264 @@ module qfm_tb;
       check_drained("reset sweep");
     endtask
 
-    // Run selection
-    task automatic run_test(string name);
+    // Drop epoch
+    // One packet of a flow in direction 0, with spin and loss low
+    function automatic void send_square(int p, int index, bit square);
+      send_frame(p, build_frame(flow_fields(index, 0, 0, square, 0, 64)));
+    endfunction
+
+    // A round of one packet for every target, at line rate so that no port drops
+    task automatic send_square_round(int targets[$], bit square);
+      set_pace(6.72);
+      foreach (targets[i])
+        send_square(i % 4, targets[i], square);
+      quiet();
+      set_pace(0.0);
+    endtask
+
+    // Floods of all four ports into the crowd's two buckets, and one more record a port once its
+    // queue has drained, so that no drop is left without its advance
+    task automatic flood(int crowd[$], int frames);
+      for (int p = 0; p < 4; p++)
+        send_random(p, crowd, frames);
+      wait_ports_idle();
+      core_cycles(100);
+      for (int p = 0; p < 4; p++)
+        send_packet(p, crowd[p], 0);
+      quiet();
+    endtask
+
+    // Drops between two records of every target that take DROP_EPOCH round to its old value
+    task automatic drop_wrap(int targets[$], int crowd[$], string what);
+      bit [2:0] epoch_before;
+      bit [31:0] port_drops_before;
+      bit [31:0] epoch;
+      int dropped;
+      int floods = 0;
+
+      // Entry, the flip that arms, and a period of one packet
+      send_square_round(targets, 0);
+      send_square_round(targets, 1);
+      send_square_round(targets, 0);
+      check_drained($sformatf("periods of one packet %s", what));
+      note_drop_advances();
+      epoch_before = drop_epoch_known;
+      port_drops_before = drops_known[1];
+
+      // Floods until DROP_EPOCH reads its old value again
+      do begin
+        flood(crowd, (floods == 0) ? 80 : 48);
+        reg_read(RegDropEpoch, epoch);
+        floods++;
+      end while (epoch[2:0] != epoch_before && floods < 40);
+      note_drop_advances();
+      read_drops(dropped);
+      $display("%0.1f ns %s: %0d floods, %0d records dropped in all, DROP_EPOCH %0d before and after", $realtime,
+               what, floods, dropped, epoch[2:0]);
+      if (epoch[2:0] != epoch_before)
+        fail($sformatf("%s: DROP_EPOCH %0d after %0d floods, never back at %0d", what, epoch[2:0], floods,
+                       epoch_before));
+      if (drops_known[1] == port_drops_before)
+        fail($sformatf("%s: port 1 dropped no record in the floods", what));
+
+      // The periods cut short by the drops give no SQUARE word, and the next ones count again
+      send_square_round(targets, 1);
+      check_drained($sformatf("first flip after the drops %s", what));
+      send_square_round(targets, 0);
+      drain();
+      check_drained($sformatf("second flip after the drops %s", what));
+    endtask
+
+    // A target entry sits in every bucket but the crowd's two in bank 0, which alone are not checked
+    // word by word. The wrap is repeated after a core reset that follows more drops.
+    task automatic run_drop_epoch();
+      int crowd[$];
+      int targets[$];
+      bit [9:0] crowd_bucket[2];
+      bit taken[Buckets];
+      int dropped;
+
+      start();
+      reg_write(RegAgeTick, 26);
+      set_pace(0.0);
+      crowd_bucket[0] = 10'($urandom_range(127)) << 2;
+      crowd_bucket[1] = crowd_bucket[0] | 10'h200;
+      for (int i = 0; i < 8; i++)
+        crowd.push_back(new_flow(10'h3FF, crowd_bucket[i % 2]));
+      bucket_loose[crowd_bucket[0]] = 1;
+      bucket_loose[crowd_bucket[1]] = 1;
+      foreach (taken[b])
+        taken[b] = bucket_loose[b];
+      while (targets.size() < Buckets - 2) begin
+        int index = new_flow(10'h000, 10'h000);
+        if (!taken[flows[index].bucket]) begin
+          taken[flows[index].bucket] = 1;
+          targets.push_back(index);
+        end
+      end
+
+      drop_wrap(targets, crowd, "after power-up");
+      read_drops(dropped);
+      check_records("drop epoch", dropped);
+      for (int p = 0; p < 4; p++)
+        check_port_counters(p, "drop epoch", 0);
+
+      // Core reset just after more drops
+      flood(crowd, 80);
+      note_drop_advances();
+      monitor_on = 0;
+      rst_core_n = 0;
+      core_reset_effects();
+      #(40.0);
+      rst_core_n = 1;
+      @(posedge core_clk);
+      monitor_on = 1;
+      core_cycles(320);
+      foreach (crowd[i])
+        flow_state[flow_tag(flows[crowd[i]].bucket, flows[crowd[i]].fingerprint)] = FlowAllowed;
+      drop_wrap(targets, crowd, "after a core reset");
+    endtask
+
+    // AGE_TICK written while tod stands still
+    task automatic run_age_select();
+      int resident[4][$];
+
+      start();
+      reg_write(RegAgeTick, 13);
+      reg_write(RegExpiryAge, 1);
+      set_pace(0.0);
+
+      // Bits 12 to 26 alternate, so tod[13] is 0 and tod[14] is 1
+      tod_set(48'h100_0555_5000);
+      for (int p = 0; p < 4; p++) begin
+        resident[p] = make_pool(p, 2);
+        foreach (resident[p][i])
+          send_packet(p, resident[p][i], 0);
+      end
+      quiet();
+
+      // Selected bit from 0 to 1, then back, with the entries refreshed after each
+      for (int round = 0; round < 2; round++) begin
+        reg_write(RegAgeTick, (round == 0) ? 14 : 13);
+        core_cycles(1500);
+        for (int p = 0; p < 4; p++)
+          foreach (resident[p][i])
+            send_packet(p, resident[p][i], 0);
+        quiet();
+        check_drained($sformatf("AGE_TICK %0d written with tod still", cfg_age_tick));
+      end
+
+      // A real edge of tod[13] afterwards ages every entry once, and the next one expires them
+      reg_write(RegExpiryAge, 2);
+      tick();
+      tick();
+      drain();
+      check_drained("ticks after the AGE_TICK writes");
+      check_records("AGE_TICK writes");
+    endtask
+
+    // Core reset near the acknowledgment of a register access
+    task automatic reset_near_ack(bit write, real delay);
+      bit [31:0] value;
+      bit completed;
+      real released;
+      bit held;
+
+      fork
+        reg_access(write, write ? RegCidLength : RegId, 5, value, completed);
+        begin
+          @(posedge reg_req);
+          #(delay);
+          monitor_on = 0;
+          rst_core_n = 0;
+          core_reset_effects();
+          #(40.0);
+          rst_core_n = 1;
+          released = $realtime;
+          @(posedge core_clk);
+          monitor_on = 1;
+        end
+      join
+      held = last_ack_time > core_reset_first_edge;
+      if (!completed)
+        fail($sformatf("access with a core reset %0.2f ns after reg_req was not completed", delay));
+      else if (held && last_ack_time < released)
+        fail($sformatf("access acknowledged at %0.2f ns, inside the core reset from %0.2f to %0.2f ns",
+                       last_ack_time, core_reset_fall, released));
+      else if (!write && value != 32'h51464D31)
+        fail($sformatf("ID read with a core reset %0.2f ns after reg_req gave %08h", delay, value));
+
+      // A write acknowledged before the reset is cleared by it, and one held through it is done after it
+      if (write) begin
+        repeat (8)
+          @(posedge cfg_clk);
+        reg_expect(RegCidLength, held ? 5 : 0,
+                   $sformatf("write with a core reset %0.2f ns after reg_req, acknowledged at %0.2f ns", delay,
+                             last_ack_time));
+        cfg_cid_length = held ? 5 : 0;
+      end
+    endtask
+
+    task automatic run_reset_ack();
+      bit [31:0] value;
+      bit completed;
+      real raised;
+      real latency;
+
+      start();
+
+      // Time from reg_req to reg_ack with no reset
+      fork
+        reg_access(0, RegId, 0, value, completed);
+        begin
+          @(posedge reg_req);
+          raised = $realtime;
+          @(posedge reg_ack);
+          latency = $realtime - raised;
+        end
+      join
+      $display("%0.1f ns reg_ack %0.2f ns after reg_req", $realtime, latency);
+
+      // Resets from 13 ns before reg_ack rises to 3 ns after it. The 0.1 ns keeps every reset off the
+      // clock edges, where the order of reset and edge is not defined.
+      for (int step = 0; step < 64; step++)
+        reset_near_ack(1, latency - 12.9 + 0.25 * step);
+      for (int step = 0; step < 32; step++)
+        reset_near_ack(0, latency - 12.9 + 0.5 * step);
+      core_cycles(320);
+      check_status(1, "after the resets near an acknowledgment");
+    endtask
+
+    // Every reset low again, and the bench's settings as at time zero
+    task automatic restart();
+      drain();
+      monitor_on = 0;
+      rst_core_n = 0;
+      rst_cfg_n = 0;
+      for (int p = 0; p < 4; p++) begin
+        rst_rx_n[p] = 0;
+        clear_port_counts(p);
+        next_start[p] = 0.0;
+      end
+      core_reset_effects();
+      test_mode = 0;
+      tod_step = 0;
+      rtt_tolerance = 0;
+      strict_event_loss = 0;
+      square_must_be = 0;
+      square_seen = 0;
+      ready_percent = 100;
+      auto_visits = 0;
+      log_words = 0;
+      word_log.delete();
+      skipped_words = 0;
+      first_skip = "";
+      window_flows = 0;
+      set_pace(0.0);
+    endtask
+
+    task automatic run_one(string name);
+      $display("%0.1f ns run %s", $realtime, name);
       case (name)
         "workload": run_workload();
         "linerate": run_linerate();
@@ -2722,8 +3017,24 @@ module qfm_tb;
         "resets": run_resets();
         "core_reset": run_core_reset();
         "reset_sweep": run_reset_sweep();
+        "drop_epoch": run_drop_epoch();
+        "age_select": run_age_select();
+        "reset_ack": run_reset_ack();
         default: fail($sformatf("no run named %s", name));
       endcase
+    endtask
+
+    // Runs named together with commas follow each other in one simulation, with every reset asserted
+    // between them, because sign-off takes at most twelve runs.
+    task automatic run_test(string names);
+      int from = 0;
+      for (int i = 0; i <= names.len(); i++)
+        if (i == names.len() || names.getc(i) == ",") begin
+          if (from > 0)
+            restart();
+          run_one(names.substr(from, i - 1));
+          from = i + 1;
+        end
     endtask
 
   endclass
