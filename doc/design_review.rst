@@ -142,9 +142,9 @@ These cases were found by reading the plan and the requirements.
      - Records dropped at a full port queue shortened a flow's square period, and the loss was reported
        as network loss.
      - serious
-     - A drop epoch advances with each record that carries a drop count, and an entry that sees a new
-       epoch restarts its square counts without a report.
-     - ``test=banks``
+     - Each record that carries a drop count marks every row of the table, and the next operation on a
+       row restarts the square counts of its ways without a report, however many drops came between.
+     - ``test=banks``, ``test=drop_epoch``
    * - 18
      - One saturated bank held the single sweep, so no bank aged while the load lasted and the missed
        ticks were lost.

@@ -197,10 +197,10 @@ can never complete the next request.
 
 A core reset clears the acknowledgment level, and it also reaches the ``cfg_clk`` side through a reset
 synchronizer of its own (``u_cfg_core_reset_sync``), which asserts at once. While that reset is low the
-bridge holds ``reg_ack`` at 0 and keeps the request level up as long as ``reg_req`` is held, so the
-acknowledgment that is still seen for two or three edges after the core has cleared it does not end the
-request. After the release the core carries the held request out again and the bridge
-acknowledges it. A cfg reset drops the request level and ``reg_ack``, and the wait for a low
+bridge holds ``reg_ack`` at 0. The acknowledgment is still seen for two or three edges after the core
+has cleared it, and that ends the request level as usual. A request that is still held on ``reg_req``
+is then taken again once the acknowledgment is seen low, so after the release the core carries it out
+and the bridge acknowledges it. A cfg reset drops the request level and ``reg_ack``, and the wait for a low
 acknowledgment keeps a stale one from completing the next request. The message model shows that this
 holds only with each reset held for its minimum length while the other clock runs.
 

@@ -2,9 +2,9 @@
 // A request is taken only while the acknowledgment level is seen low, and its address and data are
 // held in flops until the level is dropped. The level is dropped only after the acknowledgment has
 // been seen high, even when reg_req falls early, so a late acknowledgment can never be taken for the
-// next request. core_reset_n is the core reset seen in this domain, asserted at once: reg_ack is 0
-// while it is low, and a request still held keeps its level up, so the core carries it out after
-// the reset and reg_ack rises then.
+// next request. core_reset_n is the core reset seen in this domain, asserted at once, and reg_ack
+// is 0 while it is low. A request still held is taken again, so the core carries it out after the
+// reset and reg_ack rises then.
 module qfm_cfg_bridge (
   input  logic        clk,
   input  logic        reset_n,
@@ -42,8 +42,8 @@ module qfm_cfg_bridge (
   // Handshake
   // held falls as soon as reg_req does, so a request given up before its acknowledgment is
   // finished without one, even if the requester has already raised reg_req again. In a core
-  // reset the level of a held request stays up, so the acknowledgment still seen for two or three
-  // edges after the reset cleared it does not end the request.
+  // reset the acknowledgment still seen for two or three edges ends the level, and a request that
+  // is still held is then taken again once the acknowledgment is seen low.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_level <= 1'b0;
@@ -53,7 +53,7 @@ module qfm_cfg_bridge (
     end else begin
       if (start) begin
         request_level <= 1'b1;
-      end else if (request_level && ack_seen && !answer && !(!core_reset_n && held && reg_req)) begin
+      end else if (request_level && ack_seen && !answer) begin
         request_level <= 1'b0;
       end
       if (start) begin
