@@ -36,7 +36,7 @@ $(BUILD)/pipeline_arbiter.m: murphi/pipeline.m | $(BUILD)
 # Rules of the RTL that surviving mutants take away, each taken out of the model on its own. The
 # model passes without each of them, so under the minimum reset lengths it does not need them.
 RULES := crossing_fifo_early_ready crossing_fifo_late_rx_reset crossing_registers_early_cfg \
-	crossing_registers_no_keep
+	crossing_registers_kept_level
 
 .PHONY: rules
 rules: $(RULES:%=$(BUILD)/%.pass)
@@ -53,9 +53,10 @@ $(BUILD)/crossing_registers_early_cfg.m: $(BUILD)/crossing_registers.m
 	sed 's/^  CFG_RESET_STAGES: 2;/  CFG_RESET_STAGES: 1;/' $< > $@
 	grep -q '^  CFG_RESET_STAGES: 1;' $@
 
-$(BUILD)/crossing_registers_no_keep.m: $(BUILD)/crossing_registers.m
-	sed 's/^  KEEP_LEVEL_IN_CORE_RESET: true;/  KEEP_LEVEL_IN_CORE_RESET: false;/' $< > $@
-	grep -q '^  KEEP_LEVEL_IN_CORE_RESET: false;' $@
+# not a rule of the RTL: the bridge variant with the kept level, which must pass as well
+$(BUILD)/crossing_registers_kept_level.m: $(BUILD)/crossing_registers.m
+	sed 's/^  KEEP_LEVEL_IN_CORE_RESET: false;/  KEEP_LEVEL_IN_CORE_RESET: true;/' $< > $@
+	grep -q '^  KEEP_LEVEL_IN_CORE_RESET: true;' $@
 
 # Copies with one register rule broken, each of which must fail on the check named beside it.
 # Their verifiers go on past the first error, since a broken rule can trip another check first.
@@ -78,8 +79,10 @@ $(BUILD)/crossing_registers_ack_kept.m: $(BUILD)/crossing_registers.m
 FAILS_ON_crossing_registers_ack_kept := request acknowledged without an access after the core reset
 
 $(BUILD)/crossing_registers_keep_all.m: $(BUILD)/crossing_registers.m
-	sed 's/^  KEEP_ONLY_HELD: true;/  KEEP_ONLY_HELD: false;/' $< > $@
+	sed -e 's/^  KEEP_ONLY_HELD: true;/  KEEP_ONLY_HELD: false;/' \
+	    -e 's/^  KEEP_LEVEL_IN_CORE_RESET: false;/  KEEP_LEVEL_IN_CORE_RESET: true;/' $< > $@
 	grep -q '^  KEEP_ONLY_HELD: false;' $@
+	grep -q '^  KEEP_LEVEL_IN_CORE_RESET: true;' $@
 FAILS_ON_crossing_registers_keep_all := access repeated after its reg_ack
 
 $(BUILD)/crossing_registers_early_take.m: $(BUILD)/crossing_registers.m

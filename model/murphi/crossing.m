@@ -13,12 +13,14 @@ const
 
   -- Rules of the RTL that the Makefile can turn off one at a time, to see whether the model needs
   -- them: the write half waits in CLEAR for the read half, the rx reset synchronizer asserts at
-  -- once, the cfg reset synchronizer releases after its second stage, and the bridge keeps a
-  -- held request's level up while it sees the core in reset.
+  -- once, and the cfg reset synchronizer releases after its second stage.
   WRITE_WAITS_IN_CLEAR: true;
   RX_RESET_AT_ONCE: true;
   CFG_RESET_STAGES: 2;
-  KEEP_LEVEL_IN_CORE_RESET: true;
+
+  -- A bridge that keeps a held request's level up while it sees the core in reset. The RTL does
+  -- not, and takes the request again instead.
+  KEEP_LEVEL_IN_CORE_RESET: false;
 
   -- Register rules that the Makefile breaks one at a time, each of which a check must catch: the
   -- bridge sees the core reset, the core reset clears the acknowledgment, the bridge keeps its
