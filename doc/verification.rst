@@ -56,7 +56,14 @@ The sign-off tool builds the bench with Verilator and runs each entry of the ``p
 ``design.json``; ``signoff run signoff/qfm_top.toml --only design,bench`` does both. A run passes
 when its last line is ``BENCH PASS``. ``+trace_bucket=N`` prints every record and word of bucket N
 (``-1`` for all), and ``+error_limit=N`` raises the number of errors printed. The reset sweep starts
-from a random state (``+verilator+rand+reset+2``). The twelve runs take about 10 s together.
+from a random state (``+verilator+rand+reset+2``). The sign-off tool takes at most twelve entries, so
+an entry may name several runs with commas (``+test=linerate,core_reset``, ``+test=parse,cid`` and
+``+test=rtt,samebucket``). They then follow each other in one simulation, with every reset asserted
+and the bench's settings restored between them, and each runs whole. The fifteen runs took 17.7 s
+together on the RTL before the drop marks, and 25.9 s on the current RTL beside a layout run.
+
+In every run ``reg_ack`` must be 0 after each ``cfg_clk`` edge while ``rst_core_n`` is low, and must
+not rise during a core reset.
 
 ``tests/sim/bench.sh`` builds the same bench outside the sign-off command, on the RTL or on a patched
 copy of it, and runs it. The make targets below use it, except the counter run, which has a bench of
@@ -189,6 +196,26 @@ Runs
        acknowledgment; the held access completes, with the value from before the reset or the
        repeated access
      - minimum reset lengths, resets in a crossing, the cases found by the crossing model
+   * - ``drop_epoch``
+     - armed square measurements in 1,022 buckets; four ports flood two buckets of bank 0 until
+       ``DROP_EPOCH`` is back at its old value, with drops in every port; then a flip of each target;
+       the same again after a core reset that follows more drops
+     - no ``SQUARE`` word for a period that drops cut short, whatever the number of advances; the
+       model's drop epoch counts without wrapping, moved on when ``DROP_EPOCH`` or a port's ``DROPS``
+       has changed
+     - drop epoch after a multiple of eight advances
+   * - ``age_select``
+     - ``tod`` held at 0x10005555000, ``EXPIRY_AGE`` 1, eight entries; ``AGE_TICK`` written from 13 to
+       14 and back; then two real edges of ``tod[13]``
+     - no sweep and no ``EXPIRE`` at the writes, and the entries still hit; the first edge ages them by
+       one and the second expires them
+     - a tick made by a new ``AGE_TICK``
+   * - ``reset_ack``
+     - a 40 ns core reset swept from 13 ns before to 3 ns after ``reg_ack`` rises, for a write of 5 to
+       ``CID_LENGTH`` (0.25 ns steps) and an ``ID`` read (0.5 ns steps)
+     - ``reg_ack`` 0 in the reset; a held request carried out and acknowledged after the release; an
+       acknowledged write never repeated (``CID_LENGTH`` 0 or 5 as the timing gives)
+     - ``reg_ack`` in a core reset
 
 Monitors
 --------
