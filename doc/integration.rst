@@ -152,7 +152,8 @@ A reset of one domain alone leaves the others running. ``rst_rxN_n`` empties por
 counters and ignores that port's beats up to the first ``tlast`` after the release, while the other
 ports, the table and the registers carry on. ``rst_core_n`` clears the table, the events and the
 registers and empties every port's queue, since a queue's two sides are reset together, but it keeps the
-port counters. A register request held across it is carried out after it. ``rst_cfg_n`` ends a pending
+port counters. ``reg_ack`` is 0 from the first ``cfg_clk`` edge of a core reset, and a register request
+held across it is carried out after it. ``rst_cfg_n`` ends a pending
 register request without an acknowledgment. While a reset is low its ports take no transfer.
 
 The order is free. The resets may be asserted and released in any order and may overlap in any way, each
