@@ -34,8 +34,8 @@ Levels
      - ``qfm_top``
      -
      - 16,000 of its own
-     - 22,415 of its own
-     - 30,605 of its own
+     - 26,499 of its own
+     - 30,605 of its own, before the drop marks
    * - block
      -
      -
@@ -57,9 +57,11 @@ the field muxes have at most 13 inputs (see Port partition). The placed partitio
 than it maps to. Counted by instance name in its final netlist, 2,050 of them are hold buffers, 475 clock
 tree cells, 494 port buffers and 205 repair buffers from placement.
 
-The top maps to 22,415 logic cells of its own, 40% over its estimate. It holds 6,053 registers, mostly
-the 2,088 SRAM input flops and five 512-bit row registers (D, the row chosen in C, U, S and W), with the
-bank and forward muxes behind them (run ``top-place``). The placed top has 8,190 cells more than it maps
+The top maps to 26,499 logic cells of its own, 66% over its estimate (synthesis of run
+``ninth-make-signoff``). Before the rows' drop marks (1,024 flops with their decode and read mux) it
+mapped to 22,415. It then held 6,053 registers, mostly the 2,088 SRAM input flops and five 512-bit row
+registers (D, the row chosen in C, U, S and W), with the bank and forward muxes behind them (run
+``top-place``). The placed counts below are of that netlist. The placed top has 8,190 cells more than it maps
 to. Counted in the same way, 3,168 of them are hold buffers (1,934 of these on SRAM inputs), 2,750 repair
 buffers from placement, 1,325 port buffers, 626 clock buffers and inverters, and 210 repeaters from the
 post-route rounds.
