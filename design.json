@@ -116,8 +116,7 @@
       "+test=resets",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=drop_epoch",
-      "+test=age_select",
-      "+test=reset_ack"
+      "+test=reset_ack,age_select"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,8 +57,8 @@ The sign-off tool builds the bench with Verilator and runs each entry of the ``p
 when its last line is ``BENCH PASS``. ``+trace_bucket=N`` prints every record and word of bucket N
 (``-1`` for all), and ``+error_limit=N`` raises the number of errors printed. The reset sweep starts
 from a random state (``+verilator+rand+reset+2``). The sign-off tool takes at most twelve entries, so
-an entry may name several runs with commas (``+test=linerate,core_reset``, ``+test=parse,cid`` and
-``+test=rtt,samebucket``). They then follow each other in one simulation, with every reset asserted
+an entry may name several runs with commas (``+test=linerate,core_reset``, ``+test=parse,cid``,
+``+test=rtt,samebucket`` and ``+test=reset_ack,age_select``). They then follow each other in one simulation, with every reset asserted
 and the bench's settings restored between them, and each runs whole. The fifteen runs took 17.7 s
 together on the RTL before the drop marks, and 25.9 s on the current RTL beside a layout run.
 
@@ -76,7 +76,7 @@ its own.
      - runs
      - CI
    * - ``sim-monitors``
-     - the twelve runs with the monitors below
+     - every entry of ``design.json`` with the monitors below
      - yes (``ci-monitors``)
    * - ``sim-monitors-fault``
      - ``test=cid`` with the monitors on a copy of the RTL with a fault for each of them, which must
@@ -223,7 +223,10 @@ Monitors
 Some rules of the design cannot be seen at the ports in a zero-delay simulation, and the sign-off
 bench may not look inside the design. ``tests/sim/monitor_tb.sv`` instantiates the bench and watches
 these rules through hierarchical names, and ``make sim-monitors`` runs every run of ``design.json``
-with it. CI runs it as the step ``ci-monitors``. On two threads, beside a layout run, the build took
+with it. CI runs it as the step ``ci-monitors``. ``reset_ack`` makes no record, so the monitors
+had nothing to judge in it and failed it in CI at commit ``cdb9f00``; it now shares an entry with
+``age_select``, whose records the monitors judge after it. A rerun of that entry alone under the
+monitors passed with 2,072 operations. On two threads, beside a layout run, the build took
 55 and 75 s and the twelve runs, two at a time, 27 and 41 s, on two occasions. A run passes
 when the bench prints ``BENCH PASS`` and the monitors print ``MONITOR PASS``, which they do only when
 they have judged at least one operation and one pop.
