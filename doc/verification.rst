@@ -60,7 +60,9 @@ from a random state (``+verilator+rand+reset+2``). The sign-off tool takes at mo
 an entry may name several runs with commas (``+test=linerate,core_reset``, ``+test=parse,cid``,
 ``+test=rtt,samebucket`` and ``+test=reset_ack,age_select``). They then follow each other in one simulation, with every reset asserted
 and the bench's settings restored between them, and each runs whole. The fifteen runs took 17.7 s
-together on the RTL before the drop marks, and 25.9 s on the current RTL beside a layout run.
+together on the RTL before the drop marks, and 25.9 s on the RTL with them beside a layout run. In
+run ``function-f55bcca`` the eleven entries took 44.5 s of Verilator wall time in all, on a machine
+with about 17 jobs on its 15 cores.
 
 In every run ``reg_ack`` must be 0 after each ``cfg_clk`` edge while ``rst_core_n`` is low, and must
 not rise during a core reset.
@@ -309,6 +311,11 @@ at the ports under the assumption given for each.
    * - partition 96: the record FIFO's ``head_fresh`` flag ignores a take
      - the same at the ports while no port is popped in two cycles running, which the pop spacing
        monitor checks
+   * - top 25 (run ``function-f55bcca``): the rows' drop marks are not cleared by the core reset
+     - the same at the ports: after a core reset the clear writes every row empty, so the first
+       operation on each row finds no entry, and the restart that a stale mark gives clears square
+       bits and counts that are already 0; the operation clears the mark. This was reasoned from the
+       RTL, not proved
 
 The partition's mutant check was run again on commit ``5153a33`` with
 ``signoff run signoff/qfm_port.toml --only mutants --out build/mut-port`` (two threads). It caught
@@ -330,6 +337,14 @@ table alive and caught 30 of 30 and 16 of 20::
             note: survivor 95 (control): rtl/qfm_port.sv:228: u_port1.u_config.rx_reset_n stuck at 1 in 'if (!rx_reset_n) begin', in the logic of u_port1.parse_valid
             note: survivor 96 (control): rtl/qfm_port_stats.sv:65: 'request == answer_seen' stuck at 1 in 'rx_reset_n && request == answer_seen', in the logic of u_port3.u_stats.snapshot_load
             note: survivor 103 (control): rtl/qfm_port_stats.sv:40: u_port0.u_stats.g_counter[2].count[29] stuck at 0 (Yosys's $dff, pin Q, bit 29 of 32)
+
+The top's check was run again on commit ``f55bcca``, which holds the drop marks, the tick through
+one select and ``reg_ack`` held low in a core reset (run ``function-f55bcca``). It caught 29 of 30 over
+all modules and 16 of 20 in control logic, 3 of the control draw being proved equivalent. Top 94, 95,
+96 and 103 survive as above, and top 25 is new::
+
+    PASS  mutants      2 of 2 items passed, 1251 s
+            note: survivor 25 (all): rtl/qfm_table_pipe.sv:206: u_age_scan.reset_n stuck at 1 in '!reset_n', in the logic of u_pipe.row_dropped
 
 ``make sim-mutants`` builds the first two into copies of the RTL and runs the test that catches each.
 ``test=resets`` from an all-ones start fails on the first (``QUIC of port 0 reset in the core reset:

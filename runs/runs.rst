@@ -285,3 +285,13 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (sign-off's DRC and router)
      - 2,738; 4,614
+   * - `function-f55bcca <function-f55bcca.rst>`_
+     - ``qfm_top``
+     - the sign-off command's bench, coverage and mutant checks alone on commit ``f55bcca`` (the three
+       mended faults): all three pass; 29 of 30 and 16 of 20 mutants caught, one new survivor (top 25)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
