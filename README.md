@@ -18,32 +18,21 @@ the registers grey.
 
 ## Status
 
-The design is signed off from one run. The latest `make signoff` is run `eighth-make-signoff`:
-`make signoff SIGNOFF_ARGS=--record` of commit `fa8af7e` in a new clone with an empty build folder,
-12 threads, `signoff/pending` empty, from 15:36 to 20:03 (4 h 27 min). Both levels gave SIGNOFF PASS
-in the run's own verdict lines, and every step passed:
+Release 1.0 (commit `fa8af7e`, below) is the signed-off design. Since then three faults of the
+top's RTL, each seen at the block's ports with legal input, have been mended (commits `25d5b19` and
+`bdbc2b8`; specification, Arbiter, Pipeline, Aging and clear and Register crossing, and interface,
+Drops in a port, Aging and Resets):
+a record dropped in a port now marks every row of the table, and a row's next operation restarts
+its square counts, however many drops fell between; the aging tick reads both cycles of `tod`
+through one select, so a write of `AGE_TICK` makes no tick; and `reg_ack` is 0 through a core
+reset, with a request still held carried out after the release. The partition's RTL, flow and
+constraints did not change.
 
-    SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS qfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    signoff: ended 20:03, 7 passed, 0 failed
-
-The four-state check, the scan shift on all 4 partition chains and all 20 chains of the top, the
-views and their read-back, flat timing (8 of 8), the clock checks (insertion, skew within the top
-70.8 ps, across the block 70.8 ps, every partition domain), the hold-buffer budgets (partition 7.60%,
-top 8.22%), the SLVT share and the outline pass. The raw reset from `rst_core_n` into `u_port3`,
-which missed flat setup by 24.2 ps in run `sixth-make-signoff`, reads +452.6 ps. The record is
-`runs/eighth-make-signoff.rst`, and `runs/signoff.csv` holds the figures that this run's `--record`
-wrote.
-
-Two changes since run `sixth-make-signoff` closed that path. The partition abstract writes the raw
-reset pins' setup values without the clock latency, as the bound takes them (commit `b20b381`), and
-the top's SDC puts the raw resets' input delay at the clock's ideal edge, so that the 1.0 ns bound
-counts from the pin as the interface states (commit `a10afd7`). Run `seventh-make-signoff` of the
-first change alone stopped at the top's route gate; its record gives the cause.
-
-The clean run took 4 h 27 min on 15 cores at 2.45 GHz, within the aim of about five hours. On the
-earlier machine's 2.0 GHz cores each stage took about twice as long, and no clean run fitted in eight
-hours there (run `fifth-make-signoff`).
+On the current RTL: the sign-off command's bench, coverage and mutant checks pass at the top (run
+`function-f55bcca`); the partition gave SIGNOFF PASS again (run `ninth-make-signoff`); the top's
+layout and sign-off of this RTL are in run `ninth-make-signoff`, whose record says how far it got.
+Until the top gives SIGNOFF PASS there, the current commit is not signed off, and the figures in the
+targets table below are release 1.0's.
 
 ## Release 1.0
 
@@ -56,8 +45,9 @@ on that layout against the figures that the run recorded (run `release-1.0`):
     SIGNOFF PASS qfm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     release: 19:53 to 21:09
 
-The commits after `fa8af7e` change only documents and run records; none of them changes what the
-flow builds.
+Release 1.0 holds the three faults above; the commits after `fa8af7e` that change what the flow
+builds are `25d5b19` and `bdbc2b8` (RTL, the top's SDC and sign-off configuration) and `f55bcca`
+(the bench's list).
 
 Closed: every requirement's target in the table below, measured on run `eighth-make-signoff`;
 `signoff/pending` has no row, so sign-off leaves nothing open at either level. Open, as estimates
@@ -82,9 +72,10 @@ Each view is read back by `make views` (pins of LEF and GDS against the netlist 
 in `sta` against the final layout at its corner), and the integration notes (`doc/integration.rst`)
 give the outline, pins, supply, clocks, resets, scan, port budgets, power and IR drop for the chip.
 
-RTL freeze was declared at commit `bbcd6e4`; one change has been made since, at commit `dda6af1` (the
-two-cycle register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
-message). CI runs coverage.
+RTL freeze was declared at commit `bbcd6e4`. Changes made since: commit `dda6af1` (the two-cycle
+register read, for the crossing's setup miss in run `top-second-gds`, with the report in its
+message), and after release 1.0 commits `25d5b19` and `bdbc2b8` (the three faults of Status, each with
+a bench run that fails on the old RTL). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
