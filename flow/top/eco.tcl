@@ -21,6 +21,7 @@ read_routed $::env(SPEF_IN)
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 set carried [eco_read_carried]
+source flow/top/view_derate.tcl
 
 # Reference pins of the port budgets
 foreach key [lsort [array names ::clock_arrival::chosen]] {

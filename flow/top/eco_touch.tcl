@@ -28,6 +28,7 @@ read_routed $::env(SPEF_IN)
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 set carried [eco_read_carried]
+source flow/top/view_derate.tcl
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 set slack_limit 300.0

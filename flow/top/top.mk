@@ -223,7 +223,7 @@ TOP_TOUCH_TRIGGER ?= 2
 
 $(TOP)/8_eco_rounds.sha: $(TOP)/7_route.odb $(TOP)/7_route.spef $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl \
 		flow/common/parasitics.tcl flow/top/clock_taps.tcl flow/top/eco.tcl flow/top/eco_route.tcl flow/top/hold_mend.tcl \
-		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+		flow/top/view_derate.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_HOLD_MARGIN) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN) $(TOP_SHIFT_GUARD))
 
 $(TOP)/8_eco_shift.odb $(TOP)/8_eco_shift.spef &: $(TOP)/8_eco_rounds.sha
@@ -244,7 +244,7 @@ $(TOP)/8_eco_shift.odb $(TOP)/8_eco_shift.spef &: $(TOP)/8_eco_rounds.sha
 
 $(TOP)/8_eco.sha: $(TOP)/8_eco_shift.odb $(TOP)/8_eco_shift.spef $(TOP_VIEWS) $(TOP_OPEN_TCL) flow/common/report.tcl flow/common/parasitics.tcl \
 		flow/top/clock_taps.tcl flow/top/hold_mend.tcl flow/top/eco_route.tcl flow/top/eco_touch.tcl flow/top/slew_mend.tcl \
-		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+		flow/top/view_derate.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	$(call stamp,$(TOP_TOUCH_MARGIN) $(TOP_TOUCH_TRIGGER) $(TOP_CORNERS) $(TOP_ECO_SETUP_MARGIN))
 
 $(TOP)/8_eco.odb $(TOP)/8_eco.spef &: $(TOP)/8_eco.sha
