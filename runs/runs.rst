@@ -285,6 +285,20 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - 0
      - 0 (sign-off's DRC and router)
      - 2,738; 4,614
+   * - `ninth-make-signoff <ninth-make-signoff.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit ``bdbc2b8`` (the three mended faults) at 12
+       threads on 2.0 GHz cores, in two starts on one folder (stopped at 11:26 when the machine's jobs
+       were ended, started again at 14:33 from the current stages); the clone brought to ``97c9fce``
+       (documents and the bench's list) before the top's sign-off: SIGNOFF PASS at both levels; the
+       own flat timing check failed setup in func at SS, -4.3 ps on 12 endpoints from
+       ``u_port3/rec_data[1]``, where the partition's view is 8.5 ps short
+     - +61.2 (partition); +1.95 (top); -4.3 (flat)
+     - 0; 0
+     - +3.7 (partition); +3.8 (top); +3.7 (flat)
+     - 0
+     - 0 (sign-off's DRC and router)
+     - 2,738; 5,348
    * - `function-f55bcca <function-f55bcca.rst>`_
      - ``qfm_top``
      - the sign-off command's bench, coverage and mutant checks alone on commit ``f55bcca`` (the three
