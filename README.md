@@ -28,11 +28,27 @@ through one select, so a write of `AGE_TICK` makes no tick; and `reg_ack` is 0 t
 reset, with a request still held carried out after the release. The partition's RTL, flow and
 constraints did not change.
 
-On the current RTL: the sign-off command's bench, coverage and mutant checks pass at the top (run
-`function-f55bcca`); the partition gave SIGNOFF PASS again (run `ninth-make-signoff`); the top's
-layout and sign-off of this RTL are in run `ninth-make-signoff`, whose record says how far it got.
-Until the top gives SIGNOFF PASS there, the current commit is not signed off, and the figures in the
-targets table below are release 1.0's.
+On the current RTL, run `ninth-make-signoff` (`make signoff SIGNOFF_ARGS=--record` of commit
+`bdbc2b8`, in two starts on one build folder, 12 threads, 2.0 GHz cores) gave SIGNOFF PASS at both
+levels:
+
+    SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS qfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: ended 18:16, 6 passed, 1 failed
+
+The failed step is the project's own flat timing check: setup in func at SS is -4.3 ps on 12 endpoints,
+all from `u_port3/rec_data[1]`, whose clock-to-output the partition's timing view gives 8.5 ps short
+of flat timing. The top met setup on the view (+1.95 ps in sign-off). Commit `c9795b6` derates the
+partitions' views late by a further 3% in the top's repair rounds; the top's stages from its repair
+rounds on have yet to be built and signed off with it, and until that layout passes sign-off and every
+own check, the current commit is not signed off. The figures in the targets table below are release
+1.0's; those of run `ninth-make-signoff` are in its record and in `runs/signoff.csv`. The sign-off
+command's bench, coverage and mutant checks also pass alone on commit `f55bcca` (run
+`function-f55bcca`).
+
+The clean run of release 1.0 took 4 h 27 min on 2.45 GHz cores. On this machine's 2.0 GHz cores the
+top's sign-off step alone took 1 h 57 min, and the stage times of run `ninth-make-signoff` add up to
+about 9 h 30 min for a whole `make signoff` from an empty folder.
 
 ## Release 1.0
 
