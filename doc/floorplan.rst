@@ -531,3 +531,13 @@ worst path to +16.9 ps on the estimate of the new wires. The cell and spacing we
 round's database, where the path read -22.6 ps: on the estimate, ``BUFx4f`` every 40 um took it to
 -39.9 ps, ``BUFx6f`` every 60 um to -7.0 ps, ``BUFx12f`` every 70 um to +9.5 ps and every 100 um to
 +13.3 ps.
+
+Every round reads the partitions through their Liberty view, and the view's clock-to-output arcs can
+be shorter than flat timing of both netlists. In run ``ninth-make-signoff`` the view gave
+``u_port3/rec_data[1]`` 392.5 ps from the partition's clock pin at SS and flat timing 401.0 ps; the
+rounds left the path from it to ``u_bank2.address_q[4]`` at +6.8 ps on the view, sign-off of the top
+passed at +1.95 ps, and the project's flat timing check failed 12 endpoints from that pin by up to
+4.3 ps. Since commit ``c9795b6`` each round derates the partitions' cell delays late by 1.08 in place of
+the SDC's 1.05 (``flow/top/view_derate.tcl``), so that the rounds repair such paths with the gap
+counted; with it the top's session reads that path at -4.4 ps. Sign-off and the stage reports do
+not use the derate. No layout with it has finished yet.
