@@ -539,5 +539,6 @@ rounds left the path from it to ``u_bank2.address_q[4]`` at +6.8 ps on the view,
 passed at +1.95 ps, and the project's flat timing check failed 12 endpoints from that pin by up to
 4.3 ps. Since commit ``c9795b6`` each round derates the partitions' cell delays late by 1.08 in place of
 the SDC's 1.05 (``flow/top/view_derate.tcl``), so that the rounds repair such paths with the gap
-counted; with it the top's session reads that path at -4.4 ps. Sign-off and the stage reports do
-not use the derate. No layout with it has finished yet.
+counted; with it the top's session reads that path at -4.4 ps. The repair rounds' own figure
+reports are taken with the derate; the final stage's report and sign-off are not. No layout with it
+has finished yet.

@@ -9,9 +9,10 @@
 # check failed it at -4.3 ps on 12 endpoints, all from that output. A
 # further 3% on the partitions' arcs (about 12 ps on such an arc) makes the
 # repair rounds see at least that gap. An instance's derate replaces the
-# SDC's general one of 5%, so the factor here is 1.05 x 1.03. Sign-off and
-# the stage reports do not read this file, so their figures stay those of
-# the view.
+# SDC's general one of 5%, so the factor here is 1.05 x 1.03. The figures
+# that the repair rounds report (reports/8_eco) are taken with the derate;
+# the final stage's report and sign-off do not read this file, so their
+# figures stay those of the view.
 set sdc_late 1.05
 set view_derate 1.08
 set channel [open $::mode_sdc]
