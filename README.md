@@ -63,7 +63,9 @@ on that layout against the figures that the run recorded (run `release-1.0`):
 
 Release 1.0 holds the three faults above; the commits after `fa8af7e` that change what the flow
 builds are `25d5b19` and `bdbc2b8` (RTL, the top's SDC and sign-off configuration) and `f55bcca`
-(the bench's list).
+(the bench's list). The layout on the mended RTL is built anew by `make signoff`, not patched from
+release 1.0's: no ECO script or metal patch of an earlier layout is kept outside the build, and every
+script under `flow/` is called by a stage or target of the makefiles.
 
 Closed: every requirement's target in the table below, measured on run `eighth-make-signoff`;
 `signoff/pending` has no row, so sign-off leaves nothing open at either level. Open, as estimates
