@@ -540,5 +540,7 @@ passed at +1.95 ps, and the project's flat timing check failed 12 endpoints from
 4.3 ps. Since commit ``c9795b6`` each round derates the partitions' cell delays late by 1.08 in place of
 the SDC's 1.05 (``flow/top/view_derate.tcl``), so that the rounds repair such paths with the gap
 counted; with it the top's session reads that path at -4.4 ps. The repair rounds' own figure
-reports are taken with the derate; the final stage's report and sign-off are not. No layout with it
-has finished yet.
+reports are taken with the derate; the final stage's report and sign-off are not. In run
+``tenth-make-signoff``, the first layout built with it, the rounds ended at +10.9 ps under the derate,
+the final stage's report gave +4.9 ps, sign-off of the top +11.9 ps and flat timing +1.6 ps, still on
+a path from ``u_port3/rec_data[0]``.

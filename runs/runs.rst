@@ -309,3 +309,15 @@ standard-cell area in um2, and a dash means the run did not reach that figure.
      - -
      - -
      - -
+   * - `tenth-make-signoff <tenth-make-signoff.rst>`_
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit ``da3a3db`` (the partitions' views derated late
+       in the top's repair rounds) at 12 threads on the folder of run ``ninth-make-signoff``: the top
+       built again from its repair rounds, every other stage current by content; SIGNOFF PASS at both
+       levels and every own check passed, flat setup +1.6 ps
+     - +61.2 (partition); +11.9 (top); +1.6 (flat)
+     - 0; 0
+     - +3.7 (partition); +4.3 (top); +3.7 (flat)
+     - 0
+     - 0 (sign-off's DRC and router)
+     - 2,738; 5,349

@@ -14,16 +14,16 @@ qfm_port,synth_cells,14103
 qfm_port,timed_endpoints,15666
 qfm_port,wire_length_um,91305.9
 qfm_top,bench_records_per_kcycle,804
-qfm_top,cell_area_um2,5347.83
+qfm_top,cell_area_um2,5348.51
 qfm_top,core_area_um2,101974
 qfm_top,die_area_um2,104834
 qfm_top,excepted_endpoints,210
 qfm_top,exceptions,19
-qfm_top,hold_slack_ns,0.00379
+qfm_top,hold_slack_ns,0.004278
 qfm_top,max_delays_ns,1
 qfm_top,period_ns,1
-qfm_top,power_mw,129.852
-qfm_top,setup_slack_ns,0.00195
+qfm_top,power_mw,129.855
+qfm_top,setup_slack_ns,0.011917
 qfm_top,synth_cells,29882
 qfm_top,timed_endpoints,35616
-qfm_top,wire_length_um,526097
+qfm_top,wire_length_um,526081

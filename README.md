@@ -28,27 +28,27 @@ through one select, so a write of `AGE_TICK` makes no tick; and `reg_ack` is 0 t
 reset, with a request still held carried out after the release. The partition's RTL, flow and
 constraints did not change.
 
-On the current RTL, run `ninth-make-signoff` (`make signoff SIGNOFF_ARGS=--record` of commit
-`bdbc2b8`, in two starts on one build folder, 12 threads, 2.0 GHz cores) gave SIGNOFF PASS at both
-levels:
+On the current RTL, run `tenth-make-signoff` (`make signoff SIGNOFF_ARGS=--record` of commit
+`da3a3db`, 12 threads, 2.0 GHz cores) gave SIGNOFF PASS at both levels and passed every own check:
 
     SIGNOFF PASS qfm_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS qfm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    signoff: ended 18:16, 6 passed, 1 failed
+    signoff: ended 01:35, 7 passed, 0 failed
 
-The failed step is the project's own flat timing check: setup in func at SS is -4.3 ps on 12 endpoints,
-all from `u_port3/rec_data[1]`, whose clock-to-output the partition's timing view gives 8.5 ps short
-of flat timing. The top met setup on the view (+1.95 ps in sign-off). Commit `c9795b6` derates the
-partitions' views late by a further 3% in the top's repair rounds; the top's stages from its repair
-rounds on have yet to be built and signed off with it, and until that layout passes sign-off and every
-own check, the current commit is not signed off. The figures in the targets table below are release
-1.0's; those of run `ninth-make-signoff` are in its record and in `runs/signoff.csv`. The sign-off
-command's bench, coverage and mutant checks also pass alone on commit `f55bcca` (run
-`function-f55bcca`).
+It ran on the build folder of run `ninth-make-signoff` (commit `bdbc2b8`, built from an empty folder).
+The stamps hash stage inputs by content, so only the top's stages from its repair rounds on were built
+again: they read the partitions' views derated late by a further 3% (commit `c9795b6`), because in
+run `ninth-make-signoff` flat timing found setup at -4.3 ps on paths from `u_port3/rec_data[1]` that
+the view had met. Flat setup in func at SS is now +1.6 ps. The figures in the targets table below
+are from run `tenth-make-signoff`; release 1.0's are in its record. The sign-off command's bench,
+coverage and mutant checks also pass alone on commit `f55bcca` (run `function-f55bcca`). The release
+bars (`make release`) have not been run on this layout, so the current commit is signed off but not
+released.
 
 The clean run of release 1.0 took 4 h 27 min on 2.45 GHz cores. On this machine's 2.0 GHz cores the
-top's sign-off step alone took 1 h 57 min, and the stage times of run `ninth-make-signoff` add up to
-about 9 h 30 min for a whole `make signoff` from an empty folder.
+top's sign-off step alone took 1 h 57 min in run `ninth-make-signoff` and 1 h 42 min in run
+`tenth-make-signoff`, and the stage times of run `ninth-make-signoff` add up to about 9 h 30 min for a
+whole `make signoff` from an empty folder.
 
 ## Release 1.0
 
@@ -62,16 +62,16 @@ on that layout against the figures that the run recorded (run `release-1.0`):
     release: 19:53 to 21:09
 
 Release 1.0 holds the three faults above; the commits after `fa8af7e` that change what the flow
-builds are `25d5b19` and `bdbc2b8` (RTL, the top's SDC and sign-off configuration) and `f55bcca`
-(the bench's list). The layout on the mended RTL is built anew by `make signoff`, not patched from
+builds are `25d5b19` and `bdbc2b8` (RTL, the top's SDC and sign-off configuration), `f55bcca`
+(the bench's list) and `c9795b6` (the late derate of the partitions' views in the top's repair rounds). The layout on the mended RTL is built anew by `make signoff`, not patched from
 release 1.0's: no ECO script or metal patch of an earlier layout is kept outside the build, and every
 script under `flow/` is called by a stage or target of the makefiles.
 
-Closed: every requirement's target in the table below, measured on run `eighth-make-signoff`;
+Closed: every requirement's target in the table below, measured on run `tenth-make-signoff`;
 `signoff/pending` has no row, so sign-off leaves nothing open at either level. Open, as estimates
 rather than misses (integration notes, Estimates and open items): the SRAMs have typical Liberty
 views only, so every figure through an SRAM rests on the 10% derate that covers them, the SRAMs'
-101.8 mW and the IR drop built on it included. Sign-off's DRC deck ran on a sample of windows (219
+power and the IR drop built on it included. Sign-off's DRC deck ran on a sample of windows (219
 of the top's 1,092 and 36 of the partition's 50), and LVS is sign-off's trace through the metal to
 the cells' pins, since the kit has no LVS deck.
 
@@ -97,19 +97,19 @@ a bench run that fails on the old RTL). CI runs coverage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.2 ps; top +12.0 ps; flat +11.9 ps (raw reset into `u_port3` +452.6 ps) | `eighth-make-signoff` |
-| rx clock, setup at SS | 402.83 MHz | partition +250.0 ps, top +1,036.8 ps (sign-off's rx_clk path groups at SS in func) | `eighth-make-signoff` |
-| hold, both modes at SS, TT and FF | >= 0 | partition +4.0 ps; top +4.8 ps in func and shift; flat +4.0 ps in func and +2.7 ps in shift | `eighth-make-signoff` |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | partition +61.2 ps; top +11.9 ps; flat +1.6 ps | `tenth-make-signoff` |
+| rx clock, setup at SS | 402.83 MHz | partition +289.2 ps, top +1,059.1 ps (sign-off's rx_clk path groups at SS in func) | `tenth-make-signoff` |
+| hold, both modes at SS, TT and FF | >= 0 | partition +3.7 ps; top +4.3 ps in func and shift; flat +3.7 ps in func and shift | `tenth-make-signoff` |
 | throughput into the table | >= 0.6 records a cycle | 0.804 (`records_per_kcycle` 804) | bench `test=workload` |
-| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells at synthesis, 16,544 placed | `eighth-make-signoff` |
-| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 22,415 logic cells at synthesis (24,043 with buffers and ties, sign-off's count), 31,290 placed | `eighth-make-signoff` |
-| SLVT share | <= 35% of cells | partition 3.7%, top 2.5%, block 3.3% | `eighth-make-signoff` |
-| core_clk insertion in a partition | <= 350 ps | 270.8 ps at most (flat, SS) | `eighth-make-signoff` |
-| core_clk insertion through the hierarchy | <= 595 ps | 550.0 ps in func, 548.9 ps in shift (SS) | `eighth-make-signoff` |
-| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 70.8 ps in both modes; top 70.8 ps in both, with no SRAM clock trim needed; each partition 25.8 ps in its core domain and 25.3 to 25.7 ps in its rx domain in func, 28.8 to 41.6 ps in shift | `eighth-make-signoff` |
-| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 8.22% (379.0 of 4,613.5 um2, 250.2 um2 on SRAM inputs) | `eighth-make-signoff` |
-| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.193%; top 1.18% (8.28 mV) | `eighth-make-signoff` |
-| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `eighth-make-signoff` |
+| cells, partition | 24,000 estimated; 13,306 mapped and 16,545 placed in the corrected plan | 13,306 logic cells, 16,545 placed | `tenth-make-signoff` |
+| cells, top of its own | 16,000 estimated; 22,415 mapped and 30,605 placed in the corrected plan | 26,478 logic cells (29,882 at synthesis with buffers and ties, sign-off's counts), 35,591 placed; the rows' drop marks added 1,024 flops after the plan | `tenth-make-signoff` |
+| SLVT share | <= 35% of cells | partition 3.7%, top 2.4%, block 3.2% | `tenth-make-signoff` |
+| core_clk insertion in a partition | <= 350 ps | 256.4 ps at most (flat, SS) | `tenth-make-signoff` |
+| core_clk insertion through the hierarchy | <= 595 ps | 522.1 ps in func, 520.7 ps in shift (SS) | `tenth-make-signoff` |
+| skew | <= 100 ps across the block, <= 80 ps within a level or port domain | block 73.7 ps in func, 90.3 ps in shift; top 71.3 ps in both, with no SRAM clock trim needed; each partition 25.6 ps in its core domain and 27.4 to 27.7 ps in its rx domain in func, 32.4 to 47.0 ps in shift | `tenth-make-signoff` |
+| hold buffers | <= 8% of cell area in a partition, <= 10% at the top | partition 7.60% (208.0 of 2,737.9 um2); top 7.58% (405.6 of 5,348.5 um2, 282.7 um2 on SRAM inputs) | `tenth-make-signoff` |
+| static IR drop | <= 0.5% in a partition, <= 1.5% at the top | partition 0.191%; top 1.18% (8.28 mV) | `tenth-make-signoff` |
+| DRC, LVS | no class beyond a stock block's | both pass at both levels, and the top's routing check passes | `tenth-make-signoff` |
 
 The outlines at freeze are 47.520 x 92.880 um for the partition and 254.772 x 411.480 um for the top
 (run `top-first-gds`); the later passes keep them.
