@@ -4,12 +4,12 @@ Twinflower-QFM integration notes
 Twinflower-QFM (``qfm_top``) is a hard block of 254.772 by 411.480 um that watches four 100GbE receive
 taps, and the chip places four of them. Each block holds four port partitions (``qfm_port``, placed four
 times in a column along its west edge), sixteen table SRAMs standing on its south edge, the event FIFO
-SRAM and about 31,300 cells of its own logic. The chip sees only the top's pins. Tap streams come in on
+SRAM and about 35,600 cells of its own logic. The chip sees only the top's pins. Tap streams come in on
 the west edge, the time of day and the event stream use the east edge, and the register port, the clocks,
 the resets and the test pins use the north edge.
 
-The measured figures are from the final layout of run ``eighth-make-signoff`` (commit ``fa8af7e``), the
-run that signed the design off, and every table and paragraph that gives one names its run. The tables are written by ``make
+The measured figures are from the final layout of run ``tenth-make-signoff`` (commit ``da3a3db``), the
+latest run that signed the design off, and every table and paragraph that gives one names its run. The tables are written by ``make
 integration-report`` and copied here by ``make integration-tables`` (see Rebuilding), so a later run
 replaces them without retyping. Limits are the specification's.
 
@@ -100,16 +100,16 @@ that much after the block's clock pin.
 .. include:: integration/budget_reference.inc
 
 For example, at SS a ``tod`` bit may reach its pin up to 500 ps after the ``core_clk`` edge reaches the
-block's port registers, which is 478.1 ps after that edge reaches the ``core_clk`` pin (run
-``eighth-make-signoff``).
+block's port registers, which is 450.2 ps after that edge reaches the ``core_clk`` pin (run
+``tenth-make-signoff``).
 
 Skew
 ~~~~
 
-The project's own clock check (``tests/signoff/clock_tree.tcl``) on run ``eighth-make-signoff`` read
-70.8 ps of skew across the block and within the top in both modes (limits 100 and 80 ps), 25.8 ps in
-each partition's core domain and 25.3 to 25.7 ps in each rx domain in ``func``, and 28.8 to 41.6 ps in
-each partition in ``shift`` (limit 80 ps). In run ``third-make-signoff`` the skew within the top had
+The project's own clock check (``tests/signoff/clock_tree.tcl``) on run ``tenth-make-signoff`` read
+73.7 ps of skew across the block in ``func`` and 90.3 ps in ``shift`` (limit 100 ps), 71.3 ps within the
+top in both modes (limit 80 ps), 25.6 ps in each partition's core domain and 27.4 to 27.7 ps in each rx
+domain in ``func``, and 32.4 to 47.0 ps in each partition in ``shift`` (limit 80 ps). In run ``third-make-signoff`` the skew within the top had
 read 80.2 ps against 80 ps.
 The spread between earliest and latest in the insertion table is the same skew per clock pin and corner.
 
@@ -168,7 +168,7 @@ The block has 20 chains. Chains 0 to 15 run through the partitions, four through
 19 belong to the top. No chain crosses a clock domain. Every flop on them is an ``SDFH`` cell, whose only
 output is inverted, so a chain returns its pattern inverted when it holds an odd number of flops and
 inverters. The scan shift simulation shifted 96 bits through each chain of the final netlists of run
-``eighth-make-signoff`` with none wrong.
+``tenth-make-signoff`` with none wrong.
 
 .. include:: integration/chains.inc
 
@@ -227,16 +227,16 @@ Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - none, the block bounds its own path from the pin to each synchronizer to 1.0 ns
      - held at 1
 
-The tap streams are timed from the partitions' rx registers in flat timing, which passes (setup +11.9 ps,
-hold +4.0 ps in ``func`` and +2.7 ps in ``shift``, run ``eighth-make-signoff``). The top's own sign-off sees each partition as a
+The tap streams are timed from the partitions' rx registers in flat timing, which passes (setup +1.6 ps,
+hold +3.7 ps in ``func`` and in ``shift``, run ``tenth-make-signoff``). The top's own sign-off sees each partition as a
 block and counts the tap budgets from the partition's ``rx_clk`` pin instead.
 
 Power and IR drop
 -----------------
 
 Sign-off computes power on the final netlist with the activity of the bench's sustained workload, which
-carries 0.804 records a core cycle, at TT with extracted parasitics. In run ``eighth-make-signoff`` the
-SRAMs take 79.7% of the block's 127.7 mW. Their typical views give 50.8 mW, and the sign-off
+carries 0.804 records a core cycle, at TT with extracted parasitics. In run ``tenth-make-signoff`` the
+SRAMs take 78.4% of the block's 129.9 mW. Their typical views give 50.8 mW, and the sign-off
 configuration adds the 3 mW that the specification's power plan takes for each of the 17.
 
 .. include:: integration/power.inc
@@ -265,13 +265,17 @@ Estimates and open items
 ``fakeram_256x128`` and ``fakeregfile_128x64`` have typical Liberty views only. The SDC files derate
 their cell delays by 10% early and late in every mode and corner, and their setup and hold values are the
 typical view's. Every figure that passes through an SRAM is therefore an estimate. That covers the read
-paths, setup and hold at the SRAM inputs with their 2,458 hold buffers (250.2 um2), the SRAMs' 101.8 mW and
-the IR drop that rests on it (run ``eighth-make-signoff``).
+paths, setup and hold at the SRAM inputs with their 2,773 hold buffers (282.7 um2), the SRAMs' 101.8 mW and
+the IR drop that rests on it (run ``tenth-make-signoff``).
 
-``signoff/pending`` is empty. The latest ``make signoff`` (run ``eighth-make-signoff``, commit
-``fa8af7e``) gave SIGNOFF PASS at both levels, and every own check and simulation passed. Its tables
-are those of this document. The run before it that reached both verdicts (run ``sixth-make-signoff``)
-missed flat setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of
+``signoff/pending`` is empty. The latest ``make signoff`` (run ``tenth-make-signoff``, commit
+``da3a3db``) gave SIGNOFF PASS at both levels, and every own check and simulation passed. Its tables
+are those of this document. Run ``ninth-make-signoff``, on the same RTL, missed flat setup at SS in
+``func`` by 4.3 ps on paths from ``u_port3/rec_data[1]``, whose clock-to-output the partition's view
+gives 8.5 ps short of flat timing; the top's repair rounds now read the views with a larger late derate
+(see the floorplan notes, Post-route repair), and in run ``tenth-make-signoff`` flat setup is +1.6 ps,
+still on a path from ``u_port3``. The release bars have been run on release 1.0 (commit ``fa8af7e``,
+run ``eighth-make-signoff``) and not on this layout. Run ``sixth-make-signoff`` missed flat setup at SS in ``func`` by 24.2 ps from ``rst_core_n`` to the core reset synchronizer of
 ``u_port3``, which the top's view of the partition hid: the view's reset checks counted the
 partition's clock insertion as credit, and the top's input delay took ``core_clk``'s mean arrival
 from the 1.0 ns bound. Commit ``b20b381`` writes those checks without the clock latency (see the

@@ -7,9 +7,9 @@ clock. The top (`qfm_top`) takes the records round-robin into a read-modify-writ
 four-way hashed table of 1,024 buckets in sixteen SRAMs, and reports round-trip time, square-bit and
 loss-bit counts, new flows, evictions and expiries as 64-bit AXI4-Stream events.
 
-<img src="runs/eighth-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/eighth-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
+<img src="runs/tenth-make-signoff-cells.png" alt="routed top level with its standard cells" width="240"> <img src="runs/tenth-make-signoff-clock-tree.png" alt="clock tree of the routed top" width="240">
 
-The routed top (run `eighth-make-signoff`): four partitions in the west column, the four SRAM columns of the
+The routed top (run `tenth-make-signoff`): four partitions in the west column, the four SRAM columns of the
 table flush with the south edge, and the event FIFO above bank 3. On the left the top's own standard
 cells by flavour (LVT blue, RVT green, SLVT red), with the partitions and SRAMs as outlines, so that the
 fill of each channel shows. On the right the clock nets by domain (core blue, rx green, cfg orange,
