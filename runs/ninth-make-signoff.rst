@@ -122,8 +122,8 @@ The view's clock-to-output for this pin is 8.5 ps (2.2%) short of the flat figur
 crosses the die through three buffers (``place6073`` to ``place6071``, about 245 ps). The top's repair
 rounds read the view, so they left the path at +6.8 ps and stopped. Commit ``c9795b6`` derates the
 partitions' arcs late by a further 3% in the top's repair rounds only (``flow/top/view_derate.tcl``);
-with it a session of the top reads this path at -4.4 ps, as flat timing does. A build of the top's stages
-from its repair rounds on with it was started after this run; it is not part of this record.
+with it a session of the top reads this path at -4.4 ps, as flat timing does. The top's stages from its
+repair rounds on were built with it after this run, in run ``tenth-make-signoff``.
 
 Timeline
 --------

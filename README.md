@@ -18,7 +18,7 @@ the registers grey.
 
 ## Status
 
-Release 1.0 (commit `fa8af7e`, below) is the signed-off design. Since then three faults of the
+Release 1.0 (commit `fa8af7e`, below) is the released design. Since then three faults of the
 top's RTL, each seen at the block's ports with legal input, have been mended (commits `25d5b19` and
 `bdbc2b8`; specification, Arbiter, Pipeline, Aging and clear and Register crossing, and interface,
 Drops in a port, Aging and Resets):
@@ -42,8 +42,8 @@ run `ninth-make-signoff` flat timing found setup at -4.3 ps on paths from `u_por
 the view had met. Flat setup in func at SS is now +1.6 ps. The figures in the targets table below
 are from run `tenth-make-signoff`; release 1.0's are in its record. The sign-off command's bench,
 coverage and mutant checks also pass alone on commit `f55bcca` (run `function-f55bcca`). The release
-bars (`make release`) have not been run on this layout, so the current commit is signed off but not
-released.
+bars (`make release`) have not been run on this layout, so commit `da3a3db` (and the commits after
+it, which change only documents and run records) is signed off but not released.
 
 The clean run of release 1.0 took 4 h 27 min on 2.45 GHz cores. On this machine's 2.0 GHz cores the
 top's sign-off step alone took 1 h 57 min in run `ninth-make-signoff` and 1 h 42 min in run
@@ -63,8 +63,8 @@ on that layout against the figures that the run recorded (run `release-1.0`):
 
 Release 1.0 holds the three faults above; the commits after `fa8af7e` that change what the flow
 builds are `25d5b19` and `bdbc2b8` (RTL, the top's SDC and sign-off configuration), `f55bcca`
-(the bench's list) and `c9795b6` (the late derate of the partitions' views in the top's repair rounds). The layout on the mended RTL is built anew by `make signoff`, not patched from
-release 1.0's: no ECO script or metal patch of an earlier layout is kept outside the build, and every
+(the bench's list) and `c9795b6` (the late derate of the partitions' views in the top's repair
+rounds). The layout on the mended RTL is built anew by `make signoff`, not patched from release 1.0's: no ECO script or metal patch of an earlier layout is kept outside the build, and every
 script under `flow/` is called by a stage or target of the makefiles.
 
 Closed: every requirement's target in the table below, measured on run `tenth-make-signoff`;
